@@ -45,8 +45,10 @@ proc tree_gap {} {
 # root, of two kinds: a long stage drives a wire of the tree's buffer
 # distance (the chain zigzags beside the root) and scales with the corner as
 # a level of the clk tree does; a short stage drives only the next cell and
-# scales as a cell does. One of each is measured first, and then the mix
-# that brings the gap nearest to zero at both corners is added.
+# scales as a cell does. Each stage is chosen by the gap it is expected to
+# leave at the worse corner, and each kind's expected delay is replaced by
+# what its last stage actually did. A one-off measurement of each kind was
+# too noisy, as the first long stage also moves the root's wire.
 proc add_bus_clock_stage {kind} {
     global flow
     set block [ord::get_db_block]
@@ -75,42 +77,41 @@ proc worst_of {gap} {
 set ::bus_clock_stages 0
 set gap [tree_gap]
 puts "tree gap before matching: $gap"
-if {[worst_of $gap] > $flow(tree_match) && [tcl::mathfunc::min {*}[dict values $gap]] > 0} {
-    set stage {}
-    foreach kind {long short} {
-        add_bus_clock_stage $kind
-        estimate_parasitics -placement
-        set after [tree_gap]
-        dict for {corner time} $gap {
-            dict set stage $kind $corner [expr {$time - [dict get $after $corner]}]
-        }
-        set gap $after
-    }
-    puts "stage delays: $stage"
 
-    # Stages measured one at a time do not add up exactly, so the mix is
-    # chosen again from the gap that is left.
-    for {set round 0} {$round < 3 && [worst_of $gap] > $flow(tree_match)} {incr round} {
-        set best {0 0}
-        set best_error [worst_of $gap]
-        for {set long 0} {$long <= 40} {incr long} {
-            for {set short 0} {$short <= 40} {incr short} {
-                set error 0.0
-                dict for {corner time} $gap {
-                    set left [expr {$time - $long * [dict get $stage long $corner] - $short * [dict get $stage short $corner]}]
-                    set error [expr {max($error, abs($left))}]
-                }
-                if {$error < $best_error - 0.001} { set best [list $long $short]; set best_error $error }
+# Each round plans the mix of stages that brings the gap nearest to zero at
+# both corners, adds one stage of the kind the plan needs most and measures
+# again. The expected delay of a kind is the mean of the starting estimate
+# (ns, from earlier runs) and of what its stages did.
+set observed {long {slow {0.17} fast {0.12}} short {slow {0.12} fast {0.04}}}
+proc expected {observed kind corner} {
+    set times [dict get $observed $kind $corner]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+while {$::bus_clock_stages < 40} {
+    set plan {0 0}
+    set plan_error [worst_of $gap]
+    for {set long 0} {$long <= 20} {incr long} {
+        for {set short 0} {$short <= 20} {incr short} {
+            set error 0.0
+            dict for {corner time} $gap {
+                set left [expr {$time - $long * [expected $observed long $corner] - $short * [expected $observed short $corner]}]
+                set error [expr {max($error, abs($left))}]
             }
+            if {$error < $plan_error - 0.001} { set plan [list $long $short]; set plan_error $error }
         }
-        lassign $best long short
-        if {$long + $short == 0} break
-        for {set i 0} {$i < $long}  {incr i} { add_bus_clock_stage long }
-        for {set i 0} {$i < $short} {incr i} { add_bus_clock_stage short }
-        estimate_parasitics -placement
-        set gap [tree_gap]
-        puts "tree gap after $::bus_clock_stages stages: $gap"
     }
+    lassign $plan long short
+    if {$long + $short == 0 || [worst_of $gap] <= $flow(tree_match)} break
+    set kind [expr {$long >= $short ? "long" : "short"}]
+    add_bus_clock_stage $kind
+    estimate_parasitics -placement
+    set after [tree_gap]
+    dict for {corner time} $gap {
+        set delay [expr {$time - [dict get $after $corner]}]
+        dict set observed $kind $corner [concat [dict get $observed $kind $corner] $delay]
+    }
+    set gap $after
+    puts "tree gap after $::bus_clock_stages stages ($kind, plan $long long $short short): $gap"
 }
 puts "tree gap after matching: $gap"
 dict for {corner time} $gap {
@@ -134,7 +135,13 @@ repair_timing -setup -setup_margin $flow(cts_setup_margin) -repair_tns 100 \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]
+detailed_placement
 
+# Legalising some 1,700 hold buffers moves their neighbours, which left
+# hold misses of up to 0.08 ns, so a second round follows.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $flow(hold_margin) \
+    -max_utilization [expr {100 * $flow(max_utilization)}]
 detailed_placement
 check_placement -verbose
 global_connect

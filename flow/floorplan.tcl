@@ -186,6 +186,15 @@ foreach inst [concat $buffers_found $params_found] {
     }
 }
 
+# The column gap carries the north-south nets between the channels and the
+# north band. A soft blockage keeps global placement from filling it, so
+# that its Metal2 and Metal4 tracks stay free for those nets.
+if {$flow(column_gap_soft)} {
+    set gap_x1 [expr {[lindex $column_x 0] + $buffer_width + $flow(macro_halo)}]
+    set gap_x2 [expr {[lindex $column_x 1] - $flow(macro_halo)}]
+    [blockage $gap_x1 $row1 $gap_x2 [expr {$row4 + $buffer_height}]] setSoft
+}
+
 # Monitor keep-out at the die's south-east corner: no cells and no Metal1
 # to Metal4 shapes, rows included.
 set keepout_x [expr {$die_width - $flow(keepout)}]

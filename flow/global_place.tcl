@@ -12,6 +12,29 @@ open_stage 4_scan
 # placed cells within their regions, then the cells again.
 global_placement -skip_io -density $flow(density)
 place_block_pins
+
+# The first stage of each reset synchronizer stands beside its pin. Placed
+# freely, it sat with its second stage among the 12,000 loads, and the wire
+# from the pin read -1.04 ns against the one-period bound at global route.
+set block [ord::get_db_block]
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set core_y [um [[$block getCoreArea] yMin]]
+dict for {first second} [synchronizer_pairs] {
+    set d_net [[$first findITerm D] getNet]
+    set bterm [lindex [$d_net getBTerms] 0]
+    lassign [[lindex [$bterm getBPins] 0] getBoxes] box
+    set x [expr {round([um [$box xMin]] / $site_width) * $site_width}]
+    set y [expr {$core_y + $flow(sync_row) * $row_height}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == [dbu $y]} { set orient [$row getOrient] }
+    }
+    $first setLocation [dbu $x] [dbu $y]
+    $first setOrient $orient
+    $first setPlacementStatus FIRM
+    puts "[$first getName] placed at [format {%.2f %.2f} $x $y] beside [$bterm getName]"
+}
+
 global_placement -density $flow(density) -routability_driven
 
 # ============================================================================

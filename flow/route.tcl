@@ -26,6 +26,10 @@ check_placement -verbose
 
 set_routing_layers -signal [join $flow(signal_layers) -]
 
+# Eight threads for the longest step. The result depends on the count, so
+# it is fixed here.
+set_thread_count 8
+
 set route_arguments [list \
     -droute_end_iter      $flow(route_end_iteration) \
     -output_drc           [report_file route_drc.rpt] \

@@ -18,6 +18,17 @@ proc is_scan_flop {inst} {
     return [expr {[[$inst getMaster] findMTerm SCD] ne "NULL"}]
 }
 
+# A flop whose RESET_B is driven by a tie cell has no reset, and its Q stays
+# unknown after reset in functional mode.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
+
 # The input port that clocks a register, through clock gates and repeaters
 proc clock_source {iterm} {
     set net [$iterm getNet]
@@ -196,15 +207,17 @@ proc stitch_scan_chains {} {
         lassign $chain index clock flops
         if {![llength $flops]} { error "scan chain $index is empty" }
 
-        # A port register cannot also drive scan_out, so the last flop whose
-        # Q drives no port ends the chain.
+        # A port register cannot also drive scan_out, and scan_out must be
+        # known after reset in functional mode, so the last flop that has a
+        # reset and whose Q drives no port ends the chain.
         for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
             set flop [lindex $flops $last]
             set q [[$flop findITerm Q] getNet]
             if {[dict exists $pairs $flop] || [dict exists $pairs [lindex $flops $last-1]]} continue
+            if {![has_reset $flop]} continue
             if {$q eq "NULL" || ![llength [$q getBTerms]]} break
         }
-        if {$last < 0} { error "every flop of chain $index drives a port" }
+        if {$last < 0} { error "no flop of chain $index has a reset and drives no port" }
         set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
         set previous [port_net "scan_in\[$index\]"]
         foreach flop $flops {

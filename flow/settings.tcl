@@ -38,9 +38,10 @@ set flow(die_margin)     10.0
 set flow(area_growth)    1.15
 
 set flow(south_band)     230.0
-set flow(channel)        100.0
+set flow(channel)        140.0
 set flow(back_gap)       10.0
-set flow(column_gap)     90.0
+set flow(column_gap)     200.0
+set flow(column_gap_soft) 1
 set flow(keepout)        160.0
 set flow(macro_halo)     2.0
 set flow(pin_halo)       4.0
@@ -77,6 +78,7 @@ set flow(reset_ports)    {rst_n s_axi_aresetn}
 # ============================================================================
 
 set flow(density)        0.60
+set flow(sync_row)       2
 set flow(tie_fanout)     8
 set flow(tie_reach)      40.0
 set flow(spare_pitch)    110.0
