@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SHELL          := /bin/bash
-POSITIONS      ?= 8
+POSITIONS      ?= 5
 SIGNOFF_CONFIG  = signoff/erbach_tbr.toml
 
 .PHONY: all cases model-test model lint bench ci signoff early clean-signoff
@@ -47,6 +47,15 @@ include tests/dft.mk
 
 early: flow-global-place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/5_global_place.odb
+
+# The whole level from RTL to GDS, the project's own checks on the final
+# database and netlist, then every check of the sign-off configuration
+FINAL_ODB = $(FLOW_BUILD)/11_final.odb
+
+signoff: flow-gds
+	$(MAKE) flow-check-final flow-check-power-sources
+	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
 
 ci:
 	bash .ci/run

@@ -38,7 +38,8 @@ FLOW_LATE    = $(FLOW_COMMON) flow/route_settings.tcl flow/reports.tcl
 FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl) $(FLOW_KEY_7)
 FLOW_KEY_9  := $(call flow_hash,$(FLOW_LATE) flow/grt.tcl) $(FLOW_KEY_8)
 FLOW_KEY_10 := $(call flow_hash,$(FLOW_LATE) flow/route.tcl) $(FLOW_KEY_9)
-FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl) $(FLOW_KEY_10)
+FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl) $(FLOW_KEY_10)
+FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl) $(FLOW_KEY_10E)
 
 # Runs recipe $(2) for stamp $(1) unless the stamp holds key $(3) and the
 # database $(4) exists. The elapsed seconds go beside the log.
@@ -55,8 +56,9 @@ define flow_stage
 endef
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global-place flow-spares flow-place \
-        flow-cts flow-grt flow-route flow-final flow-gds \
-        flow-ci flow-check-placed flow-congestion flow-picture FORCE
+        flow-cts flow-grt flow-route flow-eco flow-final flow-gds \
+        flow-ci flow-check-placed flow-check-final flow-congestion flow-picture flow-picture-final \
+        power-sources flow-check-power-sources FORCE
 
 # ============================================================================
 # Stages
@@ -103,8 +105,12 @@ flow-route: $(FLOW_BUILD)/10_route.sha1
 $(FLOW_BUILD)/10_route.sha1: $(FLOW_BUILD)/9_grt.sha1 FORCE
 	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_route.log flow/route.tcl,$(FLOW_KEY_10),$(FLOW_BUILD)/10_route.odb)
 
+flow-eco: $(FLOW_BUILD)/10_eco.sha1
+$(FLOW_BUILD)/10_eco.sha1: $(FLOW_BUILD)/10_route.sha1 FORCE
+	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_eco.log flow/eco.tcl,$(FLOW_KEY_10E),$(FLOW_BUILD)/10_eco.odb)
+
 flow-final: $(FLOW_BUILD)/11_final.sha1
-$(FLOW_BUILD)/11_final.sha1: $(FLOW_BUILD)/10_route.sha1 FORCE
+$(FLOW_BUILD)/11_final.sha1: $(FLOW_BUILD)/10_eco.sha1 FORCE
 	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/11_final.log flow/final.tcl,$(FLOW_KEY_11),$(FLOW_BUILD)/11_final.odb)
 
 # ============================================================================
@@ -151,11 +157,28 @@ flow-ci: $(FLOW_BUILD)/5_global_place.sha1
 flow-check-placed: $(FLOW_BUILD)/7_place.sha1
 	FLOW_CHECK_DB=$(FLOW_BUILD)/7_place.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
+# Feed points for the IR-drop check. The committed file must equal the one
+# the current grid gives.
+POWER_SOURCES = signoff/erbach_tbr.power.toml
+
+power-sources: $(FLOW_BUILD)/3_pdn.sha1
+	POWER_SOURCES=$(POWER_SOURCES) $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/power_sources.log flow/power_sources.tcl
+
+flow-check-power-sources: $(FLOW_BUILD)/3_pdn.sha1
+	POWER_SOURCES=$(FLOW_BUILD)/power_sources.toml $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/power_sources.log flow/power_sources.tcl
+	diff $(POWER_SOURCES) $(FLOW_BUILD)/power_sources.toml
+
+flow-check-final: $(FLOW_BUILD)/11_final.sha1
+	FLOW_CHECK_DB=$(FLOW_BUILD)/11_final.odb $(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/check_floorplan_final.log flow/check_floorplan.tcl
+
 flow-congestion: $(FLOW_BUILD)/7_place.sha1
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/congestion.log flow/congestion.tcl
 
 flow-picture: $(FLOW_BUILD)/7_place.sha1
 	$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/picture.log flow/write_def.tcl
 	klayout -zz -r flow/picture.py -rd layout=$(FLOW_BUILD)/7_place.def -rd picture=$(FLOW_BUILD)/7_place.png
+
+flow-picture-final: $(FLOW_BUILD)/11_final.sha1
+	klayout -zz -r flow/picture.py -rd layout=$(FLOW_BUILD)/11_final.def -rd picture=$(FLOW_BUILD)/11_final.png -rd width=1200
 
 FORCE:

@@ -2,7 +2,7 @@
 # erbach_tbr.toml  Sign-off configuration of the flat A0 level
 # ----------------------------------------------------------------------------
 
-include = "signoff/erbach_tbr.limits.toml"
+include = ["signoff/erbach_tbr.limits.toml", "signoff/erbach_tbr.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -11,8 +11,8 @@ related_clocks = [["clk", "s_axi_aclk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/final/erbach_tbr.odb"
-gds   = "build/final/erbach_tbr.gds"
+odb   = "build/flow/11_final.odb"
+gds   = "build/flow/11_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
