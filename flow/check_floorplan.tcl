@@ -64,6 +64,17 @@ verdict [expr {$plan_util >= $low && $plan_util <= $high}] utilization \
     [format "%.2f %% of the core less the keep-out (window %.0f to %.0f %%), %.2f %% of the whole core; cells %.0f um2, macros %.0f um2" \
         [expr {100 * $plan_util}] [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $core_util}] $cell_area $macro_area]
 
+# Outline that the measured area gives at the planned utilization, with the
+# floorplan's aspect, die margin and keep-out
+set margin  $flow(die_margin)
+set needed  [expr {($cell_area + $macro_area) / $flow(utilization) + ($flow(keepout) - $margin) ** 2}]
+set a       $flow(aspect)
+set b       [expr {-2.0 * $margin * ($a + 1.0)}]
+set c       [expr {4.0 * $margin ** 2 - $needed}]
+set height  [expr {(-$b + sqrt($b ** 2 - 4.0 * $a * $c)) / (2.0 * $a)}]
+puts [format "INFO outline_at_plan        cells %.0f um2 and macros %.0f um2 at %.0f %% give a die of %.2f x %.2f um (%.0f um2)" \
+    $cell_area $macro_area [expr {100 * $flow(utilization)}] [expr {$a * $height}] $height [expr {$a * $height ** 2}]]
+
 # ============================================================================
 # Monitor keep-out
 # ============================================================================

@@ -35,6 +35,52 @@ proc net_state {} {
 
 extract
 report_stage_timing [report_file eco_timing_before.txt]
+report_clock_trees  [report_file clock_trees_routed.txt]
+
+# ============================================================================
+# Bus clock trim
+# ============================================================================
+
+# The tree stage matched the two trees on placement estimates, and routed
+# wires made the s_axi_aclk tree up to 0.65 ns later at slow. Delay stages
+# of its root chain are removed to match again on extracted parasitics. A
+# stage's share is its own cell delay, which leaves when it goes.
+proc mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins corners
+    return [dict map {corner time} $corners {expr {1e9 * $time}}]
+}
+
+proc stage_delay {inst corner} {
+    foreach pin {A X} {
+        set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+        dict set time $pin [dict get [::clock_arrival::at_vertex $vertex rise] s_axi_aclk $corner]
+    }
+    return [expr {1e9 * ([dict get $time X] - [dict get $time A])}]
+}
+
+set core_mean [mean_arrival clk]
+set bus_mean  [mean_arrival s_axi_aclk]
+set gap [dict map {corner time} $core_mean {expr {$time - [dict get $bus_mean $corner]}}]
+puts "tree gap on extracted parasitics: $gap"
+
+set stages [lsort -dictionary [lmap inst [$block getInsts] {
+    expr {[string match bus_clock_delay_* [$inst getName]] ? $inst : [continue]}
+}]]
+set removed {}
+set left $gap
+foreach inst $stages {
+    set after {}
+    foreach corner {slow fast} {
+        dict set after $corner [expr {[dict get $left $corner] + [stage_delay $inst $corner]}]
+    }
+    set worse [tcl::mathfunc::max {*}[lmap time [dict values $left] {expr {abs($time)}}]]
+    set better [tcl::mathfunc::max {*}[lmap time [dict values $after] {expr {abs($time)}}]]
+    if {$better < $worse - 0.005} {
+        lappend removed [$inst getName]
+        set left $after
+    }
+}
+puts "removing [llength $removed] bus clock stages, expected gap $left"
 
 set setup_miss 0
 set hold_miss 0
@@ -45,7 +91,7 @@ foreach corner {slow fast} {
 }
 set slew_miss  [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 
-if {$setup_miss || $hold_miss || $slew_miss} {
+if {$setup_miss || $hold_miss || $slew_miss || [llength $removed]} {
     set before [net_state]
 
     # Only new and resized cells may move
@@ -64,6 +110,7 @@ if {$setup_miss || $hold_miss || $slew_miss} {
     }
     global_route -start_incremental
 
+    if {[llength $removed]} { remove_buffers {*}$removed }
     repair_design -max_utilization [expr {100 * $flow(max_utilization)}]
     repair_timing -setup -setup_margin 0.0 -repair_tns 100 \
         -max_utilization [expr {100 * $flow(max_utilization)}]
@@ -105,3 +152,4 @@ if {$setup_miss || $hold_miss || $slew_miss} {
 save_stage 10_eco
 extract
 report_stage_timing [report_file eco_timing.txt]
+report_clock_trees  [report_file clock_trees_eco.txt]
