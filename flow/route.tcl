@@ -37,9 +37,15 @@ set route_arguments [list \
     -verbose 1]
 detailed_route {*}$route_arguments
 
-# Antennas left by the router get diodes and one more pass.
+write_db $flow(build)/10_route_unrepaired.odb
+
+# Antennas left by the router get diodes and one more pass. The diodes need
+# free sites, so the fill goes out and comes back around them.
 if {[check_antennas]} {
+    remove_fillers
     repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+    filler_placement $flow(fill_cells)
+    check_placement -verbose
     detailed_route {*}$route_arguments
 }
 check_antennas -report_file [report_file antennas_route.txt]
