@@ -14,6 +14,13 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
+# Verilog gives nets and instances one namespace, and the spare groups name
+# their tie nets after their tie cells.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
+}
+
 save_stage 11_final
 write_def     $flow(build)/11_final.def
 write_verilog $flow(build)/11_final.v
