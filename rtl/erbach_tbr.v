@@ -145,7 +145,10 @@ module erbach_tbr #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  tbr_reset_sync axi_reset_sync (
+  // The bus readies leave the reset one edge ahead of the domain
+  tbr_reset_sync #(
+    .EARLY (1)
+  ) axi_reset_sync (
     .clk           (s_axi_aclk),
     .reset_pin_n   (s_axi_aresetn),
     .test_mode     (test_mode),

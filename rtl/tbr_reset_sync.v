@@ -2,7 +2,9 @@
 // tbr_reset_sync.v  Reset synchronizer with scan bypass
 // ----------------------------------------------------------------------------
 
-module tbr_reset_sync (
+module tbr_reset_sync #(
+  parameter EARLY = 0
+) (
   input  wire clk,
   input  wire reset_pin_n,
   input  wire test_mode,
@@ -10,7 +12,7 @@ module tbr_reset_sync (
   output wire reset_n_early
 );
 
-  // Both stages sample the pin without an asynchronous clear, so the domain
+  // The stages sample the pin without an asynchronous clear, so the domain
   // reset asserts and releases just after a clock edge of its own domain.
   reg stage1;
   reg stage2;
@@ -20,11 +22,21 @@ module tbr_reset_sync (
     stage2 <= stage1;
   end
 
-  // Scan bypass keeps shifted values in the stages from resetting the chains
-  assign reset_n = test_mode ? reset_pin_n : stage2;
+  // An early release is taken from the second stage, so the first stage
+  // feeds only the second, and the domain reset then comes from a third.
+  generate
+    if (EARLY) begin : g_early
+      reg stage3;
 
-  // The domain reset one edge ahead, for ports that must be ready in the
-  // first cycle after the reset ends
-  assign reset_n_early = test_mode ? reset_pin_n : stage1;
+      always @(posedge clk)
+        stage3 <= stage2;
+
+      assign reset_n       = test_mode ? reset_pin_n : stage3;
+      assign reset_n_early = test_mode ? reset_pin_n : stage2;
+    end else begin : g_plain
+      assign reset_n       = test_mode ? reset_pin_n : stage2;
+      assign reset_n_early = reset_n;
+    end
+  endgenerate
 
 endmodule
