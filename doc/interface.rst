@@ -28,7 +28,9 @@ resets, ``scan_in``, ``scan_en`` and ``test_mode``.
 No port accepts a transfer while the logic behind it is in reset. Inputs
 presented during the reset are ignored, and the outputs hold their reset
 values. A port is usable from the first cycle after its domain's reset ends,
-which is the cycle after the second edge following the rising reset pin.
+which is the cycle after the second ``clk`` edge following the rising
+``rst_n``, or the third ``s_axi_aclk`` edge following the rising
+``s_axi_aresetn``.
 
 2 Ports
 =======

@@ -172,12 +172,16 @@ specification state the same figure.
 
 Each domain has its own active-low reset pin, ``rst_n`` for ``clk`` and
 ``s_axi_aresetn`` for ``s_axi_aclk``. ``tbr_reset_sync`` samples the pin with
-two flip-flops of the domain's clock that have no asynchronous clear, and the
-second stage drives the asynchronous clear of every flip-flop of the domain.
+flip-flops of the domain's clock that have no asynchronous clear, and the
+last stage drives the asynchronous clear of every flip-flop of the domain.
 Both assertion and release therefore happen just after a clock edge of the
-domain. The reset takes effect at the second edge after the pin falls and
-ends at the second edge after the pin rises. The clock must run while a reset
-is applied, and a reset pulse must span at least two edges of its clock.
+domain. The core synchronizer has two stages. The bus synchronizer has
+three, because the AXI readies load the second stage so that they are high
+in the first cycle after the reset ends, and the first stage must feed only
+the second. The core reset takes effect at the second edge after the pin
+falls and ends at the second edge after it rises, and the bus reset does
+both at the third edge. The clock must run while a reset is applied, and a
+reset pulse must span at least three edges of its clock.
 
 Because every register of a domain clears just after an edge, the cleared
 values reach the other domain and the SRAM inputs as ordinary transitions
