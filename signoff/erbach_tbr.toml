@@ -48,6 +48,26 @@ modes  = ["func"]
 reason = "reset pins, each sampled by the two-stage synchronizer of its domain"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]",
+          "s_axi_awprot", "s_axi_arprot"]
+reason = "the registers are 32-bit words at word addresses, and the slave ignores the protection type"
+
+[[allow]]
+what   = "unread_input"
+names  = ["scch0_order[1]", "scch0_order[2]", "scch1_order[1]", "scch1_order[2]"]
+reason = "the block acts only on the secondary-carrier activation order, which is carried by x_ord,3 (bit 0)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
