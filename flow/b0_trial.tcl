@@ -1,0 +1,770 @@
+# ----------------------------------------------------------------------------
+# b0_trial.tcl  B0 spare-cell edit on a copy of a database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
+
+set source_db [expr {[info exists ::env(B0_SOURCE)] ? $::env(B0_SOURCE) : "$flow(build)/11_final.odb"}]
+set output_dir $flow(build)/b0
+set output_db  $output_dir/12_b0.odb
+set report_txt $output_dir/b0_trial.txt
+
+if {![file exists $source_db]} {
+    error "source database $source_db does not exist"
+}
+if {[file normalize $source_db] eq [file normalize $output_db]} {
+    error "the trial would write over its source $source_db"
+}
+file mkdir $output_dir
+file delete -force $output_db $report_txt
+
+set ::clock_tree_built 1
+read_libraries
+read_db $source_db
+set block [ord::get_db_block]
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# Instance names carry escaped brackets, which the patterns below leave out.
+set instances {}
+foreach inst [$block getInsts] {
+    dict set instances [string map {\\ {}} [$inst getName]] $inst
+}
+
+proc find_instances {pattern} {
+    set found {}
+    dict for {name inst} $::instances {
+        if {[regexp -- $pattern $name]} { lappend found $name $inst }
+    }
+    return $found
+}
+
+# Synthesis names the tie cell of a register after it, so only instances
+# with a clock pin count.
+proc find_register {pattern} {
+    set found {}
+    foreach {name inst} [find_instances $pattern] {
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { lappend found $name $inst }
+    }
+    if {[llength $found] != 2} {
+        error "pattern $pattern matches [expr {[llength $found] / 2}] registers, expected exactly one: [dict keys $found]"
+    }
+    return [lindex $found 1]
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc driver {net} {
+    set drivers [lmap iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set iterm
+    }]
+    if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+        error "net [$net getName] has [llength $drivers] instance drivers and [llength [$net getBTerms]] ports"
+    }
+    return [lindex $drivers 0]
+}
+
+# Loads other than scan inputs, which stay with the register that feeds the
+# chain.
+proc functional_loads {net} {
+    if {[llength [$net getBTerms]]} {
+        error "net [$net getName] reaches a port"
+    }
+    lmap iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+        set iterm
+    }
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc half_perimeter {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+# ============================================================================
+# Cell functions from Liberty
+# ============================================================================
+
+# Functions are the same at every corner, so the slow library serves.
+set functions {}
+set library [open $flow(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell ""
+set pin ""
+while {[gets $library line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} continue
+    if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} continue
+    if {[regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
+        dict set functions $cell $pin $function
+    }
+}
+close $library
+
+# Output of a combinational master for a dict of input values. A register's
+# output (IQ) is no function of its pins.
+proc apply_function {master pin values} {
+    if {![dict exists $::functions $master $pin]} {
+        error "Liberty holds no function for $master/$pin"
+    }
+    set function [dict get $::functions $master $pin]
+    if {[regexp {IQ} $function]} {
+        error "$master/$pin is a register output"
+    }
+    set expression [string map {* & + |} [regsub -all {[A-Za-z_]\w*} $function {[dict get $values &]}]]
+    return [expr "($expression) ? 1 : 0"]
+}
+
+proc function_inputs {master pin} {
+    regexp -all -inline {[A-Za-z_]\w*} [dict get $::functions $master $pin]
+}
+
+# Value of a net from the values of the leaf nets of its cone
+proc evaluate {net leaves {depth 0}} {
+    set name [$net getName]
+    if {[dict exists $leaves $name]} { return [dict get $leaves $name] }
+    if {$depth > 24} { error "cone too deep at net $name" }
+    set out [driver $net]
+    set inst [$out getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$out getMTerm] getName]
+    set values {}
+    foreach input [lsort -unique [function_inputs $master $pin]] {
+        dict set values $input [evaluate [pin_net $inst $input] $leaves [expr {$depth + 1}]]
+    }
+    return [apply_function $master $pin $values]
+}
+
+# ============================================================================
+# Change 1 taps: fetch priority per bank
+# ============================================================================
+
+set occupancy_high [find_register {^arbiter\.u_buffer\.fetch_occupancy_q\[3\]\$_}]
+set occupancy_mid  [find_register {^arbiter\.u_buffer\.fetch_occupancy_q\[2\]\$_}]
+
+set banks {arbiter.u_bank0 arbiter.u_bank1}
+foreach bank $banks {
+    set prefix [string map {. \\.} $bank]
+    set fetch_request($bank) [find_register "^${prefix}\\.fetch_req_q\\\$_"]
+    set comb_request($bank)  [find_register "^${prefix}\\.comb_req_q\\\$_"]
+    set comb_loads($bank) [functional_loads [pin_net $comb_request($bank) Q]]
+    if {![llength $comb_loads($bank)]} {
+        error "$bank comb_req_q drives no logic"
+    }
+}
+
+# ============================================================================
+# Change 2 taps: format select
+# ============================================================================
+
+set format_select [find_register {^dpcch\.dual_format\$_}]
+set format_pin    [$format_select findITerm D]
+set format_next   [pin_net $format_select D]
+
+set record_flops {}
+foreach index {0 1 2 3} {
+    lappend record_flops [find_register "^dpcch\\.record_secondary_active\\\[$index\\\]\\\$_"]
+}
+set pointer_flops {}
+foreach index {0 1} {
+    lappend pointer_flops [find_register "^dpcch\\.record_read_pointer\\\[$index\\\]\\\$_"]
+}
+
+# The kept net loses its name when the floorplan removes synthesis buffers,
+# while its mux stays with an unloaded output. It is then the only unloaded
+# net in the fan-out of the record registers.
+set kept [$block findNet dpcch.head_secondary_active]
+if {$kept ne "NULL"} {
+    set head_active $kept
+} else {
+    set frontier [lmap flop $record_flops {pin_net $flop Q}]
+    set seen {}
+    set unloaded {}
+    for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+        set next {}
+        foreach net $frontier {
+            if {[dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            set loads [lmap iterm [$net getITerms] {
+                if {[$iterm getIoType] ne "INPUT"} continue
+                set iterm
+            }]
+            if {![llength $loads] && ![llength [$net getBTerms]]} {
+                lappend unloaded $net
+            }
+            foreach iterm $loads {
+                set inst [$iterm getInst]
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+                    set master [[$inst getMaster] getName]
+                    set pin [[$out getMTerm] getName]
+                    if {![dict exists $functions $master $pin]} continue
+                    if {[regexp {IQ} [dict get $functions $master $pin]]} continue
+                    lappend next [$out getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    if {[llength $unloaded] != 1} {
+        error "found [llength $unloaded] unloaded nets behind dpcch.record_secondary_active, expected exactly one: [lmap net $unloaded {$net getName}]"
+    }
+    set head_active [lindex $unloaded 0]
+}
+
+# The tap must be record_secondary_active[record_read_pointer] for every
+# value of the registers.
+set head_cases 0
+for {set word 0} {$word < 64} {incr word} {
+    set leaves {}
+    foreach flop $record_flops bit {0 1 2 3} {
+        dict set leaves [[pin_net $flop Q] getName] [expr {($word >> $bit) & 1}]
+    }
+    set pointer [expr {($word >> 4) & 3}]
+    foreach flop $pointer_flops bit {0 1} {
+        dict set leaves [[pin_net $flop Q] getName] [expr {($pointer >> $bit) & 1}]
+    }
+    if {[evaluate $head_active $leaves] != (($word >> $pointer) & 1)} {
+        error "net [$head_active getName] is not the head record's secondary_active (registers $word)"
+    }
+    incr head_cases
+}
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# A spare is free while every input sits on its own group's tie nets and
+# its output is open.
+set free {}
+foreach {name inst} [find_instances {^spare_\d+_(inverter|nand|nor|mux|xor)$}] {
+    regexp {^spare_(\d+)_(\w+)$} $name -> group role
+    set unused 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set net [$iterm getNet]
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            if {$net ne "NULL"} { set unused 0 }
+        } elseif {$net eq "NULL" || [$net getName] ni [list spare_${group}_low spare_${group}_high]} {
+            set unused 0
+        }
+    }
+    if {$unused} { dict lappend free $role $inst }
+}
+foreach role {nor nand mux} {
+    if {![dict exists $free $role]} { error "no free spare of kind $role" }
+}
+
+# The spare with the least summed distance to the points it will connect
+proc take_spare {role points} {
+    set best ""
+    foreach inst [dict get $::free $role] {
+        set cost 0.0
+        foreach point $points { set cost [expr {$cost + [distance [centre $inst] $point]}] }
+        if {$best eq "" || $cost < $best_cost} {
+            set best $inst
+            set best_cost $cost
+        }
+    }
+    if {$best eq ""} { error "no free spare of kind $role left" }
+    dict set ::free $role [lsearch -all -inline -not -exact [dict get $::free $role] $best]
+    return $best
+}
+
+# The NOR goes beside its NAND, so that the long run from the fetch buffer
+# to the bank is driven by the occupancy registers and not by a spare of the
+# smallest size. With the NOR beside the buffer its output slew reached
+# 1.9 ns.
+foreach bank $banks {
+    set points [list [centre $comb_request($bank)]]
+    foreach iterm $comb_loads($bank) { lappend points [centre [$iterm getInst]] }
+    set spare($bank,mux)  [take_spare mux $points]
+    set spare($bank,nand) [take_spare nand [list [centre $fetch_request($bank)] [centre $spare($bank,mux)]]]
+    set spare($bank,nor)  [take_spare nor [list [centre $spare($bank,nand)]]]
+}
+
+# The old D net is tapped where the D pin sat, so the register counts twice.
+set spare(format,mux) [take_spare mux [list [centre [[driver $head_active] getInst]] [centre $format_select] [centre $format_select]]]
+
+# The mux's A0 stays on its group's tie-low and gives the forced 0.
+foreach key [list {*}[lmap bank $banks {string cat $bank,mux}] format,mux] {
+    set inst $spare($key)
+    regexp {^spare_(\d+)_} [$inst getName] -> group
+    if {[[pin_net $inst A0] getName] ne "spare_${group}_low"} {
+        error "[$inst getName]/A0 is not on spare_${group}_low"
+    }
+}
+
+# ============================================================================
+# Patch function
+# ============================================================================
+
+# Change 1: priority = NOR(occupancy[3], occupancy[2]) is occupancy < 4 for
+# 0 to 8. release = NAND(fetch_req_q, priority). The mux passes comb_req_q
+# while release is high and the tie-low otherwise, so the combining request
+# drops and the fetch takes the grant. grant_fetch and grant_comb then follow
+# the B0 rule, and rr_state_q updates from them as in A0.
+set grant_cases 0
+foreach bank $banks {
+    set nor  [[$spare($bank,nor) getMaster] getName]
+    set nand [[$spare($bank,nand) getMaster] getName]
+    set mux  [[$spare($bank,mux) getMaster] getName]
+    for {set occupancy 0} {$occupancy <= 8} {incr occupancy} {
+        foreach fetch {0 1} {
+            foreach comb {0 1} {
+                foreach rr {0 1} {
+                    set priority [apply_function $nor Y [dict create A [expr {($occupancy >> 3) & 1}] B [expr {($occupancy >> 2) & 1}]]]
+                    set release  [apply_function $nand Y [dict create A $fetch B $priority]]
+                    set comb_b0  [apply_function $mux X [dict create A0 0 A1 $comb S $release]]
+                    set grant_fetch [expr {$fetch && (!$comb_b0 || $rr)}]
+                    set grant_comb  [expr {$comb_b0 && !$grant_fetch}]
+                    set rule_fetch  [expr {$fetch && (!$comb || $rr || $occupancy < 4)}]
+                    set rule_comb   [expr {$comb && !$rule_fetch}]
+                    if {$grant_fetch != $rule_fetch || $grant_comb != $rule_comb} {
+                        error "$bank patch breaks the grant rule at occupancy $occupancy fetch $fetch comb $comb rr $rr"
+                    }
+                    incr grant_cases
+                }
+            }
+        }
+    }
+}
+
+# Change 2: dual_format D = MUX(S head_secondary_active, A1 old D, A0 tie-low)
+set format_cases 0
+set mux [[$spare(format,mux) getMaster] getName]
+foreach enable {0 1} {
+    foreach active {0 1} {
+        set next [apply_function $mux X [dict create A0 0 A1 $enable S $active]]
+        if {$next != ($enable && $active)} {
+            error "format patch gives $next for secondary_enable $enable head_secondary_active $active"
+        }
+        incr format_cases
+    }
+}
+
+# ============================================================================
+# Source state
+# ============================================================================
+
+set routed_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { incr routed_nets }
+}
+set_routing_layers -signal [join $flow(signal_layers) -]
+foreach {layer adjustment} $flow(route_layer_adjust) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {$routed_nets} {
+    set route_mode detailed
+} elseif {[grt::have_routes]} {
+    set route_mode incremental_global
+} else {
+    set route_mode global
+}
+
+# Slack at the pins that the edit moves, before and after, on placement
+# estimates, which the edit leaves alone.
+read_constraints
+estimate_parasitics -placement
+set timed_pins [list $occupancy_high Q $occupancy_mid Q]
+foreach bank $banks {
+    lappend timed_pins $fetch_request($bank) Q $comb_request($bank) Q
+    foreach iterm $comb_loads($bank) { lappend timed_pins [$iterm getInst] [[$iterm getMTerm] getName] }
+}
+set head_driver [driver $head_active]
+set format_driver [driver $format_next]
+lappend timed_pins [$head_driver getInst] [[$head_driver getMTerm] getName]
+lappend timed_pins [$format_driver getInst] [[$format_driver getMTerm] getName] $format_select D
+
+proc pin_slacks {pins} {
+    lmap {inst pin} $pins {
+        set sta_pin [get_pins -quiet [$inst getName]/$pin]
+        if {[llength $sta_pin] != 1} { error "timing finds no pin [$inst getName]/$pin" }
+        list [get_property $sta_pin slack_max] [get_property $sta_pin slack_min]
+    }
+}
+set slack_before [pin_slacks $timed_pins]
+
+# Edits between these two commands reach the global router through its
+# database callbacks.
+if {$route_mode ne "global"} {
+    global_route -start_incremental
+}
+
+# ============================================================================
+# Rewiring
+# ============================================================================
+
+set changes {}
+set touched {}
+
+proc rewire {iterm net} {
+    set old [$iterm getNet]
+    set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        dict set ::touched $old_name $old
+    }
+    $iterm connect $net
+    dict set ::touched [$net getName] $net
+    lappend ::changes [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $old_name [$net getName]]
+}
+
+proc new_net {name} {
+    if {[[ord::get_db_block] findNet $name] ne "NULL"} { error "net $name exists already" }
+    odb::dbNet_create [ord::get_db_block] $name
+}
+
+# Spare gates are dont_touch. The flag comes off for the edit and goes back
+# on, so that later repair leaves the B0 cells alone.
+foreach name [array names spare] { $spare($name) setDoNotTouch 0 }
+
+foreach bank $banks {
+    set label [string map {u_ {}} [lindex [split $bank .] end]]
+    set priority [new_net b0_${label}_fetch_priority]
+    set release  [new_net b0_${label}_comb_release]
+    set comb_b0  [new_net b0_${label}_comb_req]
+
+    rewire [$spare($bank,nor) findITerm A] [pin_net $occupancy_high Q]
+    rewire [$spare($bank,nor) findITerm B] [pin_net $occupancy_mid Q]
+    rewire [$spare($bank,nor) findITerm Y] $priority
+
+    rewire [$spare($bank,nand) findITerm A] [pin_net $fetch_request($bank) Q]
+    rewire [$spare($bank,nand) findITerm B] $priority
+    rewire [$spare($bank,nand) findITerm Y] $release
+
+    rewire [$spare($bank,mux) findITerm S]  $release
+    rewire [$spare($bank,mux) findITerm A1] [pin_net $comb_request($bank) Q]
+    rewire [$spare($bank,mux) findITerm X]  $comb_b0
+    foreach iterm $comb_loads($bank) { rewire $iterm $comb_b0 }
+
+    set new_nets($bank) [list $priority $release $comb_b0]
+}
+
+set format_b0 [new_net b0_dual_format_next]
+rewire [$spare(format,mux) findITerm S]  $head_active
+rewire [$spare(format,mux) findITerm A1] $format_next
+rewire [$spare(format,mux) findITerm X]  $format_b0
+rewire $format_pin $format_b0
+set new_nets(format) [list $format_b0]
+
+foreach name [array names spare] { $spare($name) setDoNotTouch 1 }
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route_log ""
+set route_complete 1
+switch $route_mode {
+    detailed {
+        dict for {name net} $touched {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $output_dir/congestion.rpt
+        detailed_route \
+            -droute_end_iter      $flow(route_end_iteration) \
+            -output_drc           $output_dir/route_drc.rpt \
+            -drc_report_iter_step 10 \
+            -verbose 1
+        if {[file exists $output_dir/route_drc.rpt]} {
+            set drc_file [open $output_dir/route_drc.rpt]
+            set drc_count "[regexp -all -line {^\s*violation type} [read $drc_file]] DRC violations in the block"
+            close $drc_file
+        } else {
+            set drc_count "no DRC report written"
+        }
+        set antenna_nets [check_antennas -report_file $output_dir/antennas.txt]
+        set route_complete [design_is_routed]
+        set open_nets [expr {$route_complete ? "all nets routed" : "UNROUTED NETS REMAIN"}]
+        set route_log "detailed route of the touched nets, $drc_count, $antenna_nets nets with antenna violations, $open_nets"
+        set length_kind "detailed-route length"
+    }
+    incremental_global {
+        global_route -end_incremental -allow_congestion \
+            -congestion_report_file $output_dir/congestion.rpt
+        set route_log "incremental global route of the touched nets, no detailed routes in the source"
+        set length_kind "global-route length"
+    }
+    global {
+        global_route -allow_congestion \
+            -congestion_iterations  $flow(congestion_iterations) \
+            -congestion_report_file $output_dir/congestion.rpt
+        set route_log "global route of the whole block, the source holds neither detailed nor global routes"
+        set length_kind "global-route length"
+    }
+}
+
+# Lengths of the nets that gained or lost pins. The router's own call takes
+# the database nets, whose escaped names get_nets would not find.
+set length_file $output_dir/wire_length.txt
+grt::create_wl_report_file $length_file 0
+set detailed [expr {$route_mode eq "detailed"}]
+dict for {name net} $touched {
+    grt::report_net_wire_length $net [expr {!$detailed}] $detailed 0 $length_file
+}
+set routed_length {}
+set lengths [open $length_file]
+while {[gets $lengths line] >= 0} {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[llength $fields] >= 3 && [dict exists $touched [lindex $fields 1]] && [string is double [lindex $fields 2]]} {
+        dict set routed_length [lindex $fields 1] [format "%s %.1f um" [string trimright [lindex $fields 0] :] [lindex $fields 2]]
+    }
+}
+close $lengths
+set unmeasured {}
+foreach name [dict keys $touched] {
+    if {![dict exists $routed_length $name]} {
+        dict set routed_length $name "NO ROUTE REPORTED"
+        lappend unmeasured $name
+    }
+}
+
+estimate_parasitics -placement
+set slack_after [pin_slacks $timed_pins]
+if {$route_mode eq "detailed"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $flow(platform)/rcx_patterns.rules
+    set routed_basis "parasitics extracted from the detailed route"
+} else {
+    estimate_parasitics -global_routing
+    set routed_basis "global-route parasitics"
+}
+set slack_routed [pin_slacks $timed_pins]
+
+set spare_pins {}
+foreach name [lsort [array names spare]] {
+    set inst $spare($name)
+    set out [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+    set sta_pin [get_pins [$inst getName]/$out]
+    lappend spare_pins [list [$inst getName]/$out [get_property $sta_pin slack_max] \
+        [get_property $sta_pin slack_min] [get_property $sta_pin slew_max]]
+}
+
+global_connect
+write_db $output_db
+
+# ============================================================================
+# Comparison with the source
+# ============================================================================
+
+# Both files are read again, so the comparison sees what was saved.
+proc snapshot {path} {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $path
+    set cells {}
+    set pins {}
+    foreach inst [[[$db getChip] getBlock] getInsts] {
+        set name [$inst getName]
+        dict set cells $name [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            dict set pins "$name/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+    }
+    odb::dbDatabase_destroy $db
+    list $cells $pins
+}
+
+lassign [snapshot $source_db] source_cells source_pins
+lassign [snapshot $output_db] copy_cells copy_pins
+
+set cell_differences {}
+dict for {name cell} $source_cells {
+    if {![dict exists $copy_cells $name]} {
+        lappend cell_differences "$name missing in the copy"
+    } elseif {[dict get $copy_cells $name] ne $cell} {
+        lappend cell_differences "$name $cell -> [dict get $copy_cells $name]"
+    }
+}
+dict for {name cell} $copy_cells {
+    if {![dict exists $source_cells $name]} { lappend cell_differences "$name added in the copy" }
+}
+
+set pin_differences {}
+dict for {pin net} $source_pins {
+    if {[dict get $copy_pins $pin] ne $net} {
+        lappend pin_differences [list $pin $net [dict get $copy_pins $pin]]
+    }
+}
+set planned [lsort [lmap change $changes {
+    lassign $change inst pin old new
+    list $inst/$pin $old $new
+}]]
+set unplanned [expr {[lsort $pin_differences] ne $planned}]
+
+# ============================================================================
+# Report
+# ============================================================================
+
+proc spare_lines {channel inst reads drives} {
+    lassign [centre $inst] x y
+    puts $channel [format "  %-18s %-15s centre (%8.2f, %8.2f) um" [$inst getName] [[$inst getMaster] getName] $x $y]
+    foreach {kind items} [list reads $reads drives $drives] {
+        foreach item $items {
+            lassign $item label point
+            puts $channel [format "      %-6s %-58s %8.1f um" $kind $label [distance [centre $inst] $point]]
+        }
+    }
+}
+
+proc net_lines {channel nets} {
+    foreach net $nets {
+        set name [$net getName]
+        puts $channel [format "  %-44s pins %2d  HPWL %8.1f um  routed %s" [string map {\\ {}} $name] \
+            [llength [$net getITerms]] [half_perimeter $net] [dict get $::routed_length $name]]
+    }
+}
+
+proc register_point {inst} { list [string map {\\ {}} [$inst getName]] [centre $inst] }
+
+# Register behind a net, through buffers
+proc source_register {net} {
+    set inst [[driver $net] getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"
+        && [dict exists $::functions $master X] && [dict get $::functions $master X] eq "A"} {
+        return [source_register [pin_net $inst A]]
+    }
+    return $inst
+}
+proc pin_point {iterm} {
+    list "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" [centre [$iterm getInst]]
+}
+
+set report [open $report_txt w]
+puts $report "# Generated by flow/b0_trial.tcl from [file normalize $source_db]"
+puts $report "# Distances are Manhattan between cell centres. HPWL is from cell centres."
+puts $report ""
+puts $report [format "%-22s %s" source [file normalize $source_db]]
+puts $report [format "%-22s %s" copy [file normalize $output_db]]
+puts $report [format "%-22s %s" routing $route_log]
+puts $report [format "%-22s %s" "net length" "$length_kind as the router reports it (grt global, drt detailed)"]
+puts $report [format "%-22s %d of 64 register values give record_secondary_active\[record_read_pointer\] on %s" \
+    "kept net check" $head_cases [$head_active getName]]
+puts $report [format "%-22s %d cases of occupancy 0 to 8, fetch, comb and rr match the B0 grant rule" "grant check" $grant_cases]
+puts $report [format "%-22s %d cases match secondary_enable & head_secondary_active" "format check" $format_cases]
+set groups [lsort -unique [lmap name [array names spare] {regsub {_[a-z]+$} [$spare($name) getName] {}}]]
+set kinds [lmap role {nor nand mux} {
+    set count [llength [lsearch -all -glob [array names spare] *,$role]]
+    string cat "$count $role"
+}]
+puts $report [format "%-22s %d cells (%s) from %d groups, left free: %s" "spare cells used" \
+    [array size spare] [join $kinds ", "] [llength $groups] \
+    [join [lmap role {inverter nand nor mux xor} {
+        string cat [expr {[dict exists $free $role] ? [llength [dict get $free $role]] : 0}] " $role"
+    }] ", "]]
+puts $report ""
+
+foreach bank $banks {
+    set mux_drives [lmap iterm $comb_loads($bank) {pin_point $iterm}]
+    puts $report "== Change 1, $bank: fetch priority below occupancy 4"
+    puts $report "  mapping: priority = NOR2(A occupancy\[3\], B occupancy\[2\])  (occupancy < 4 for 0 to 8)"
+    puts $report "           release  = NAND2(A fetch_req_q, B priority)"
+    puts $report "           comb_req = MUX2(S release, A1 comb_req_q, A0 tie-low) replaces comb_req_q at its [llength $comb_loads($bank)] logic loads"
+    puts $report "           grant_fetch = fetch_req_q & (!comb_req_q | rr_state_q | occupancy < 4)"
+    puts $report "  spare cells:"
+    spare_lines $report $spare($bank,nor) [list [register_point $occupancy_high] [register_point $occupancy_mid]] \
+        [list [list "[$spare($bank,nand) getName]/B" [centre $spare($bank,nand)]]]
+    spare_lines $report $spare($bank,nand) [list [register_point $fetch_request($bank)]] \
+        [list [list "[$spare($bank,mux) getName]/S" [centre $spare($bank,mux)]]]
+    spare_lines $report $spare($bank,mux) [list [register_point $comb_request($bank)]] $mux_drives
+    puts $report "  nets:"
+    net_lines $report [list {*}$new_nets($bank) [pin_net $occupancy_high Q] [pin_net $occupancy_mid Q] \
+        [pin_net $fetch_request($bank) Q] [pin_net $comb_request($bank) Q]]
+    puts $report ""
+}
+
+puts $report "== Change 2, dpcch: single-carrier format while the secondary carrier is deactivated"
+puts $report "  mapping: dual_format D = MUX2(S head_secondary_active, A1 [$format_next getName], A0 tie-low)"
+puts $report "           = secondary_enable & head_secondary_active"
+puts $report "  head_secondary_active is net [$head_active getName], driven by [[[driver $head_active] getInst] getName]"
+puts $report "  spare cells:"
+set format_reads [list [list "[[[driver $head_active] getInst] getName] (head_secondary_active)" [centre [[driver $head_active] getInst]]]]
+foreach flop [concat $record_flops $pointer_flops] { lappend format_reads [register_point $flop] }
+set enable_register [source_register $format_next]
+if {[[driver $format_next] getInst] ne $enable_register} {
+    lappend format_reads [list "[[[driver $format_next] getInst] getName] (driver of [$format_next getName])" \
+        [centre [[driver $format_next] getInst]]]
+}
+lappend format_reads [register_point $enable_register]
+spare_lines $report $spare(format,mux) $format_reads [list [pin_point $format_pin]]
+puts $report "  nets:"
+net_lines $report [list {*}$new_nets(format) $head_active $format_next]
+puts $report ""
+
+set used_ties {}
+dict for {name net} $touched {
+    if {[regexp {^spare_\d+_(low|high)$} $name]} { lappend used_ties $net }
+}
+puts $report "== Tie nets that lost pins"
+net_lines $report $used_ties
+puts $report ""
+
+puts $report "== Timing, worst slack over the slow and fast corners (ns)"
+puts $report "  Outputs of the tapped registers and gates, and the pins moved to a new driver. A0 and B0"
+puts $report "  use placement estimates, routed uses $routed_basis of the copy."
+puts $report [format "  %-52s %8s %8s %8s   %8s %8s %8s" pin "setup A0" "B0" routed "hold A0" "B0" routed]
+foreach {inst pin} $timed_pins before $slack_before after $slack_after routed $slack_routed {
+    puts $report [format "  %-52s %8.3f %8.3f %8.3f   %8.3f %8.3f %8.3f" [string map {\\ {}} [$inst getName]]/$pin \
+        [lindex $before 0] [lindex $after 0] [lindex $routed 0] [lindex $before 1] [lindex $after 1] [lindex $routed 1]]
+}
+puts $report ""
+puts $report "  Spare outputs on $routed_basis:"
+puts $report [format "  %-40s %8s %8s %8s" pin setup hold "slew max"]
+foreach line $spare_pins {
+    lassign $line pin setup hold slew
+    puts $report [format "  %-40s %8.3f %8.3f %8.3f" $pin $setup $hold $slew]
+}
+puts $report ""
+
+puts $report "== Comparison of the copy with the source"
+puts $report [format "  instances          source %d  copy %d" [dict size $source_cells] [dict size $copy_cells]]
+puts $report [format "  master, location, orientation or status differs: %d" [llength $cell_differences]]
+foreach line $cell_differences { puts $report "    $line" }
+puts $report [format "  pin connections changed: %d (planned %d, %s)" [llength $pin_differences] [llength $planned] \
+    [expr {$unplanned ? "DIFFERENT FROM PLAN" : "as planned"}]]
+foreach difference [lsort $pin_differences] {
+    lassign $difference pin old new
+    puts $report [format "    %-62s %-36s -> %s" [string map {\\ {}} $pin] [string map {\\ {}} $old] $new]
+}
+close $report
+
+if {[llength $cell_differences] || $unplanned} {
+    error "the copy differs from the source beyond the planned rewiring, see $report_txt"
+}
+if {[llength $unmeasured]} {
+    error "the router reports no length for nets $unmeasured, see $report_txt"
+}
+if {!$route_complete} {
+    error "the detailed route of the copy left unrouted nets, see $report_txt"
+}
+puts "B0 trial written to $report_txt and $output_db"

@@ -1,0 +1,234 @@
+..
+   ----------------------------------------------------------------------------
+   b0_spare_trial.rst  Trial of the B0 spare-cell edit
+   ----------------------------------------------------------------------------
+
+=====================
+B0 spare-cell trial
+=====================
+
+1 Run
+=====
+
+Run b0-trial-cts applies both B0 changes of the specification (section 9) to
+a copy of the clock-tree database of run trial-p5-cts
+(``build/flow_p5/8_cts.odb``, P = 5, commit 66dc414). That database is
+placed and holds the spare groups and both clock trees, but it is not
+routed. The routed A0 database on which the specification asks for the
+trial does not exist yet, so this run shows the choice of cells, the
+distances and global-route lengths, and not the detailed-route result.
+
+The stage is ``flow/b0_trial.tcl``, run by the make target
+``flow-b0-trial`` on 4 threads:
+
+.. code-block:: text
+
+   make -f flow/flow.mk -f flow/b0.mk flow-b0-trial FLOW_BUILD=build/b0dev \
+        B0_SOURCE=build/flow_p5/8_cts.odb
+
+The script reads the source, rewires spare cells in memory, routes the copy
+and writes ``b0/12_b0.odb`` and ``b0/b0_trial.txt`` under ``FLOW_BUILD``.
+The source holds neither detailed nor global routes, so the whole copy was
+globally routed with the settings of ``grt.tcl`` and ended with congestion
+(GRT-0115), as the source's own global-route trial did. The run took about
+10 minutes, most of it in global route.
+
+Run b0-trial-grt applies the same script to a globally routed database
+(``9_grt.odb``) of the floorplan under test with 140 um channels and a
+200 um column gap. It exercised the incremental global route of the touched
+nets. Sections 2 to 5 give the figures of b0-trial-cts, and the table below
+compares the two runs (setup on global-route parasitics).
+
+=============================== ================ ================
+Figure                          b0-trial-cts     b0-trial-grt
+=============================== ================ ================
+Source stage                    8_cts            9_grt
+Routing of the copy             global, whole    incremental
+Instances, source and copy      69,706           72,010
+Instances differing             0                0
+Pin connections changed         28               28
+Occupancy nets, global route    1,051, 1,094 um  886, 886 um
+Setup at bank 0 grant load      -1.205 ns        -0.472 ns
+Setup at bank 1 grant load      -1.357 ns        -0.415 ns
+Setup at ``dual_format`` D      +4.879 ns        +4.571 ns
+=============================== ================ ================
+
+2 Edit
+======
+
+The taps are found by register name and by following nets. The kept net
+``head_secondary_active`` has lost its name (section 6), so the script takes
+the only unloaded net behind the four ``record_secondary_active`` registers
+and checks, for all 64 register values, that it equals
+``record_secondary_active[record_read_pointer]``.
+
+Change 1 drops the bank's combining request while the fetch has priority,
+so that the unchanged grant logic gives the read slot to the fetch:
+
+.. code-block:: text
+
+   priority = NOR2(occupancy[3], occupancy[2])          occupancy < 4 for 0 to 8
+   release  = NAND2(fetch_req_q, priority)
+   comb_req = MUX2(S release, A1 comb_req_q, A0 tie-low)
+   grant_fetch = fetch_req_q & (!comb_req_q | rr_state_q | occupancy < 4)
+
+The MUX output replaces ``comb_req_q`` at its three logic loads in each bank.
+The scan input fed by ``comb_req_q`` stays on the register. Change 2 puts a
+MUX in front of the ``dual_format`` D pin, with ``head_secondary_active`` on
+S, the old D net (``secondary_enable``) on A1 and the group's tie-low on A0,
+so that D is ``secondary_enable & head_secondary_active``. The script
+evaluates both mappings with the Liberty functions of the chosen masters:
+144 grant cases (occupancy 0 to 8, fetch, combining and round-robin state)
+and 4 format cases match the rules.
+
+Each spare is the free one of its kind with the least summed distance to
+the points it connects. The NOR is taken beside its NAND, so the long run
+from the fetch buffer is driven by the occupancy registers. With the NOR
+beside the fetch buffer instead, tried on placement estimates, its output
+slew was 1.9 ns and setup 0.6 to 0.8 ns worse.
+
+The cells used are listed below (centre coordinates in um).
+
+============ ================ ============== ======================
+Change       Cell             Master         Centre
+============ ================ ============== ======================
+1, bank 0    spare_304_nor    sg13g2_nor2_1  1341.60, 1816.29
+1, bank 0    spare_304_nand   sg13g2_nand2_1 1339.68, 1816.29
+1, bank 0    spare_304_mux    sg13g2_mux2_1  1344.96, 1816.29
+1, bank 1    spare_310_nor    sg13g2_nor2_1  1447.68, 1816.29
+1, bank 1    spare_310_nand   sg13g2_nand2_1 1445.76, 1816.29
+1, bank 1    spare_316_mux    sg13g2_mux2_1  1541.28, 1812.51
+2            spare_28_mux     sg13g2_mux2_1  1598.40, 51.03
+============ ================ ============== ======================
+
+Seven cells from four groups are used, and 369 MUX2, 370 NAND2 and 370 NOR2
+spares stay free.
+
+3 Distances and wire lengths
+============================
+
+Distances are Manhattan between cell centres. Lengths are the global
+route of the copy, with the half-perimeter from cell centres beside them.
+
+============================== ===================================== =========
+Spare cell                     Reads or drives                       Distance
+============================== ===================================== =========
+spare_304_nor                  fetch_occupancy_q[3], [2]             938, 951
+spare_304_nand                 u_bank0.fetch_req_q                   62
+spare_304_mux                  u_bank0.comb_req_q                    50
+spare_304_mux                  three grant loads                     63 to 70
+spare_310_nor                  fetch_occupancy_q[3], [2]             832, 845
+spare_310_nand                 u_bank1.fetch_req_q                   42
+spare_316_mux                  u_bank1.comb_req_q, NAND output       62, 99
+spare_316_mux                  three grant loads                     55 to 64
+spare_28_mux                   head_secondary_active mux             273
+spare_28_mux                   axil.secondary_enable register        1,242
+spare_28_mux                   dual_format D                         13
+============================== ===================================== =========
+
+The nets that gained or lost pins have these lengths (um).
+
+================================= ======= ============
+Net                               HPWL    Global route
+================================= ======= ============
+arbiter.occupancy[3]              949     1,051
+arbiter.occupancy[2]              1,004   1,094
+b0_bank0_fetch_priority           2       14
+b0_bank0_comb_release             5       0
+b0_bank0_comb_req                 72      86
+b0_bank1_fetch_priority           2       14
+b0_bank1_comb_release             99      115
+b0_bank1_comb_req                 77      122
+arbiter.u_bank0.fetch_req_q       113     173
+arbiter.u_bank1.fetch_req_q       158     259
+head_secondary_active (_023877_)  273     281
+b0_dual_format_next               13      29
+================================= ======= ============
+
+The old D net of ``dual_format`` (1,159 um from its buffer) keeps its
+length, because the MUX stands where the D pin took it.
+
+4 Timing
+========
+
+The worst slack through each moved pin is listed below (ns, worst of the
+slow and fast corners). A0 and B0 use placement estimates on the same
+placement. The routed columns use the global route of the copy.
+
+====================================== ======== ======== ========== ==============
+Pin                                    A0 setup B0 setup B0 routed  B0 hold routed
+====================================== ======== ======== ========== ==============
+fetch_occupancy_q[3] Q                 5.200    -0.684   -1.328      0.562
+u_bank0 grant load ``_097732_/B``      0.989    -0.628   -1.205      0.402
+u_bank0.comb_req_q Q                   0.989    0.639    0.119       0.195
+u_bank1 grant load ``_097721_/B``      1.103    -0.715   -1.357      0.416
+u_bank1.comb_req_q Q                   1.103    0.729    0.142       0.201
+dpcch.dual_format D                    5.991    5.793    4.879       0.477
+====================================== ======== ======== ========== ==============
+
+Change 2 has more than 4.8 ns to spare. Change 1 misses setup by 1.2 ns
+(bank 0) and 1.36 ns (bank 1) on global-route parasitics. The path starts at
+the fetch buffer's occupancy registers, crosses 830 to 950 um to the banks,
+and passes NOR2, NAND2 and MUX2 before the grant logic. The MUX alone takes
+about 0.35 ns from the ``comb_req_q`` paths, which had about 1 ns in A0.
+Hold is positive on every pin.
+
+5 Comparison with the source
+============================
+
+Both files were read again after the copy was written.
+
+===================================================== ======== ========
+Figure                                                Source   Copy
+===================================================== ======== ========
+Instances                                             69,706   69,706
+Master, location, orientation or status differing     0        0
+Pin connections changed                               0        28
+===================================================== ======== ========
+
+The 28 changed connections are exactly the planned ones: 21 spare pins, the
+6 grant loads and the ``dual_format`` D pin. Cell layers cannot differ,
+since no instance changed.
+
+6 Findings
+==========
+
+1. Change 1 as the specification maps it does not close timing on either
+   placement, because ``fetch_occupancy_q`` sits at the fetch buffer, 690 to
+   950 um from both banks. A0 must bring the decision next to the banks
+   before freeze. One register per bank holding ``fetch_occupancy_q < 4``
+   (computed from the next occupancy and kept through synthesis) would leave
+   only the NAND2 and MUX2 on the path, which cost about 0.35 ns here.
+   Registering the decision in a spare flip-flop in B0 instead would apply
+   the occupancy of the cycle before, which is not the rule that the
+   specification states.
+2. The kept net ``head_secondary_active`` loses its name at the floorplan
+   stage, where ``remove_buffers`` strips the buffer that synthesis kept for
+   it. Its mux survives with an unloaded output (RSZ-0104 in later repair),
+   and a later optimization could remove it. A0 should set dont_touch on
+   that buffer or on the mux before ``remove_buffers``.
+3. The spare MUX of change 2 taps the ``secondary_enable`` net where the D
+   pin did, so the long net from ``axil`` is not lengthened.
+
+7 Checks and what was not run
+=============================
+
+The script stops with an error when a register pattern does not match
+exactly one register. This was tried on a copy of the source with
+``arbiter.u_bank1.comb_req_q`` renamed, and no report or database was
+written:
+
+.. code-block:: text
+
+   Error: b0_trial.tcl, 180 pattern ^arbiter\.u_bank1\.comb_req_q\$_ matches 0 registers, expected exactly one:
+   make: *** [flow/b0.mk:15: flow-b0-trial] Error 1
+
+It also refuses a source equal to its own output, which was tried once, and
+make stops when the source database does not exist.
+
+Not run: detailed routing of the touched nets, DRC and antenna checks,
+extracted timing, signoff's frozen check and a base-layer comparison of the
+GDS files. These need the routed A0 database. The incremental global route
+ran in b0-trial-grt, but the script's detailed-route branch (wires of the
+touched nets destroyed with ``odb::dbWire_destroy``, then
+``detailed_route``) has not run yet.
