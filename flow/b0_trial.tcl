@@ -271,7 +271,7 @@ foreach {name inst} [find_instances {^spare_\d+_(inverter|nand|nor|mux|xor)$}] {
         set net [$iterm getNet]
         if {[$iterm getIoType] eq "OUTPUT"} {
             if {$net ne "NULL"} { set unused 0 }
-        } elseif {$net eq "NULL" || [$net getName] ni [list spare_${group}_low spare_${group}_high]} {
+        } elseif {$net eq "NULL" || [regsub {_net$} [$net getName] {}] ni [list spare_${group}_low spare_${group}_high]} {
             set unused 0
         }
     }
@@ -316,7 +316,8 @@ set spare(format,mux) [take_spare mux [list [centre [[driver $head_active] getIn
 foreach key [list {*}[lmap bank $banks {string cat $bank,mux}] format,mux] {
     set inst $spare($key)
     regexp {^spare_(\d+)_} [$inst getName] -> group
-    if {[[pin_net $inst A0] getName] ne "spare_${group}_low"} {
+    # The final stage renames the tie nets with a _net suffix.
+    if {[regsub {_net$} [[pin_net $inst A0] getName] {}] ne "spare_${group}_low"} {
         error "[$inst getName]/A0 is not on spare_${group}_low"
     }
 }

@@ -5,6 +5,13 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
+# Hold repair after stitching puts delay cells into the chains as well.
+proc is_repeater {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] ||
+                  [string match sg13g2_dlygate* $name]}]
+}
+
 proc um {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
 set failures 0
@@ -95,13 +102,19 @@ foreach net [$block getNets] {
             if {[overlap [box_um $wire] $keepout] > 0.0} { incr shapes }
         }
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [odb::getWireShapes $wire] {
-            if {[$shape isVia]} continue
-            if {[[$shape getTechLayer] getName] in $low_layers && [overlap [box_um $shape] $keepout] > 0.0} { incr shapes }
-        }
-    }
+}
+
+# The database gives no signal-wire shapes to Tcl, so routed wires are read
+# from the DEF written beside it.
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+    set def [file rootname $database].def
+    set status [catch {exec python3 [file join [file dirname [info script]] keepout_routes.py] $def {*}$keepout} result]
+    puts "keep-out routes: $result"
+    if {$status} { incr shapes }
 }
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
