@@ -75,8 +75,46 @@ is the placed standard-cell area without fill, spares included.
      - 185
      - not run
      - as trial-p5-cts
+   * - route-w1
+     - P = 5, commit 66dc414
+     - global route
+     - not repaired
+     - not repaired
+     - -0.128 slow, -0.078 fast at the tree
+     - 193
+     - not run
+     - channels 140 um, gap 200 um with cells
+   * - route-w2
+     - as route-w1
+     - global route
+     - -1.043
+     - -19.03
+     - -0.121 fast
+     - 0
+     - not run
+     - gap kept free of cells
+   * - route-w3
+     - as route-w1
+     - global route
+     - -0.953
+     - -17.79
+     - -0.111 fast
+     - 0
+     - not run
+     - as route-w2, trees matched stage by stage
+   * - route-w4
+     - P = 5, commit dd257df
+     - GDS, sign-off (flow of 88e5322)
+     - -1.817 (sign-off)
+     - -110.9
+     - -0.065 fast, -0.046 typical
+     - 0
+     - 0 router violations; deck in first_route.rst
+     - 55.73 % utilization, 1,462,419 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
+Slack in the rows from route-w2 on is at global route after repair, and for
+route-w4 the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -89,3 +127,7 @@ The records of section 2 give the causes and the figures behind each row.
   sign-off command.
 - ``clock_tree_trial.rst``: the first clock trees and the global-route trial
   that stopped before detailed routing.
+- ``first_route.rst``: the floorplan repair, the first routed database, its
+  sign-off run and the timing ECO attempts.
+- ``b0_spare_trial.rst``: the B0 spare-cell edit tried on copies of the
+  clock-tree and routed databases.

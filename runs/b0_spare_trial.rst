@@ -14,9 +14,9 @@ Run b0-trial-cts applies both B0 changes of the specification (section 9) to
 a copy of the clock-tree database of run trial-p5-cts
 (``build/flow_p5/8_cts.odb``, P = 5, commit 66dc414). That database is
 placed and holds the spare groups and both clock trees, but it is not
-routed. The routed A0 database on which the specification asks for the
-trial does not exist yet, so this run shows the choice of cells, the
-distances and global-route lengths, and not the detailed-route result.
+routed, so this run shows the choice of cells, the distances and
+global-route lengths. Section 8 gives the run on the first routed A0
+database.
 
 The stage is ``flow/b0_trial.tcl``, run by the make target
 ``flow-b0-trial`` on 4 threads:
@@ -226,9 +226,36 @@ written:
 It also refuses a source equal to its own output, which was tried once, and
 make stops when the source database does not exist.
 
-Not run: detailed routing of the touched nets, DRC and antenna checks,
-extracted timing, signoff's frozen check and a base-layer comparison of the
-GDS files. These need the routed A0 database. The incremental global route
-ran in b0-trial-grt, but the script's detailed-route branch (wires of the
-touched nets destroyed with ``odb::dbWire_destroy``, then
-``detailed_route``) has not run yet.
+8 Run on the routed database
+===========================
+
+Run b0-trial-route applied the script to the routed database of run
+route-w4 (``10_route.odb``, before the final stage renamed the tie nets;
+runs/first_route.rst). It chose seven cells from three groups, rerouted the
+touched nets by detailed routing with 0 DRC violations, and left every net
+routed. Instances, masters, locations and orientations of the copy equal
+the source's (658,803 instances with fill), and exactly the 28 planned pin
+connections changed.
+
+The table gives the cells and the routed lengths of the long nets.
+
+=============== ================ ===================== ==================
+Change          Cells            Reads, distance       Long net, routed
+=============== ================ ===================== ==================
+1, bank 0       spare_344 NOR,   occupancy, 823 and    occupancy[3] 910 um,
+                NAND, MUX        840 um                occupancy[2] 907 um
+1, bank 1       spare_349 NOR,   occupancy, 720 and    as bank 0
+                NAND, MUX        737 um
+2               spare_14 MUX     head_secondary_active secondary_enable
+                                 906 um                1,360 um
+=============== ================ ===================== ==================
+
+The script's timing column for the routed copy equals its placement column
+exactly. Its extraction, like the flow's before the fix of
+runs/first_route.rst section 7, reached neither timing corner, so that
+column holds no wire parasitics and is not a routed figure. On placement
+estimates the bank grant inputs keep +0.225 ns (bank 0) and +0.282 ns
+(bank 1) of setup, and the format select +4.8 ns.
+
+Not run: timing on sign-off's parasitics, the frozen check and a base-layer
+comparison of the GDS files.

@@ -12,53 +12,71 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Placed layout of run trial-p5](doc/layout_placed.png)
+![Routed layout of run route-w4](doc/layout_routed.png)
 
-The picture shows run trial-p5 after detailed placement: the eight 512x64
-block-buffer macros in two columns against the west edge, the two 256x32
-parameter macros at the west end of the north band, and the monitor keep-out
-at the south-east corner.
+The picture shows run route-w4 after detailed routing: the eight 512x64
+block-buffer macros in two columns against the west edge, with the column
+gap between them kept free of cells, the two 256x32 parameter macros at the
+west end of the north band, and the monitor keep-out at the south-east
+corner. It is drawn from the final DEF by `make flow-picture-final`.
 
 ## Status
 
-The design is **not signed off**. This revision holds the full-size RTL, the
-testbench, the reference and Murphi models, the constraints and the flow
-through the clock tree. Routing, GDS and the B0 stepping are not built yet,
-so every layout, timing and deck check of `signoff` is open and listed in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. The first full pass has reached a routed
+database and a GDS, and `signoff run signoff/erbach_tbr.toml` has run every
+check on them in both modes (`func`, `shift`) at the slow, typical and fast
+corners (run route-w4, flow of commit 88e5322, RTL of commit dd257df). The
+checks that fail are listed in [signoff/pending](signoff/pending) with their
+figures, and the run is described in
+[runs/first_route.rst](runs/first_route.rst).
 
-Closed in this revision:
+Passed in run route-w4: lock, design, size, bench, coverage, mutants,
+structure, equiv, placement, macros, grid, routing (no router violation, no
+open or short), power, ir (0.12 % on VDD and 0.18 % on VSS, fed at the
+crossings with the assumed TopMetal2 grid), lvs, corners, parasitics, sdc,
+constrained and exceptions. The project's own checks on the final database
+and netlist: the scan shift simulation through all eight chains, the
+four-state reset simulation, the keep-out, pin, macro and spare-cell checks.
 
-- RTL of every unit at full size, with `POSITIONS_PER_CYCLE` = 5.
-- All eleven testbench runs pass on the RTL, coverage passes and the mutant
-  bars pass (26 of 30, 19 of 20 control), in `signoff` at commit 14bdadb
-  (CI run on a clean clone).
-- Both Murphi models of the arbiter pass under the A0 and the B0 grant
-  rules (`make model`, twelve runs).
-- The design places on the designed floorplan with a worst slow-corner setup
-  slack of -0.04 ns before the clock tree (trial-p5, commit 66dc414).
-- The floorplan and scan check of the project passes on that placement.
-- The scan shift simulation passes through all eight chains of the placed
-  netlist, and the four-state reset simulation passes on the RTL (CI run of
-  commit 162e791).
+Open, with the figures of run route-w4:
 
-Open:
-
-- Routing, antennas, fill, GDS and every sign-off check that needs them.
-  The clock trees are built (trial-p5-cts: slow setup -0.085 ns, hold met at
-  slow and fast on placement parasitics), but global route still overflows
-  185 edges where channel A meets the gap between the macro columns, and
-  hold repair on global-route parasitics did not finish
-  ([runs/clock_tree_trial.rst](runs/clock_tree_trial.rst)).
-- The global-route estimate of trial-p8 overflows 145 edges and reads
-  -6.50 ns before repair, from the long nets between the AXI slave and the
-  parameter SRAMs ([runs/trial_placement.rst](runs/trial_placement.rst)).
-- The planned 32,000 cells: the design synthesizes to 49,708 logic cells
-  ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
-- The four-state reset simulation on the placed netlist: `scan_out[3]` and
-  `scan_out[5]` stay unknown in functional mode, because chains 3 and 5 end
-  on flip-flops without reset. The clock report of the project.
-- The B0 stepping and its testbench run.
+- Setup at the slow corner: -1.82 ns, 202 endpoints (worst
+  `param0.job_word3` to `deseg0.record_entry`). Recovery: -0.51 ns,
+  52 endpoints, on the reset fan-out of `core_reset_sync`. Hold: -0.065 ns
+  at fast and -0.046 ns at typical, 39 and 7 endpoints. The flow's repair
+  timed the routed database on placement and global-route estimates, which
+  read these paths 0.6 to 2.7 ns better than sign-off's extraction.
+  No timing ECO has run: a first one stopped in legalisation (DPL-0036).
+- Electrical: 589 pins over the slew limit at slow (worst at two antenna
+  diodes on a weakly driven net), 120 over the capacitance limit, and 22
+  over the fanout limit of 8 (two clock-gate roots drive 16).
+- Clocks: 104 clock pins over 150 ps of slew at the typical corner, at the
+  spare flip-flops, which hang on the `clk` port net. On sign-off's
+  parasitics the `s_axi_aclk` tree reaches its registers 0.51 ns (slow) and
+  0.12 ns (fast) after the `clk` tree, against the 200 ps of design review
+  R12.
+- Antennas: 7 nets over the ratio after one repair round.
+- Crossings: the first stage of the `s_axi_aresetn` synchronizer feeds the
+  three AXI readies as well as its second stage. The RTL is corrected in
+  this revision (a third stage for the bus domain, section 2.2 of the
+  specification), but the layout above is of the earlier RTL.
+- rtl: the proof against the RTL leaves 116 registers, 3 outputs and
+  24 macro inputs open. Synthesis merged 54 equal registers of the RTL
+  (the SRAM wrappers' enables among them), which then have no partner. It is
+  not yet settled whether any difference is real.
+- gatesim: every run failed from the all-ones start at cycle 1, on a check
+  of the testbench that ran before the first reset had acted. The check is
+  corrected in this revision; the gate-level runs after the correction are
+  in runs/first_route.rst.
+- Utilization: 55.73 % by the plan's definition on the final database,
+  outside the window of 50 to 54 %. The measured standard-cell area
+  (1,462,419 um2 with spares, fill aside) and the macros give an outline of
+  2,656.40 x 2,043.38 um at 52 %.
+- drc, goals, record and the B0 spare-cell edit on the routed database:
+  see runs/first_route.rst and runs/b0_spare_trial.rst.
+- The RTL is not frozen. The spare-cell trial calls for one more register
+  (occupancy below four, beside each bank), and the kept net for the second
+  B0 change loses its name in the flow.
 - The start of the descrambling sequence rests on a reading of TS 25.212,
   section 4.5.1a, that was not checked against the text of the standard.
   The register `SEED` makes it programmable (design review D1).
@@ -70,19 +88,19 @@ and the commit of that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | WNS -0.04 ns placed, ideal clocks | trial-p5 | 66dc414 |
-| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 14bdadb |
-| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 14bdadb |
-| Positions per cycle | 4 to 12 | 5 | bench workload | 14bdadb |
-| Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 14bdadb |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -1.82 ns, TNS -110.9 ns after routing | route-w4 sign-off | 88e5322 |
+| Hold | no violation | -0.065 ns at fast, 39 endpoints | route-w4 sign-off | 88e5322 |
+| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 88e5322 |
+| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 88e5322 |
+| Positions per cycle | 4 to 12 | 5 | bench workload | 88e5322 |
+| Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 88e5322 |
 | Logic cells | about 32,000 | 49,708 | trial-p5 synthesis | 66dc414 |
-| Outline | 1.3 : 1 at 52 % | 2,568.00 x 1,976.94 um, 51.18 % placed | trial-p5 | 66dc414 |
-| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 shapes | trial-p5 check | 66dc414 |
-| Spare cells | 3 % of cell area, groups 120 um apart | 3.93 %, 106.1 um | trial-p5 check | 66dc414 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | trial-p5 check | 66dc414 |
-| Static IR drop | 2 % per rail | not run | | |
-| Hold at fast | no violation | not run | | |
-| DRC, LVS | no marker | not run | | |
+| Outline | 1.3 : 1 at 52 % | 2,568.00 x 1,976.94 um, 55.73 % final | route-w4 check | 88e5322 |
+| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-w4 check | 88e5322 |
+| Spare cells | 3 % of cell area, groups 120 um apart | 3.54 %, 106.1 um | route-w4 check | 88e5322 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-w4 sign-off | 88e5322 |
+| Static IR drop | 2 % per rail | 0.12 % VDD, 0.18 % VSS | route-w4 sign-off | 88e5322 |
+| DRC, LVS | no marker | LVS clean; DRC in runs/first_route.rst | route-w4 sign-off | 88e5322 |
 
 The run table and the records behind these figures are in [runs/](runs/README.rst).
 
@@ -105,20 +123,27 @@ bash .ci/run
 It checks the reference model and that the generated cases are up to date,
 runs `signoff run signoff/erbach_tbr.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through placement with
-its constraint and floorplan checks, runs the scan shift simulation on the
-placed netlist and the four-state reset simulation on the RTL, and runs
-`signoff --early` on the placed database. It took 17 minutes on a clean
-clone of commit 162e791. Other targets:
+its constraint and floorplan checks, checks that the committed IR feed
+points match the power grid, runs the scan shift simulation and the
+four-state reset simulation on the placed netlist and the RTL, and runs
+`signoff --early` on the placed database. Its last clean-clone run is given
+in runs/first_route.rst. Other targets:
 
 | Target | What it does |
 |---|---|
+| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (about 2.5 hours on 8 cores) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
-| `make flow-place` | Synthesis, floorplan, power grid, scan, placement, spares and repair into `build/flow/` |
-| `make flow-check-placed` | The project's floorplan and scan check on the placed database |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/` |
+| `make flow-check-placed`, `make flow-check-final` | The project's floorplan, spare-cell and scan check on the placed or final database |
+| `make power-sources` | Rewrites the IR feed points in `signoff/erbach_tbr.power.toml` from the power grid |
+| `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
 | `make bench` | `signoff` on the lock, design and testbench |
-| `make scan-shift` | Shifts patterns through every scan chain of the placed netlist |
-| `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or the placed netlist |
+| `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
+| `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
+
+The level is flat, so `signoff`'s flat timing across a hierarchy of
+hardened blocks does not apply to it.
 
 `build/` is meant to be a link to a cache folder; a stage is redone only when
 the content of its inputs changes.
