@@ -109,7 +109,7 @@ is the placed standard-cell area without fill, spares included.
      - -110.9
      - -0.065 fast, -0.046 typical
      - 0
-     - 0 router violations; deck in first_route.rst
+     - 0 router violations; 101 M1.b, 3 NW.b1
      - 55.73 % utilization, 1,462,419 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.

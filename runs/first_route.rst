@@ -161,8 +161,28 @@ repair took the worst slack to -0.43 ns by resizing 80 cells, with 240
 hold buffers. Removing two delay stages of the ``s_axi_aclk`` chain, which
 would bring the tree gap to -0.02 ns (slow) and +0.05 ns (fast), stopped
 the incremental global route with GRT-0703, whether or not the stages'
-wires were destroyed first. That ECO is not yet a flow stage, and no
-database of it was signed off.
+wires were destroyed first.
+
+A third trial matched the trees the other way, by buffers added at the
+root of the ``clk`` tree (``sg13g2_buf_16``, placed at its first buffer),
+one at a time while the gap at the worse corner shrank. The table gives the
+gap after each stage on sign-off's parasitics (ns, ``clk`` less
+``s_axi_aclk``).
+
+====== ======= =======
+Stages Slow    Fast
+====== ======= =======
+0      -0.507  -0.124
+2      -0.385  -0.093
+4      -0.198  -0.010
+6      -0.012  +0.072
+====== ======= =======
+
+Repair then resized 74 cells, reached -0.46 ns of setup with 4 endpoints
+left, and inserted 258 hold buffers. The worst endpoint is now the bound
+from ``rst_n`` to the first synchronizer stage: its input delay counts from
+the mean ``clk`` arrival, which the six stages made 0.5 ns later. These
+trials are not flow stages, and no database of them was signed off.
 
 8 Sign-off run
 ==============
@@ -194,7 +214,7 @@ antenna     pending   7 nets
 power       pass
 ir          pass      0.12 % on VDD, 0.18 % on VSS
 lvs         pass      SRAMs as black boxes
-drc         DRC_RESULT
+drc         pending   101 M1.b, 3 NW.b1 (section 8)
 corners     pass
 parasitics  pass
 slack       pending   setup -1.82 ns, recovery -0.51 ns, hold -0.065 ns
@@ -204,6 +224,13 @@ sdc         pass
 constrained pass
 exceptions  pass
 =========== ========= ======================================================
+
+The kit's DRC deck ran in parts. The main part (back end of line) found
+101 markers of M1.b (Metal1 spacing), the wells part 3 of NW.b1, and the
+front-end part none, in 833, 1,234 and 1,278 s. Three further parts were
+still running after 80 minutes when this record was written, so the run's
+verdict line and its goals, record, levels and faults checks are not in it.
+Rebuilt and frozen have nothing to judge.
 
 9 Gate-level runs
 =================
@@ -257,5 +284,9 @@ s_axi_aclk    fast   123     1.548  1.471  1.636  0.165
 The ``s_axi_aclk`` mean is 0.51 ns (slow) and 0.12 ns (fast) after the
 ``clk`` mean, so design review R12 (200 ps at every corner) is missed at the
 slow corner. The final stage writes the same report on the flow's own
-extraction (``reports/clock_trees_final.txt``); before the fix of section 7
-that report used no wire parasitics.
+extraction with the kit's rules (``reports/clock_trees_final.txt``, rerun
+after the fix of section 7, before which that report used no wire
+parasitics). It reads the ``s_axi_aclk`` mean 0.46 ns (slow, 3.677 against
+3.215) and 0.14 ns (fast, 1.617 against 1.477) after ``clk``, and its
+timing report reads slow setup -1.14 ns, against sign-off's -1.82 ns, which
+also sets the kit's via resistances.

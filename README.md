@@ -25,8 +25,9 @@ corner. It is drawn from the final DEF by `make flow-picture-final`.
 The design is **not signed off**. The first full pass has reached a routed
 database and a GDS, and `signoff run signoff/erbach_tbr.toml` has run every
 check on them in both modes (`func`, `shift`) at the slow, typical and fast
-corners (run route-w4, flow of commit 88e5322, RTL of commit dd257df). The
-checks that fail are listed in [signoff/pending](signoff/pending) with their
+corners (run route-w4, flow of commit 88e5322, RTL of commit dd257df). Three
+parts of the DRC deck and the goals, record, levels and faults checks had
+not reported when this revision was written. The checks that fail are listed in [signoff/pending](signoff/pending) with their
 figures, and the run is described in
 [runs/first_route.rst](runs/first_route.rst).
 
@@ -45,8 +46,10 @@ Open, with the figures of run route-w4:
   52 endpoints, on the reset fan-out of `core_reset_sync`. Hold: -0.065 ns
   at fast and -0.046 ns at typical, 39 and 7 endpoints. The flow's repair
   timed the routed database on placement and global-route estimates, which
-  read these paths 0.6 to 2.7 ns better than sign-off's extraction.
-  No timing ECO has run: a first one stopped in legalisation (DPL-0036).
+  read these paths 0.6 to 2.7 ns better than sign-off's extraction. No
+  timing ECO is part of the flow yet. A trial on sign-off's parasitics took
+  setup to -0.43 ns and met hold, but stopped in global route when it
+  trimmed the bus clock chain (runs/first_route.rst, section 7).
 - Electrical: 589 pins over the slew limit at slow (worst at two antenna
   diodes on a weakly driven net), 120 over the capacitance limit, and 22
   over the fanout limit of 8 (two clock-gate roots drive 16).
@@ -64,16 +67,23 @@ Open, with the figures of run route-w4:
   24 macro inputs open. Synthesis merged 54 equal registers of the RTL
   (the SRAM wrappers' enables among them), which then have no partner. It is
   not yet settled whether any difference is real.
-- gatesim: every run failed from the all-ones start at cycle 1, on a check
-  of the testbench that ran before the first reset had acted. The check is
-  corrected in this revision; the gate-level runs after the correction are
-  in runs/first_route.rst.
+- gatesim: in the full run every gate-level run failed from the all-ones
+  start at cycle 1, on a check of the testbench that ran before the first
+  reset had acted. With the check corrected in this revision, a separate
+  `signoff --only gatesim` run passed all 22 runs on the synthesised and
+  final netlists of route-w4.
 - Utilization: 55.73 % by the plan's definition on the final database,
   outside the window of 50 to 54 %. The measured standard-cell area
   (1,462,419 um2 with spares, fill aside) and the macros give an outline of
   2,656.40 x 2,043.38 um at 52 %.
-- drc, goals, record and the B0 spare-cell edit on the routed database:
-  see runs/first_route.rst and runs/b0_spare_trial.rst.
+- DRC: the kit's deck found 101 M1.b (Metal1 spacing) and 3 NW.b1 markers
+  in the parts that had finished; three further parts were still running
+  when this revision was written (runs/first_route.rst, section 8).
+- record: `runs/signoff.csv` is not written yet.
+- The B0 spare-cell edit on the routed database uses 7 spares from 3
+  groups, routes with 0 DRC violations and moves nothing, but the B0
+  database, its GDS and the base-layer comparison do not exist yet
+  (runs/b0_spare_trial.rst).
 - The RTL is not frozen. The spare-cell trial calls for one more register
   (occupancy below four, beside each bank), and the kept net for the second
   B0 change loses its name in the flow.
@@ -100,7 +110,7 @@ and the commit of that run.
 | Spare cells | 3 % of cell area, groups 120 um apart | 3.54 %, 106.1 um | route-w4 check | 88e5322 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-w4 sign-off | 88e5322 |
 | Static IR drop | 2 % per rail | 0.12 % VDD, 0.18 % VSS | route-w4 sign-off | 88e5322 |
-| DRC, LVS | no marker | LVS clean; DRC in runs/first_route.rst | route-w4 sign-off | 88e5322 |
+| DRC, LVS | no marker | LVS clean; DRC 101 M1.b and 3 NW.b1 markers in the finished parts | route-w4 sign-off | 88e5322 |
 
 The run table and the records behind these figures are in [runs/](runs/README.rst).
 
