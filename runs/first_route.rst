@@ -290,3 +290,12 @@ parasitics). It reads the ``s_axi_aclk`` mean 0.46 ns (slow, 3.677 against
 3.215) and 0.14 ns (fast, 1.617 against 1.477) after ``clk``, and its
 timing report reads slow setup -1.14 ns, against sign-off's -1.82 ns, which
 also sets the kit's via resistances.
+
+12 Continuous integration
+=========================
+
+``.ci/run`` passed on a clean clone of commit c183a4c (the RTL with the
+three-stage bus synchronizer) with an empty home folder, in about
+18 minutes while other runs shared the machine. It printed
+``CI: 9 passed, 0 failed``, with the sign-off function checks (lock,
+design, bench, coverage, mutants) passing on the new RTL.
