@@ -141,7 +141,7 @@ in runs/first_route.rst. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (about 2.5 hours on 8 cores) |
+| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (some four hours here: detailed routing took 86 minutes and the DRC deck over 80) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/` |
