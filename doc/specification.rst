@@ -504,7 +504,9 @@ kept. The fetch sequencer is the second requester of each bank.
 Each bank's read grant uses registered inputs only. ``comb_req_q`` and
 ``fetch_req_q`` are the combining and fetch requests after the hold-back,
 ``rr_state_q`` is the round-robin state and ``fetch_occupancy_q`` the number
-of entries held in the fetch buffer. These registers keep these exact names
+of entries held in the fetch buffer. ``fetch_priority_q`` holds
+``fetch_occupancy_q < 4``, loaded from the next occupancy so that both agree
+in every cycle. A0 leaves it unloaded. These registers keep these exact names
 because they are the B0 decision points.
 
 A0 grants round-robin between combining and fetch. A single requester is
@@ -886,7 +888,7 @@ to be rebuilt from spares.
 ================================= =============================================
 Register                          Use in B0
 ================================= =============================================
-``fetch_occupancy_q``             Compared with 4
+``fetch_priority_q``              ``fetch_occupancy_q`` below 4, between banks
 ``fetch_req_q`` (per bank)        Fetch request after the hold-back
 ``comb_req_q`` (per bank)         Combining request after the hold-back
 ``rr_state_q`` (per bank)         Round-robin state, kept for the other case
@@ -895,13 +897,15 @@ Read grant (per bank)             Receives the new term
 Format select                     Widened by the snapshot
 ================================= =============================================
 
-The first change needs per bank a two-input gate for occupancy below 4
-(occupancy runs from 0 to 8, and two bits decide it), one gate to qualify
-``fetch_req_q`` and one to force the grant. The second change needs an AND
-of ``secondary_enable`` with the snapshot. Both use spare groups near the
-arbiter in the north band and near ``tbr_dpcch`` at the south end of the
-east column. The edit is tried on the first routed A0 database, with its
-cells and wire lengths counted, before A0 is frozen.
+The first change needs per bank one gate to qualify ``fetch_req_q`` with
+``fetch_priority_q`` and one to force the grant. ``fetch_priority_q`` is
+placed midway between the two banks' grant registers, because the fetch
+buffer lies some 900 um away and a spare gate cannot drive that distance
+within the period. The second change needs an AND of ``secondary_enable``
+with the snapshot. Both use spare groups near the arbiter in the north band
+and near ``tbr_dpcch`` at the south end of the east column. The edit is
+tried on the routed A0 database, with its cells and wire lengths counted,
+before A0 is frozen.
 
 10 Verification model decisions
 ===============================

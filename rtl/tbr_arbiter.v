@@ -202,6 +202,7 @@ module tbr_arbiter #(
   // ==========================================================================
 
   wire [3:0] occupancy;
+  wire       priority_next;
   wire       arrive;
   wire       arrive_bank;
   wire [5:0] arrive_tag;
@@ -234,6 +235,7 @@ module tbr_arbiter #(
     .write_data    (arrive_bank ? read_data1 : read_data0),
     .write_tag     (arrive_tag),
     .occupancy     (occupancy),
+    .priority_next (priority_next),
     .fetch_valid   (fetch_valid),
     .fetch_ready   (fetch_ready),
     .fetch_data    (fetch_data),
@@ -242,5 +244,20 @@ module tbr_arbiter #(
     .fetch_first   (fetch_first),
     .fetch_last    (fetch_last)
   );
+
+  // B0 fetch priority, fetch_occupancy_q below 4
+  // A0 leaves this register unloaded. The flow places it between the two
+  // banks' grants, so that the B0 edit reads the occupancy there and not
+  // across the arbiter.
+  /* verilator lint_off UNUSEDSIGNAL */
+  (* keep *) reg fetch_priority_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n)
+      fetch_priority_q <= 1'b1;
+    else
+      fetch_priority_q <= priority_next;
+  end
 
 endmodule

@@ -13,6 +13,7 @@ module tbr_arbiter_buffer (
   input  wire [5:0]  write_tag,
 
   output wire [3:0]  occupancy,
+  output wire        priority_next,
 
   // fetch port
   output wire        fetch_valid,
@@ -29,6 +30,7 @@ module tbr_arbiter_buffer (
   reg  [3:0]   fetch_occupancy_q;
   reg          fetch_valid_q;
   wire         load;
+  wire [3:0]   occupancy_next;
   wire [101:0] entry [0:7];
 
   // ==========================================================================
@@ -62,6 +64,7 @@ module tbr_arbiter_buffer (
 
   // fetch_ready goes straight into the load enable, so the east pin ends at flip-flops
   assign load = (!fetch_valid_q | fetch_ready) & fetch_occupancy_q != 4'd0;
+  assign occupancy_next = fetch_occupancy_q + write - load;
 
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -76,7 +79,7 @@ module tbr_arbiter_buffer (
       if (load) begin
         read_pointer_q <= read_pointer_q + 1'b1;
       end
-      fetch_occupancy_q <= fetch_occupancy_q + write - load;
+      fetch_occupancy_q <= occupancy_next;
       fetch_valid_q <= load | (fetch_valid_q & !fetch_ready);
     end
   end
@@ -100,6 +103,7 @@ module tbr_arbiter_buffer (
   end
 
   assign occupancy = fetch_occupancy_q;
+  assign priority_next = occupancy_next < 4'd4;
   assign fetch_valid = fetch_valid_q;
   assign fetch_data = output_q[95:0];
   assign fetch_carrier = output_q[101];
