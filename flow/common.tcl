@@ -24,6 +24,108 @@ proc read_constraints {} {
     set ::scan_paths_timed 1
     uplevel #0 [list source $flow(sdc)]
     source $flow(platform)/setRC.tcl
+    dict for {layer ohms} $flow(via_resistance) {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+
+    # The platform's wire capacitances, scaled for each corner as sign-off
+    # scales its extraction
+    set channel [open $flow(platform)/setRC.tcl]
+    set lines [split [read $channel] \n]
+    close $channel
+    set scaled 0
+    dict for {corner scale} $flow(capacitance_scale) {
+        foreach line $lines {
+            if {![regexp {^\s*set_(layer|wire)_rc\s} $line] || [set at [lsearch -exact $line -capacitance]] < 0} continue
+            set command [lreplace $line [expr {$at + 1}] [expr {$at + 1}] [expr {[lindex $line [expr {$at + 1}]] * $scale}]]
+            {*}$command -corner $corner
+            incr scaled
+        }
+    }
+    if {!$scaled} {
+        error "no wire capacitance found in $flow(platform)/setRC.tcl"
+    }
+}
+
+# An extracted SPEF goes to each corner with sign-off's capacitance scale
+proc read_extraction {spef} {
+    global flow
+    dict for {corner scale} $flow(capacitance_scale) {
+        set scaled [file rootname $spef]_$corner.spef
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
+        if {[lindex [exec grep -m1 {^\*C_UNIT} $scaled] 1] != $scale} {
+            error "cannot scale the capacitance unit of $spef"
+        }
+        read_spef -corner $corner $scaled
+    }
+}
+
+# Repair leaves a net that case analysis holds constant alone, and test_mode
+# then reached every clock gate and reset bypass unbuffered, with 12.8 ns
+# of slew at sign-off. Its case analysis is lifted while repair runs.
+proc repair_electrical {} {
+    global flow
+    unset_case_analysis [get_ports $flow(static_inputs)]
+    repair_design -max_utilization [expr {100 * $flow(max_utilization)}]
+    set_case_analysis 0 [get_ports $flow(static_inputs)]
+}
+
+# Spare flip-flops stand alone, 110 um apart, and the tree builder hung some
+# of them on upper tree nets, where sign-off read up to 0.4 ns of slew at
+# their clock pins. A register clock pin whose estimated slew exceeds the
+# given one gets a buffer of its own beside it.
+proc buffer_slow_clock_sinks {slew master} {
+    estimate_parasitics -placement
+    set slow {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $slew} { lappend slow $pin }
+    }
+    foreach pin $slow {
+        set iterm [sta::sta_to_db_pin $pin]
+        lassign [$iterm getAvgXY] ok x y
+        set name clock_sink_[incr ::clock_sink_buffers]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $master \
+            -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+    }
+    puts "Buffered [llength $slow] register clock pins with a slew over $slew ns."
+}
+
+# The tree builder drives a gated clock of 16 registers from one buffer,
+# above Liberty's fanout limit of 8. The sinks of such a net are split by
+# position into groups of at most cts_cluster_size, each behind a new buffer
+# of the driver's master.
+proc split_clock_nets {limit} {
+    set block [ord::get_db_block]
+    set split 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+            if {[$iterm getIoType] eq "INPUT"} {
+                lassign [$iterm getAvgXY] ok x y
+                lappend sinks [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$driver eq "" || [llength $sinks] <= $limit} continue
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} { set master sg13g2_buf_4 }
+        set groups [expr {([llength $sinks] + $limit - 1) / $limit}]
+        set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+        set sinks [lsort -integer -index 0 $sinks]
+        for {set first 0} {$first < [llength $sinks]} {incr first $size} {
+            set group [lrange $sinks $first [expr {$first + $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+            set pins [lmap sink $group {sta::find_pin [lindex $sink 2]}]
+            set name clock_split_[incr ::clock_split_buffers]
+            insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $master \
+                -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+        }
+        incr split
+    }
+    puts "Split $split clock nets over a fanout of $limit."
 }
 
 proc open_stage {name} {

@@ -23,6 +23,8 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+buffer_slow_clock_sinks $flow(cts_sink_slew) $flow(cts_sink_buffer)
+split_clock_nets $flow(cts_cluster_size)
 estimate_parasitics -placement
 
 # ============================================================================

@@ -7,18 +7,11 @@ source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set ::clock_tree_built 1
-open_stage 10_route
+open_stage 10_eco
 
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net
-}
-
-# Verilog gives nets and instances one namespace, and the spare groups name
-# their tie nets after their tie cells.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 
 save_stage 11_final
@@ -31,13 +24,11 @@ write_verilog -include_pwr_gnd $flow(build)/11_final_power.v
 # ============================================================================
 
 # Extraction by the kit's rules. The extracted corner is none of the timing
-# corners, so the parasitics go through a SPEF file to both of them; without
+# corners, so the parasitics go through a SPEF file to both of them. Without
 # that the reports below read wires without resistance or capacitance.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 write_spef $flow(build)/11_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $flow(build)/11_final.spef
-}
+read_extraction $flow(build)/11_final.spef
 report_clock_trees  [report_file clock_trees_final.txt]
 report_stage_timing [report_file final_timing.txt]

@@ -13,7 +13,9 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # ABC's buffers go before any sizing, so cells are counted without them.
+set_dont_touch [get_nets $flow(kept_nets)]
 remove_buffers
+unset_dont_touch [get_nets $flow(kept_nets)]
 
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
@@ -159,7 +161,7 @@ foreach inst $params_found {
     if {![regexp $flow(parameter_pattern) [$inst getName] -> carrier]} {
         error "cannot tell the carrier of [$inst getName]"
     }
-    set x [snap [expr {$core_x + $carrier * $param_width}] $site_width]
+    set x [snap [expr {$core_x + $carrier * ($param_width + $flow(macro_spacing))}] $site_width]
     place_at $inst $x $param_row MX
 }
 
@@ -174,10 +176,13 @@ proc blockage {x1 y1 x2 y2} {
 }
 
 # Room for pin access along each macro's pin edge, and no cells in the
-# narrow gaps between macros standing back to back.
+# narrow gaps between macros standing back to back. The strips reach past
+# the macro's corners, where a cell's well met the macro's (NW.b1).
 foreach inst [concat $buffers_found $params_found] {
     set box [$inst getBBox]
     lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x1 y1 x2 y2
+    set x1 [expr {$x1 - $flow(macro_halo)}]
+    set x2 [expr {$x2 + $flow(macro_halo)}]
     if {[$inst getOrient] eq "R0"} {
         blockage $x1 [expr {$y1 - $flow(pin_halo)}] $x2 $y1
         blockage $x1 $y2 $x2 [expr {$y2 + $flow(back_gap)}]

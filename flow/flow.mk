@@ -38,7 +38,8 @@ FLOW_LATE    = $(FLOW_COMMON) flow/route_settings.tcl flow/reports.tcl
 FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl) $(FLOW_KEY_7)
 FLOW_KEY_9  := $(call flow_hash,$(FLOW_LATE) flow/grt.tcl) $(FLOW_KEY_8)
 FLOW_KEY_10 := $(call flow_hash,$(FLOW_LATE) flow/route.tcl) $(FLOW_KEY_9)
-FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl) $(FLOW_KEY_10)
+FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl flow/extract.tcl) $(FLOW_KEY_10)
+FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl) $(FLOW_KEY_10E)
 
 # Runs recipe $(2) for stamp $(1) unless the stamp holds key $(3) and the
 # database $(4) exists. The elapsed seconds go beside the log.
@@ -55,7 +56,7 @@ define flow_stage
 endef
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global-place flow-spares flow-place \
-        flow-cts flow-grt flow-route flow-final flow-gds \
+        flow-cts flow-grt flow-route flow-eco flow-final flow-gds \
         flow-ci flow-check-placed flow-check-final flow-congestion flow-picture flow-picture-final \
         power-sources flow-check-power-sources FORCE
 
@@ -104,8 +105,12 @@ flow-route: $(FLOW_BUILD)/10_route.sha1
 $(FLOW_BUILD)/10_route.sha1: $(FLOW_BUILD)/9_grt.sha1 FORCE
 	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_route.log flow/route.tcl,$(FLOW_KEY_10),$(FLOW_BUILD)/10_route.odb)
 
+flow-eco: $(FLOW_BUILD)/10_eco.sha1
+$(FLOW_BUILD)/10_eco.sha1: $(FLOW_BUILD)/10_route.sha1 FORCE
+	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_eco.log flow/eco.tcl,$(FLOW_KEY_10E),$(FLOW_BUILD)/10_eco.odb)
+
 flow-final: $(FLOW_BUILD)/11_final.sha1
-$(FLOW_BUILD)/11_final.sha1: $(FLOW_BUILD)/10_route.sha1 FORCE
+$(FLOW_BUILD)/11_final.sha1: $(FLOW_BUILD)/10_eco.sha1 FORCE
 	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/11_final.log flow/final.tcl,$(FLOW_KEY_11),$(FLOW_BUILD)/11_final.odb)
 
 # ============================================================================

@@ -13,27 +13,56 @@ open_stage 4_scan
 global_placement -skip_io -density $flow(density)
 place_block_pins
 
-# The first stage of each reset synchronizer stands beside its pin. Placed
-# freely, it sat with its second stage among the 12,000 loads, and the wire
-# from the pin read -1.04 ns against the one-period bound at global route.
 set block [ord::get_db_block]
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+
+# Fixes a cell on the site nearest to x and the row nearest to y
+proc place_firm {inst x y} {
+    global row_height site_width
+    set block [ord::get_db_block]
+    set core_y [um [[$block getCoreArea] yMin]]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {$core_y + round(($y - $core_y) / $row_height) * $row_height}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == [dbu $y]} { set orient [$row getOrient] }
+    }
+    $inst setOrient $orient
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus FIRM
+    return [format {%.2f %.2f} $x $y]
+}
+
+# The first stage of each reset synchronizer stands beside its pin. Placed
+# freely, it sat with its second stage among the 12,000 loads, and the wire
+# from the pin read -1.04 ns against the one-period bound at global route.
 set core_y [um [[$block getCoreArea] yMin]]
 dict for {first second} [synchronizer_pairs] {
     set d_net [[$first findITerm D] getNet]
     set bterm [lindex [$d_net getBTerms] 0]
     lassign [[lindex [$bterm getBPins] 0] getBoxes] box
-    set x [expr {round([um [$box xMin]] / $site_width) * $site_width}]
-    set y [expr {$core_y + $flow(sync_row) * $row_height}]
-    foreach row [$block getRows] {
-        if {[[$row getBBox] yMin] == [dbu $y]} { set orient [$row getOrient] }
-    }
-    $first setLocation [dbu $x] [dbu $y]
-    $first setOrient $orient
-    $first setPlacementStatus FIRM
-    puts "[$first getName] placed at [format {%.2f %.2f} $x $y] beside [$bterm getName]"
+    set at [place_firm $first [um [$box xMin]] [expr {$core_y + $flow(sync_row) * $row_height}]]
+    puts "[$first getName] placed at $at beside [$bterm getName]"
 }
+
+# The B0 fetch-priority register stands midway between the two banks' fetch
+# request registers. A0 leaves it unloaded, so the placer would pull it to
+# the fetch buffer, some 900 um from the grants that B0 connects it to.
+set names [lmap inst [$block getInsts] {$inst getName}]
+set flag [lsearch -all -inline -glob $names *fetch_priority_q*]
+set requests [lsearch -all -inline -glob $names *u_bank*.fetch_req_q*]
+if {[llength $flag] != 1 || [llength $requests] != 2} {
+    error "found [llength $flag] fetch-priority and [llength $requests] fetch request registers, expected 1 and 2"
+}
+set x 0.0
+set y 0.0
+foreach name $requests {
+    lassign [[$block findInst $name] getLocation] request_x request_y
+    set x [expr {$x + [um $request_x] / 2}]
+    set y [expr {$y + [um $request_y] / 2}]
+}
+set at [place_firm [$block findInst [lindex $flag 0]] $x $y]
+puts "[lindex $flag 0] placed at $at between [join $requests {, }]"
 
 global_placement -density $flow(density) -routability_driven
 

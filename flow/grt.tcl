@@ -36,7 +36,7 @@ grt::set_congestion_iterations $flow(repair_congestion_iterations)
 
 # Nets between the south band and the north band go round the macro
 # columns, which placement's estimate does not see.
-repair_design -max_utilization [expr {100 * $flow(max_utilization)}]
+repair_electrical
 
 global_route -start_incremental
 detailed_placement

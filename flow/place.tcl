@@ -17,7 +17,7 @@ foreach {layer adjustment} $flow(layer_adjust) {
 
 buffer_ports
 estimate_parasitics -placement
-repair_design -max_utilization [expr {100 * $flow(max_utilization)}]
+repair_electrical
 detailed_placement
 
 # ============================================================================

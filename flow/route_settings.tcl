@@ -15,6 +15,11 @@ set flow(cts_cluster_size)     8
 set flow(cts_cluster_diameter) 60.0
 set flow(cts_buffer_distance)  200.0
 
+# Clock pins whose slew exceeds cts_sink_slew (slow corner, placement
+# estimate) get a buffer of their own. Sign-off allows 0.15 ns at typical.
+set flow(cts_sink_slew)        0.075
+set flow(cts_sink_buffer)      sg13g2_buf_2
+
 # The s_axi_aclk tree is lengthened at its root by delay stages until its
 # mean arrival is within tree_match of the clk tree's at both corners. The
 # design's limit is tree_limit.

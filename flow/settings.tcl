@@ -15,6 +15,10 @@ set flow(sdc)            constraints/erbach_tbr_func.sdc
 # Clock gates are instantiated by the RTL and never inferred or sized.
 set flow(dont_use)       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Nets that the B0 edit connects to. Synthesis keeps them, and the buffer
+# removal must not merge them into a neighbour under another name.
+set flow(kept_nets)      {dpcch.head_secondary_active}
+
 set flow(block_buffer)   RM_IHPSG13_1P_512x64_c2_bm_bist
 set flow(parameters)     RM_IHPSG13_1P_256x32_c2_bm_bist
 
@@ -33,9 +37,10 @@ set flow(utilization_window) {0.50 0.54}
 set flow(aspect)         1.30
 set flow(die_margin)     10.0
 
-# Growth of the standard-cell area from the scan netlist to the placed and
-# repaired one: port buffers, spares, repair and the clock tree.
-set flow(area_growth)    1.15
+# Growth of the standard-cell area from the scan netlist to the routed
+# database: port buffers, spares, repair, the clock tree and antenna diodes.
+# It was 1.31 in run route-w4, planned at 1.15.
+set flow(area_growth)    1.32
 
 set flow(south_band)     230.0
 set flow(channel)        140.0
@@ -44,9 +49,22 @@ set flow(column_gap)     200.0
 set flow(column_gap_soft) 1
 set flow(keepout)        160.0
 set flow(macro_halo)     2.0
+# Side by side, the parameter memories' Metal1 stood 0.12 um apart (M1.b).
+set flow(macro_spacing)  2.4
 set flow(pin_halo)       4.0
 
 set flow(signal_layers)  {Metal2 Metal5}
+
+# Resistance per cut in ohms, from the technology LEF. The platform's RC file
+# sets a tenth of these, which read setup up to 0.7 ns better than the
+# extraction that sign-off makes from the LEF's figures.
+set flow(via_resistance) {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+
+# Sign-off scales extracted capacitance by 1.12 at the slow corner and 0.88
+# at the fast one (the C_UNIT of its SPEF files). Estimates and the flow's
+# own extraction take the same factors, without which the repaired design
+# read 0.7 ns worse at sign-off than in the flow.
+set flow(capacitance_scale) {slow 1.12 fast 0.88}
 set flow(pin_vertical)   Metal2
 set flow(pin_horizontal) Metal3
 
@@ -92,6 +110,7 @@ set flow(spare_max_gap)  120.0
 # ============================================================================
 
 set flow(setup_margin)   0.0
+set flow(static_inputs)  {test_mode}
 set flow(max_utilization) 0.70
 
 # Global-route capacity taken off each layer. North-south nets can cross
