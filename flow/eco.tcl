@@ -20,7 +20,6 @@ foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 
-set eco_rounds       2
 set eco_setup_margin 0.05
 
 # ============================================================================
@@ -74,8 +73,8 @@ proc worst_slacks {} {
     return $worst
 }
 
-extract 10_eco_0
-report_stage_timing [report_file eco_timing_0.txt]
+extract 10_eco_input
+report_stage_timing [report_file eco_timing_before.txt]
 report_clock_trees  [report_file clock_trees_routed.txt]
 
 set_routing_layers -signal [join $flow(signal_layers) -]
@@ -85,69 +84,65 @@ foreach {layer adjustment} $flow(route_layer_adjust) {
 set route_arguments [list -droute_end_iter $flow(route_end_iteration) -verbose 1]
 
 # ============================================================================
-# Repair rounds
+# Repair
 # ============================================================================
 
-# Each round repairs on the last extraction, legalises only the new and
-# resized cells, and routes again every net whose pins changed or moved.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-    lassign [worst_slacks] setup hold
-    if {$setup >= 0.0 && $hold >= 0.0} break
-    puts "ECO round $round from setup [format %.3f [expr {1e9 * $setup}]] hold [format %.3f [expr {1e9 * $hold}]] ns"
+# Repair works on the extraction, legalises only the new and resized cells,
+# and routes again every net whose pins changed or moved. repair_design is
+# left out. On the routed database of route-w4 it split the reset fan-out
+# with buf_1 cells that drove 0.5 pF once routed, and recovery fell from
+# -0.51 to -4.3 ns.
+lassign [worst_slacks] setup hold
+puts "ECO from setup [format %.3f [expr {1e9 * $setup}]] hold [format %.3f [expr {1e9 * $hold}]] ns"
 
+remove_fillers
+set before [net_state]
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
+    -max_utilization [expr {100 * $flow(max_utilization)}]
+repair_timing -hold -hold_margin $flow(hold_margin) \
+    -max_utilization [expr {100 * $flow(max_utilization)}]
+
+# Unchanged cells stay where they are
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set touched 0
+dict for {name pins} [net_state] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr touched
+}
+puts "ECO: [llength [$block getInsts]] instances, $touched nets to route again"
+global_route -end_incremental
+
+filler_placement $flow(fill_cells)
+detailed_route {*}$route_arguments -output_drc [report_file eco_drc.rpt]
+
+# Rerouted nets can break antenna rules again
+for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
     remove_fillers
-    set before [net_state]
-    set masters {}
-    foreach inst [$block getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-
-    global_route -start_incremental
-    repair_electrical
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
-        -max_utilization [expr {100 * $flow(max_utilization)}]
-    repair_timing -hold -hold_margin $flow(hold_margin) \
-        -max_utilization [expr {100 * $flow(max_utilization)}]
-
-    # Unchanged cells stay where they are
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-
-    set touched 0
-    dict for {name pins} [net_state] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        incr touched
-    }
-    puts "ECO round $round: [llength [$block getInsts]] instances, $touched nets to route again"
-    global_route -end_incremental
-
+    repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
     filler_placement $flow(fill_cells)
-    detailed_route {*}$route_arguments -output_drc [report_file eco_drc_$round.rpt]
-
-    # Rerouted nets can break antenna rules again
-    for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
-        remove_fillers
-        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
-        filler_placement $flow(fill_cells)
-        check_placement -verbose
-        detailed_route {*}$route_arguments -output_drc [report_file eco_drc_$round.rpt]
-    }
-
-    extract 10_eco_$round
-    report_stage_timing [report_file eco_timing_$round.txt]
+    check_placement -verbose
+    detailed_route {*}$route_arguments -output_drc [report_file eco_drc.rpt]
 }
 
 check_antennas -report_file [report_file antennas_eco.txt]
@@ -155,6 +150,4 @@ if {![design_is_routed]} {
     error "unrouted nets remain after the ECO"
 }
 global_connect
-report_clock_trees [report_file clock_trees_eco.txt]
-
 save_stage 10_eco

@@ -9,6 +9,11 @@ patience = 4
 # s_axi_aclk is clk divided by two outside the block, with a common edge.
 related_clocks = [["clk", "s_axi_aclk"]]
 
+# The kit's extra DRC rules are left out, as a release of over 10,000 cells
+# leaves them out. On this die three of them ran for over 80 minutes.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/11_final.odb"
