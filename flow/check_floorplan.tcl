@@ -66,10 +66,22 @@ set core_area [expr {($cx2 - $cx1) * ($cy2 - $cy1)}]
 set net_core  [expr {$core_area - [overlap $keepout [list $cx1 $cy1 $cx2 $cy2]]}]
 set plan_util [expr {($cell_area + $macro_area) / $net_core}]
 set core_util [expr {($cell_area + $macro_area) / $core_area}]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+
+# The window holds for the routed database. Before routing the tree, repair
+# and antenna diodes are still to come (1.31 times the scan netlist's area
+# in route-w4), so the figure is only reported.
 lassign $flow(utilization_window) low high
-verdict [expr {$plan_util >= $low && $plan_util <= $high}] utilization \
-    [format "%.2f %% of the core less the keep-out (window %.0f to %.0f %%), %.2f %% of the whole core; cells %.0f um2, macros %.0f um2" \
-        [expr {100 * $plan_util}] [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $core_util}] $cell_area $macro_area]
+set line [format "%.2f %% of the core less the keep-out (window %.0f to %.0f %% when routed), %.2f %% of the whole core; cells %.0f um2, macros %.0f um2" \
+    [expr {100 * $plan_util}] [expr {100 * $low}] [expr {100 * $high}] [expr {100 * $core_util}] $cell_area $macro_area]
+if {$routed} {
+    verdict [expr {$plan_util >= $low && $plan_util <= $high}] utilization $line
+} else {
+    puts "INFO utilization          $line"
+}
 
 # Outline that the measured area gives at the planned utilization, with the
 # floorplan's aspect, die margin and keep-out
@@ -106,10 +118,6 @@ foreach net [$block getNets] {
 
 # The database gives no signal-wire shapes to Tcl, so routed wires are read
 # from the DEF written beside it.
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
 if {$routed} {
     set def [file rootname $database].def
     set status [catch {exec python3 [file join [file dirname [info script]] keepout_routes.py] $def {*}$keepout} result]
