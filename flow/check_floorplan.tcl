@@ -368,13 +368,13 @@ foreach bterm [$block getBTerms] {
         }
     }
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [odb::getWireShapes $wire] {
-        if {[$shape isVia]} continue
-        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high [$net getName]; break }
+if {$routed} {
+    if {![regexp {signal layers ([^\n]*)} $result -> def_layers] || ![llength $def_layers]} {
+        error "no signal layers read from $def"
+    }
+    foreach name $def_layers {
+        set layer [[ord::get_db_tech] findLayer $name]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] > $top_level} { lappend high "wires on $name" }
     }
 }
 set supply_layers {}

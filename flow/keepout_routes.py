@@ -19,6 +19,7 @@ def main():
     nets = 0
     segments = 0
     inside = []
+    layers = set()
     net = None
     point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
     with open(path) as layout:
@@ -35,6 +36,8 @@ def main():
                     net = text.split()[1]
                     nets += 1
                 match = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(.*)", text)
+                if match:
+                    layers.add(match.group(1))
                 if not match or match.group(1) not in LOW_LAYERS:
                     continue
                 x = y = None
@@ -53,6 +56,7 @@ def main():
     names = sorted(set(inside))
     print(f"{nets} nets, {segments} points on Metal1 to Metal4, {len(inside)} segments inside the keep-out "
           f"{' '.join(names[:5])}")
+    print(f"signal layers {' '.join(sorted(layers))}")
     sys.exit(1 if inside else 0)
 
 
