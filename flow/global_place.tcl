@@ -45,9 +45,14 @@ dict for {first second} [synchronizer_pairs] {
     puts "[$first getName] placed at $at beside [$bterm getName]"
 }
 
+global_placement -density $flow(density) -routability_driven
+
 # The B0 fetch-priority register stands midway between the two banks' fetch
-# request registers. A0 leaves it unloaded, so the placer would pull it to
-# the fetch buffer, some 900 um from the grants that B0 connects it to.
+# request registers, with the inverter that drives its named net, since
+# synthesis stores the inverse of a register that resets to 1. A0 leaves it
+# unloaded, so the placer would pull it to the fetch buffer, some 900 um from
+# the grants that B0 connects it to. This follows the final placement,
+# which moved the bank logic 880 um north of where the first one had it.
 set names [lmap inst [$block getInsts] {$inst getName}]
 set flag [lsearch -all -inline -glob $names *fetch_priority_q*]
 set requests [lsearch -all -inline -glob $names *u_bank*.fetch_req_q*]
@@ -61,10 +66,18 @@ foreach name $requests {
     set x [expr {$x + [um $request_x] / 2}]
     set y [expr {$y + [um $request_y] / 2}]
 }
-set at [place_firm [$block findInst [lindex $flag 0]] $x $y]
+set flop [$block findInst [lindex $flag 0]]
+set at [place_firm $flop $x $y]
 puts "[lindex $flag 0] placed at $at between [join $requests {, }]"
 
-global_placement -density $flow(density) -routability_driven
+set named [$block findNet arbiter.fetch_priority_q]
+if {$named eq "NULL"} { error "net arbiter.fetch_priority_q not found" }
+foreach iterm [$named getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT" || [$iterm getInst] eq $flop} continue
+    set driver [$iterm getInst]
+    set at [place_firm $driver [expr {$x + [um [[$flop getMaster] getWidth]]}] $y]
+    puts "[$driver getName] placed at $at, driving arbiter.fetch_priority_q"
+}
 
 # ============================================================================
 # Tie cells
