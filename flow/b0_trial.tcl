@@ -115,6 +115,7 @@ proc half_perimeter {net} {
 
 # Functions are the same at every corner, so the slow library serves.
 set functions {}
+set flop_resets {}
 set library [open $flow(platform)/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set cell ""
 set pin ""
@@ -123,6 +124,9 @@ while {[gets $library line] >= 0} {
     if {[regexp {^\s*pin\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} continue
     if {[regexp {^\s*function\s*:\s*"([^"]*)"} $line -> function]} {
         dict set functions $cell $pin $function
+    }
+    if {[regexp {^\s*(clear|preset)\s*:} $line -> kind]} {
+        dict set flop_resets $cell $kind 1
     }
 }
 close $library
@@ -165,8 +169,87 @@ proc evaluate {net leaves {depth 0}} {
 # Change 1 taps: fetch priority per bank
 # ============================================================================
 
-set occupancy_high [find_register {^arbiter\.u_buffer\.fetch_occupancy_q\[3\]\$_}]
-set occupancy_mid  [find_register {^arbiter\.u_buffer\.fetch_occupancy_q\[2\]\$_}]
+set priority_register [find_register {^arbiter\.fetch_priority_q\$_}]
+set priority_q        [pin_net $priority_register Q]
+
+# The priority flop and the occupancy registers load every cycle, so the
+# flop holds its D cone evaluated on the occupancy registers' D nets at the
+# present occupancy. Buffers in front of those nets carry the same value.
+set occupancy_next {}
+foreach bit {0 1 2 3} {
+    lappend occupancy_next [pin_net [find_register "^arbiter\\.u_buffer\\.fetch_occupancy_q\\\[$bit\\\]\\\$_"] D]
+}
+set priority_stored {}
+for {set occupancy 0} {$occupancy <= 8} {incr occupancy} {
+    set leaves {}
+    foreach net $occupancy_next bit {0 1 2 3} {
+        while 1 {
+            dict set leaves [$net getName] [expr {($occupancy >> $bit) & 1}]
+            set inst [[driver $net] getInst]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $functions $master X] || [dict get $functions $master X] ne "A"} break
+            set net [pin_net $inst A]
+        }
+    }
+    if {[catch {evaluate [pin_net $priority_register D] $leaves} stored]} {
+        error "[$priority_register getName]/D is no function of the next occupancy alone: $stored"
+    }
+    lappend priority_stored $stored
+}
+
+# Synthesis can map the register, which resets to 1, onto a flop that
+# clears to 0 and holds the inverse, with an inverter behind Q. The tap is
+# the nearest net behind Q that reads occupancy < 4.
+set priority_net ""
+set frontier [list $priority_q]
+for {set level 0} {$level < 4 && $priority_net eq ""} {incr level} {
+    set next {}
+    foreach net $frontier {
+        set matches 1
+        foreach stored $priority_stored occupancy {0 1 2 3 4 5 6 7 8} {
+            if {[evaluate $net [dict create [$priority_q getName] $stored]] != ($occupancy < 4)} { set matches 0 }
+        }
+        if {$matches} {
+            set priority_net $net
+            break
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] ne "OUTPUT" || [$out getNet] eq "NULL"} continue
+                set pin [[$out getMTerm] getName]
+                if {![dict exists $functions $master $pin]} continue
+                if {[regexp {IQ} [dict get $functions $master $pin]]} continue
+                if {[llength [lsort -unique [function_inputs $master $pin]]] != 1} continue
+                lappend next [$out getNet]
+            }
+        }
+    }
+    set frontier $next
+}
+if {$priority_net eq ""} {
+    error "no net behind [$priority_register getName]/Q reads occupancy < 4"
+}
+set priority_driver [[driver $priority_net] getInst]
+
+# Occupancy is 0 after reset, so the tap must read 1 from the flop's reset
+# state.
+set priority_master [[$priority_register getMaster] getName]
+set resets [expr {[dict exists $flop_resets $priority_master] ? [dict keys [dict get $flop_resets $priority_master]] : {}}]
+if {$resets ni {clear preset}} {
+    error "$priority_master has reset kinds {$resets} in Liberty, expected clear or preset alone"
+}
+set flop_reset [expr {$resets eq "preset"}]
+switch [dict get $functions $priority_master Q] {
+    IQ      { }
+    IQN     { set flop_reset [expr {!$flop_reset}] }
+    default { error "$priority_master/Q is neither IQ nor IQN" }
+}
+if {[evaluate $priority_net [dict create [$priority_q getName] $flop_reset]] != 1} {
+    error "net [$priority_net getName] reads 0 after reset, where the occupancy is 0"
+}
 
 set banks {arbiter.u_bank0 arbiter.u_bank1}
 foreach bank $banks {
@@ -196,9 +279,9 @@ foreach index {0 1} {
     lappend pointer_flops [find_register "^dpcch\\.record_read_pointer\\\[$index\\\]\\\$_"]
 }
 
-# The kept net loses its name when the floorplan removes synthesis buffers,
-# while its mux stays with an unloaded output. It is then the only unloaded
-# net in the fan-out of the record registers.
+# The floorplan keeps this net's name through buffer removal. A database
+# without the name still holds its mux with an unloaded output, and the net
+# is then the only unloaded one in the fan-out of the record registers.
 set kept [$block findNet dpcch.head_secondary_active]
 if {$kept ne "NULL"} {
     set head_active $kept
@@ -277,7 +360,7 @@ foreach {name inst} [find_instances {^spare_\d+_(inverter|nand|nor|mux|xor)$}] {
     }
     if {$unused} { dict lappend free $role $inst }
 }
-foreach role {nor nand mux} {
+foreach role {nand mux} {
     if {![dict exists $free $role]} { error "no free spare of kind $role" }
 }
 
@@ -297,16 +380,12 @@ proc take_spare {role points} {
     return $best
 }
 
-# The NOR goes beside its NAND, so that the long run from the fetch buffer
-# to the bank is driven by the occupancy registers and not by a spare of the
-# smallest size. With the NOR beside the buffer its output slew reached
-# 1.9 ns.
+# Mux and NAND per bank
 foreach bank $banks {
     set points [list [centre $comb_request($bank)]]
     foreach iterm $comb_loads($bank) { lappend points [centre [$iterm getInst]] }
     set spare($bank,mux)  [take_spare mux $points]
-    set spare($bank,nand) [take_spare nand [list [centre $fetch_request($bank)] [centre $spare($bank,mux)]]]
-    set spare($bank,nor)  [take_spare nor [list [centre $spare($bank,nand)]]]
+    set spare($bank,nand) [take_spare nand [list [centre $fetch_request($bank)] [centre $priority_driver] [centre $spare($bank,mux)]]]
 }
 
 # The old D net is tapped where the D pin sat, so the register counts twice.
@@ -326,21 +405,22 @@ foreach key [list {*}[lmap bank $banks {string cat $bank,mux}] format,mux] {
 # Patch function
 # ============================================================================
 
-# Change 1: priority = NOR(occupancy[3], occupancy[2]) is occupancy < 4 for
-# 0 to 8. release = NAND(fetch_req_q, priority). The mux passes comb_req_q
-# while release is high and the tie-low otherwise, so the combining request
-# drops and the fetch takes the grant. grant_fetch and grant_comb then follow
-# the B0 rule, and rr_state_q updates from them as in A0.
+# Change 1: release = NAND(fetch_req_q, fetch_priority_q). The mux passes
+# comb_req_q while release is high and the tie-low otherwise, so the
+# combining request drops and the fetch takes the grant. grant_fetch and
+# grant_comb then follow the B0 rule, and rr_state_q updates from them as in
+# A0. The tap is evaluated from the flop's stored value through its own
+# cells.
 set grant_cases 0
 foreach bank $banks {
-    set nor  [[$spare($bank,nor) getMaster] getName]
     set nand [[$spare($bank,nand) getMaster] getName]
     set mux  [[$spare($bank,mux) getMaster] getName]
     for {set occupancy 0} {$occupancy <= 8} {incr occupancy} {
+        set stored [lindex $priority_stored $occupancy]
+        set priority [evaluate $priority_net [dict create [$priority_q getName] $stored]]
         foreach fetch {0 1} {
             foreach comb {0 1} {
                 foreach rr {0 1} {
-                    set priority [apply_function $nor Y [dict create A [expr {($occupancy >> 3) & 1}] B [expr {($occupancy >> 2) & 1}]]]
                     set release  [apply_function $nand Y [dict create A $fetch B $priority]]
                     set comb_b0  [apply_function $mux X [dict create A0 0 A1 $comb S $release]]
                     set grant_fetch [expr {$fetch && (!$comb_b0 || $rr)}]
@@ -394,7 +474,10 @@ if {$routed_nets} {
 # estimates, which the edit leaves alone.
 read_constraints
 estimate_parasitics -placement
-set timed_pins [list $occupancy_high Q $occupancy_mid Q]
+set timed_pins [list $priority_register Q]
+if {$priority_driver ne $priority_register} {
+    lappend timed_pins $priority_driver [[[driver $priority_net] getMTerm] getName]
+}
 foreach bank $banks {
     lappend timed_pins $fetch_request($bank) Q $comb_request($bank) Q
     foreach iterm $comb_loads($bank) { lappend timed_pins [$iterm getInst] [[$iterm getMTerm] getName] }
@@ -449,16 +532,11 @@ foreach name [array names spare] { $spare($name) setDoNotTouch 0 }
 
 foreach bank $banks {
     set label [string map {u_ {}} [lindex [split $bank .] end]]
-    set priority [new_net b0_${label}_fetch_priority]
     set release  [new_net b0_${label}_comb_release]
     set comb_b0  [new_net b0_${label}_comb_req]
 
-    rewire [$spare($bank,nor) findITerm A] [pin_net $occupancy_high Q]
-    rewire [$spare($bank,nor) findITerm B] [pin_net $occupancy_mid Q]
-    rewire [$spare($bank,nor) findITerm Y] $priority
-
     rewire [$spare($bank,nand) findITerm A] [pin_net $fetch_request($bank) Q]
-    rewire [$spare($bank,nand) findITerm B] $priority
+    rewire [$spare($bank,nand) findITerm B] $priority_net
     rewire [$spare($bank,nand) findITerm Y] $release
 
     rewire [$spare($bank,mux) findITerm S]  $release
@@ -466,7 +544,7 @@ foreach bank $banks {
     rewire [$spare($bank,mux) findITerm X]  $comb_b0
     foreach iterm $comb_loads($bank) { rewire $iterm $comb_b0 }
 
-    set new_nets($bank) [list $priority $release $comb_b0]
+    set new_nets($bank) [list $release $comb_b0]
 }
 
 set format_b0 [new_net b0_dual_format_next]
@@ -551,9 +629,17 @@ foreach name [dict keys $touched] {
 
 estimate_parasitics -placement
 set slack_after [pin_slacks $timed_pins]
+
+# The extracted corner is none of the timing corners, so the parasitics go
+# through a SPEF file to both of them. Without that the routed slacks read
+# wires without resistance or capacitance.
 if {$route_mode eq "detailed"} {
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $flow(platform)/rcx_patterns.rules
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef $output_dir/12_b0.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $output_dir/12_b0.spef
+    }
     set routed_basis "parasitics extracted from the detailed route"
 } else {
     estimate_parasitics -global_routing
@@ -561,12 +647,16 @@ if {$route_mode eq "detailed"} {
 }
 set slack_routed [pin_slacks $timed_pins]
 
-set spare_pins {}
-foreach name [lsort [array names spare]] {
+# The fetch_priority_q driver is an A0 cell that gains the NAND inputs.
+set output_pins [lmap name [lsort [array names spare]] {
     set inst $spare($name)
-    set out [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
-    set sta_pin [get_pins [$inst getName]/$out]
-    lappend spare_pins [list [$inst getName]/$out [get_property $sta_pin slack_max] \
+    string cat [$inst getName]/[expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]
+}]
+lappend output_pins [$priority_driver getName]/[[[driver $priority_net] getMTerm] getName]
+set spare_pins {}
+foreach name $output_pins {
+    set sta_pin [get_pins $name]
+    lappend spare_pins [list $name [get_property $sta_pin slack_max] \
         [get_property $sta_pin slack_min] [get_property $sta_pin slew_max]]
 }
 
@@ -671,10 +761,12 @@ puts $report [format "%-22s %s" routing $route_log]
 puts $report [format "%-22s %s" "net length" "$length_kind as the router reports it (grt global, drt detailed)"]
 puts $report [format "%-22s %d of 64 register values give record_secondary_active\[record_read_pointer\] on %s" \
     "kept net check" $head_cases [$head_active getName]]
+puts $report [format "%-22s occupancy 0 to 8 and the reset state give occupancy < 4 on %s" \
+    "priority check" [$priority_net getName]]
 puts $report [format "%-22s %d cases of occupancy 0 to 8, fetch, comb and rr match the B0 grant rule" "grant check" $grant_cases]
 puts $report [format "%-22s %d cases match secondary_enable & head_secondary_active" "format check" $format_cases]
 set groups [lsort -unique [lmap name [array names spare] {regsub {_[a-z]+$} [$spare($name) getName] {}}]]
-set kinds [lmap role {nor nand mux} {
+set kinds [lmap role {nand mux} {
     set count [llength [lsearch -all -glob [array names spare] *,$role]]
     string cat "$count $role"
 }]
@@ -688,19 +780,22 @@ puts $report ""
 foreach bank $banks {
     set mux_drives [lmap iterm $comb_loads($bank) {pin_point $iterm}]
     puts $report "== Change 1, $bank: fetch priority below occupancy 4"
-    puts $report "  mapping: priority = NOR2(A occupancy\[3\], B occupancy\[2\])  (occupancy < 4 for 0 to 8)"
-    puts $report "           release  = NAND2(A fetch_req_q, B priority)"
+    puts $report "  mapping: release  = NAND2(A fetch_req_q, B fetch_priority_q)  (fetch_priority_q = occupancy < 4 in every cycle)"
     puts $report "           comb_req = MUX2(S release, A1 comb_req_q, A0 tie-low) replaces comb_req_q at its [llength $comb_loads($bank)] logic loads"
     puts $report "           grant_fetch = fetch_req_q & (!comb_req_q | rr_state_q | occupancy < 4)"
+    set held [expr {[lindex $priority_stored 0] ? "the flop holds its value" : "the flop holds its inverse"}]
+    puts $report "  fetch_priority_q is net [$priority_net getName], driven by [$priority_driver getName] ([[$priority_driver getMaster] getName]), $held"
     puts $report "  spare cells:"
-    spare_lines $report $spare($bank,nor) [list [register_point $occupancy_high] [register_point $occupancy_mid]] \
-        [list [list "[$spare($bank,nand) getName]/B" [centre $spare($bank,nand)]]]
-    spare_lines $report $spare($bank,nand) [list [register_point $fetch_request($bank)]] \
+    set nand_reads [list [register_point $fetch_request($bank)]]
+    if {$priority_driver ne $priority_register} {
+        lappend nand_reads [list "[$priority_driver getName] (fetch_priority_q)" [centre $priority_driver]]
+    }
+    lappend nand_reads [register_point $priority_register]
+    spare_lines $report $spare($bank,nand) $nand_reads \
         [list [list "[$spare($bank,mux) getName]/S" [centre $spare($bank,mux)]]]
     spare_lines $report $spare($bank,mux) [list [register_point $comb_request($bank)]] $mux_drives
     puts $report "  nets:"
-    net_lines $report [list {*}$new_nets($bank) [pin_net $occupancy_high Q] [pin_net $occupancy_mid Q] \
-        [pin_net $fetch_request($bank) Q] [pin_net $comb_request($bank) Q]]
+    net_lines $report [list {*}$new_nets($bank) $priority_net [pin_net $fetch_request($bank) Q] [pin_net $comb_request($bank) Q]]
     puts $report ""
 }
 
@@ -739,7 +834,7 @@ foreach {inst pin} $timed_pins before $slack_before after $slack_after routed $s
         [lindex $before 0] [lindex $after 0] [lindex $routed 0] [lindex $before 1] [lindex $after 1] [lindex $routed 1]]
 }
 puts $report ""
-puts $report "  Spare outputs on $routed_basis:"
+puts $report "  Spare outputs and the fetch_priority_q driver on $routed_basis:"
 puts $report [format "  %-40s %8s %8s %8s" pin setup hold "slew max"]
 foreach line $spare_pins {
     lassign $line pin setup hold slew
