@@ -112,9 +112,19 @@ is the placed standard-cell area without fill, spares included.
      - 0 router violations; 101 M1.b, 3 NW.b1
      - 55.73 % utilization, 1,462,419 um2 of cells
 
+   * - route-a1
+     - P = 5, commit 218fb46
+     - GDS, sign-off (make signoff at 34556cb)
+     - -0.138 (sign-off)
+     - -0.138
+     - met at fast and typical
+     - 0
+     - 0 router violations; DRC in section 5 of second_route.rst
+     - 52.06 % utilization, 1,467,761 um2 of cells
+
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
-route-w4 the sign-off figure on extracted parasitics.
+route-w4 and route-a1 the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -131,3 +141,5 @@ route-w4 the sign-off figure on extracted parasitics.
   sign-off run and the timing ECO attempts.
 - ``b0_spare_trial.rst``: the B0 spare-cell edit tried on copies of the
   clock-tree and routed databases.
+- ``second_route.rst``: the estimates brought in line with sign-off's
+  extraction, the timing ECO stage, and run route-a1 with its sign-off run.

@@ -259,3 +259,50 @@ estimates the bank grant inputs keep +0.225 ns (bank 0) and +0.282 ns
 
 Not run: timing on sign-off's parasitics, the frozen check and a base-layer
 comparison of the GDS files.
+
+9 Run on route-a1
+=================
+
+Run b0-trial-a1 applied the script of commit d9f0ab8 to the final database
+of run route-a1 (``11_final.odb``, RTL of commit 218fb46), which holds the
+register ``fetch_priority_q``. Change 1 of each bank is now a NAND2 of
+``fetch_req_q`` and ``fetch_priority_q`` feeding the MUX2 that replaces
+``comb_req_q`` at its logic loads. Synthesis stores the inverse of this
+reset-to-1 register, so the NAND reads the net behind its inverter. The
+script checks through the Liberty functions that the stored value gives
+occupancy below 4 for occupancies 0 to 8 and after reset, and then the 144
+grant cases and the 4 format cases.
+
+.. code-block:: text
+
+   make flow-b0-trial FLOW_BUILD=/var/cache/erbach-tbr/exp/b0a1 B0_SOURCE=build/flow/11_final.odb
+
+Five cells from three groups were used. The touched nets were rerouted
+with 0 DRC violations and 0 antenna violations, every net stayed routed,
+no instance of the 755,882 changed master, place, orientation or status,
+and exactly the 21 planned pin connections changed.
+
+=============== ==================== ============================ ==========
+Change          Cells                Long net, routed              Setup,
+                                                                  routed (ns)
+=============== ==================== ============================ ==========
+1, bank 0       spare_362 NAND, MUX  ``fetch_priority_q`` 1,142 um +0.415
+1, bank 1       spare_368 NAND, MUX  as bank 0                    +0.426
+2               spare_9 MUX          ``head_secondary_active``    +5.065
+                                     1,288 um
+=============== ==================== ============================ ==========
+
+The routed column now comes from the copy's own extraction, with the
+sign-off capacitance scale. Hold is met at every touched pin (worst
++0.191 ns), and the inverter that drives ``fetch_priority_q`` reaches
+0.842 ns of slew on the 1,142 um net.
+
+The register was meant to stand between the banks, but it was placed after
+the first of the two global placements, and the second moved the bank logic
+880 um north. The flow of commit 845f247 places it, with its inverter,
+after the final placement, at (1544.16, 1874.88) on the netlist of route-a1.
+No layout of that flow exists yet, so the long net above is what the
+present A0 database gives.
+
+Not run: timing on sign-off's own parasitics of the copy, the frozen check
+and a base-layer comparison of the GDS files.

@@ -12,9 +12,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run route-w4](doc/layout_routed.png)
+![Routed layout of run route-a1](doc/layout_routed.png)
 
-The picture shows run route-w4 after detailed routing: the eight 512x64
+The picture shows run route-a1 after the timing ECO: the eight 512x64
 block-buffer macros in two columns against the west edge, with the column
 gap between them kept free of cells, the two 256x32 parameter macros at the
 west end of the north band, and the monitor keep-out at the south-east
@@ -22,71 +22,59 @@ corner. It is drawn from the final DEF by `make flow-picture-final`.
 
 ## Status
 
-The design is **not signed off**. The first full pass has reached a routed
-database and a GDS, and `signoff run signoff/erbach_tbr.toml` has run every
-check on them in both modes (`func`, `shift`) at the slow, typical and fast
-corners (run route-w4, flow of commit 88e5322, RTL of commit dd257df). Three
-parts of the DRC deck and the goals, record, levels and faults checks had
-not reported when this revision was written. The checks that fail are listed in [signoff/pending](signoff/pending) with their
-figures, and the run is described in
-[runs/first_route.rst](runs/first_route.rst).
+The design is **not signed off**. Run route-a1 took the RTL of commit
+218fb46 from synthesis to GDS, and `make signoff` on a clean checkout of
+commit 34556cb ran the project's checks and every `signoff` check on it in
+both modes (`func`, `shift`) at the slow, typical and fast corners. The
+stages came from a build folder whose content keys matched that commit, so
+make redid none of them. The run is described in
+[runs/second_route.rst](runs/second_route.rst), and each check that fails
+stands in [signoff/pending](signoff/pending) with its figure.
 
-Passed in run route-w4: lock, design, size, bench, coverage, mutants,
-structure, equiv, placement, macros, grid, routing (no router violation, no
-open or short), power, ir (0.12 % on VDD and 0.18 % on VSS, fed at the
-crossings with the assumed TopMetal2 grid), lvs, corners, parasitics, sdc,
-constrained and exceptions. The project's own checks on the final database
-and netlist: the scan shift simulation through all eight chains, the
-four-state reset simulation, the keep-out, pin, macro and spare-cell checks.
+RTL freeze is declared at commit 218fb46. Later RTL changes need a report,
+a review finding or a failing test that asks for them.
 
-Open, with the figures of run route-w4:
+Passed in the sign-off run of route-a1: lock, design, size, bench, coverage, mutants, structure, equiv, gatesim, antenna, placement, macros, grid, routing (no router violation, open or short), power, ir (0.15 % on VDD and 0.18 % on VSS), lvs, corners, parasitics, sdc, constrained, exceptions and clocks (spare flip-flop clock pins now within 150 ps); crossings, antenna and clocks failed only on rows of the pending list that this run made stale, which are removed.
+The project's own checks on the final database and netlist passed: the
+scan shift simulation through all eight chains, the four-state reset
+simulation on the RTL and the final netlist, and the floorplan check
+(utilization 52.06 % by the plan's definition, keep-out, pin sides, macro
+rows, 424 spare groups at 3.77 % of the cell area and 105.8 um apart).
 
-- Setup at the slow corner: -1.82 ns, 202 endpoints (worst
-  `param0.job_word3` to `deseg0.record_entry`). Recovery: -0.51 ns,
-  52 endpoints, on the reset fan-out of `core_reset_sync`. Hold: -0.065 ns
-  at fast and -0.046 ns at typical, 39 and 7 endpoints. The flow's repair
-  timed the routed database on placement and global-route estimates, which
-  read these paths 0.6 to 2.7 ns better than sign-off's extraction. No
-  timing ECO is part of the flow yet. A trial on sign-off's parasitics took
-  setup to -0.43 ns and met hold, but stopped in global route when it
-  trimmed the bus clock chain (runs/first_route.rst, section 7).
-- Electrical: 589 pins over the slew limit at slow (worst at two antenna
-  diodes on a weakly driven net), 120 over the capacitance limit, and 22
-  over the fanout limit of 8 (two clock-gate roots drive 16).
-- Clocks: 104 clock pins over 150 ps of slew at the typical corner, at the
-  spare flip-flops, which hang on the `clk` port net. On sign-off's
-  parasitics the `s_axi_aclk` tree reaches its registers 0.51 ns (slow) and
-  0.12 ns (fast) after the `clk` tree, against the 200 ps of design review
-  R12.
-- Antennas: 7 nets over the ratio after one repair round.
-- Crossings: the first stage of the `s_axi_aresetn` synchronizer feeds the
-  three AXI readies as well as its second stage. The RTL is corrected in
-  this revision (a third stage for the bus domain, section 2.2 of the
-  specification), but the layout above is of the earlier RTL.
-- rtl: the proof against the RTL leaves 116 registers, 3 outputs and
-  24 macro inputs open. Synthesis merged 54 equal registers of the RTL
-  (the SRAM wrappers' enables among them), which then have no partner. It is
-  not yet settled whether any difference is real.
-- gatesim: in the full run every gate-level run failed from the all-ones
-  start at cycle 1, on a check of the testbench that ran before the first
-  reset had acted. With the check corrected in this revision, a separate
-  `signoff --only gatesim` run passed all 22 runs on the synthesised and
-  final netlists of route-w4.
-- Utilization: 55.73 % by the plan's definition on the final database,
-  outside the window of 50 to 54 %. The measured standard-cell area
-  (1,462,419 um2 with spares, fill aside) and the macros give an outline of
-  2,656.40 x 2,043.38 um at 52 %.
-- DRC: the kit's deck found 101 M1.b (Metal1 spacing) and 3 NW.b1 markers
-  in the parts that had finished; three further parts were still running
-  when this revision was written (runs/first_route.rst, section 8).
-- record: `runs/signoff.csv` is not written yet.
-- The B0 spare-cell edit on the routed database uses 7 spares from 3
-  groups, routes with 0 DRC violations and moves nothing, but the B0
-  database, its GDS and the base-layer comparison do not exist yet
-  (runs/b0_spare_trial.rst).
-- The RTL is not frozen. The spare-cell trial calls for one more register
-  (occupancy below four, beside each bank), and the kept net for the second
-  B0 change loses its name in the flow.
+Open, with the figures of route-a1:
+
+- Setup: one endpoint of 25,433 misses at slow, by 0.138 ns. It is the
+  one-period bound from the `s_axi_aresetn` pin to the first stage of its
+  synchronizer, whose budget counts from the bus clock's late arrival
+  (next item). Every register-to-register, port and recovery path meets
+  setup, and hold is met at fast and typical.
+- Bus clock tree: on the extraction of the final database the
+  `s_axi_aclk` tree reaches its registers 0.688 ns (slow) and 0.252 ns
+  (fast) after the `clk` tree, against the 200 ps of design review R12. The
+  tree stage matches the two trees on placement estimates, which read them
+  0.42 and 0.27 ns apart from the extraction. A trial that removed five
+  delay stages from the routed database brought the difference to -0.118
+  and -0.010 ns, but left four `clk` to `s_axi_aclk` paths up to 0.49 ns
+  short (runs/second_route.rst, section 6). It is not part of the flow yet.
+- Electrical: at slow, 100 pins over the slew limit (worst 4.34 ns at
+  `axil.s_axi_rdata[13]`) and 63 over the capacitance limit (worst 765 fF
+  against 600). At fast 8 outputs exceed 300 fF. The fanout limit is met.
+  The ECO leaves repair_design out, because on route-w4 it broke the reset
+  tree once rerouted.
+- rtl: the proof of the final netlist against the RTL leaves 116
+  registers, 3 outputs (`mac_carrier`, `fb_ack[0]`, `fb_ack[9]`) and the
+  read, write and macro enables of the eight block-buffer SRAMs open.
+  Synthesis merged the enable register of each SRAM wrapper with the
+  block buffer's `macro_enable`, and the check pairs neither. equiv (final
+  against synthesised netlist) and all 22 gate-level runs pass, but whether
+  any difference is real is not settled.
+- The B0 spare-cell trial on the final database of route-a1 (runs/
+  b0_spare_trial.rst) found `fetch_priority_q` 1,010 to 1,120 um from the
+  banks: it had been placed after the first of the two global placements.
+  The flow of commit 845f247 places it after the final one, next to its
+  inverter, but no layout of that flow exists yet. The B0 database, its GDS
+  and the base-layer comparison do not exist yet.
+- record: `runs/signoff.csv` is not written, because the run is not clean.
 - The start of the descrambling sequence rests on a reading of TS 25.212,
   section 4.5.1a, that was not checked against the text of the standard.
   The register `SEED` makes it programmable (design review D1).
@@ -98,19 +86,20 @@ and the commit of that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -1.82 ns, TNS -110.9 ns after routing | route-w4 sign-off | 88e5322 |
-| Hold | no violation | -0.065 ns at fast, 39 endpoints | route-w4 sign-off | 88e5322 |
-| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 88e5322 |
-| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 88e5322 |
-| Positions per cycle | 4 to 12 | 5 | bench workload | 88e5322 |
-| Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 88e5322 |
-| Logic cells | about 32,000 | 49,708 | trial-p5 synthesis | 66dc414 |
-| Outline | 1.3 : 1 at 52 % | 2,568.00 x 1,976.94 um, 55.73 % final | route-w4 check | 88e5322 |
-| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-w4 check | 88e5322 |
-| Spare cells | 3 % of cell area, groups 120 um apart | 3.54 %, 106.1 um | route-w4 check | 88e5322 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-w4 sign-off | 88e5322 |
-| Static IR drop | 2 % per rail | 0.12 % VDD, 0.18 % VSS | route-w4 sign-off | 88e5322 |
-| DRC, LVS | no marker | LVS clean; DRC 101 M1.b and 3 NW.b1 markers in the finished parts | route-w4 sign-off | 88e5322 |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -0.138 ns at 1 of 25,433 endpoints (`s_axi_aresetn` pin bound); all register paths met | route-a1 sign-off | 34556cb |
+| Hold | no violation | met at fast and typical | route-a1 sign-off | 34556cb |
+| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.688 ns late at slow, 0.252 ns at fast | route-a1 final report | 34556cb |
+| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 218fb46 |
+| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 218fb46 |
+| Positions per cycle | 4 to 12 | 5 | bench workload | 218fb46 |
+| Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 218fb46 |
+| Logic cells | about 32,000 | 49,572 | route-a1 synthesis | 218fb46 |
+| Outline | 1.3 : 1 at 52 % | 2,659.68 x 2,044.98 um, 52.06 % final | route-a1 check | 34556cb |
+| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-a1 check | 34556cb |
+| Spare cells | 3 % of cell area, groups 120 um apart | 3.77 %, 105.8 um | route-a1 check | 34556cb |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-a1 sign-off | 34556cb |
+| Static IR drop | 2 % per rail | 0.15 % VDD, 0.18 % VSS | route-a1 sign-off | 34556cb |
+| DRC, LVS | no marker | @DRC@ | route-a1 sign-off | 34556cb |
 
 The run table and the records behind these figures are in [runs/](runs/README.rst).
 
