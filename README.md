@@ -32,9 +32,27 @@ make redid none of them. The run is described in
 stands in [signoff/pending](signoff/pending) with its figure.
 
 RTL freeze is declared at commit 218fb46. Later RTL changes need a report,
-a review finding or a failing test that asks for them.
+a review finding or a failing test that asks for them. On the final
+database the standard cells (spares included, fill aside) measure
+1,467,761 um2 and the macros 1,299,796 um2, which at the plan's 52 % give
+an outline of 2,658.93 x 2,045.33 um (5,438,410 um2). The die of route-a1 is
+2,659.68 x 2,044.98 um.
 
-Passed in the sign-off run of route-a1: lock, design, size, bench, coverage, mutants, structure, equiv, gatesim, antenna, placement, macros, grid, routing (no router violation, open or short), power, ir (0.15 % on VDD and 0.18 % on VSS), lvs, corners, parasitics, sdc, constrained, exceptions and clocks (spare flip-flop clock pins now within 150 ps); crossings, antenna and clocks failed only on rows of the pending list that this run made stale, which are removed.
+The flow now gives its estimates sign-off's capacitance scale (1.12 at slow,
+0.88 at fast) and the technology's via resistances, and it ends with a
+timing ECO on the extracted routed database (runs/second_route.rst,
+sections 1 and 2). In route-w4 the missing scale alone had hidden 0.7 ns
+of setup.
+
+Passed in the sign-off run of route-a1: design, size, bench, structure,
+coverage, mutants, equiv, gatesim, placement, macros, grid, routing (no
+router violation, open or short), power, ir (0.15 % on VDD and 0.18 % on
+VSS), lvs, corners, parasitics, sdc, constrained, exceptions and goals.
+Crossings, antenna, drc (main rules, 0 markers) and clocks found nothing,
+and failed only on their rows of the pending list, which this run made
+stale and which are removed. The verdict line therefore read FAIL rather
+than OPEN. Lock had no locked limits to compare in the clean checkout and
+passes in the working one.
 The project's own checks on the final database and netlist passed: the
 scan shift simulation through all eight chains, the four-state reset
 simulation on the RTL and the final netlist, and the floorplan check
@@ -47,7 +65,7 @@ Open, with the figures of route-a1:
   one-period bound from the `s_axi_aresetn` pin to the first stage of its
   synchronizer, whose budget counts from the bus clock's late arrival
   (next item). Every register-to-register, port and recovery path meets
-  setup, and hold is met at fast and typical.
+  setup, and hold is met at every corner (worst +0.043 ns at fast).
 - Bus clock tree: on the extraction of the final database the
   `s_axi_aclk` tree reaches its registers 0.688 ns (slow) and 0.252 ns
   (fast) after the `clk` tree, against the 200 ps of design review R12. The
@@ -69,7 +87,8 @@ Open, with the figures of route-a1:
   against synthesised netlist) and all 22 gate-level runs pass, but whether
   any difference is real is not settled.
 - The B0 spare-cell trial on the final database of route-a1 (runs/
-  b0_spare_trial.rst) found `fetch_priority_q` 1,010 to 1,120 um from the
+  b0_spare_trial.rst) uses 5 spares, routes clean and meets setup by
+  0.415 ns, but it found `fetch_priority_q` 1,010 to 1,120 um from the
   banks: it had been placed after the first of the two global placements.
   The flow of commit 845f247 places it after the final one, next to its
   inverter, but no layout of that flow exists yet. The B0 database, its GDS
@@ -87,7 +106,7 @@ and the commit of that run.
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -0.138 ns at 1 of 25,433 endpoints (`s_axi_aresetn` pin bound); all register paths met | route-a1 sign-off | 34556cb |
-| Hold | no violation | met at fast and typical | route-a1 sign-off | 34556cb |
+| Hold | no violation | +0.043 ns at fast, +0.076 ns at typical | route-a1 sign-off | 34556cb |
 | Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.688 ns late at slow, 0.252 ns at fast | route-a1 final report | 34556cb |
 | Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 218fb46 |
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 218fb46 |
@@ -99,7 +118,7 @@ and the commit of that run.
 | Spare cells | 3 % of cell area, groups 120 um apart | 3.77 %, 105.8 um | route-a1 check | 34556cb |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-a1 sign-off | 34556cb |
 | Static IR drop | 2 % per rail | 0.15 % VDD, 0.18 % VSS | route-a1 sign-off | 34556cb |
-| DRC, LVS | no marker | @DRC@ | route-a1 sign-off | 34556cb |
+| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean | route-a1 sign-off | 34556cb |
 
 The run table and the records behind these figures are in [runs/](runs/README.rst).
 
@@ -126,17 +145,18 @@ its constraint and floorplan checks, checks that the committed IR feed
 points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, and runs
 `signoff --early` on the placed database. Its last clean-clone run is given
-in runs/first_route.rst. Other targets:
+in runs/second_route.rst. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (some four hours here: detailed routing took 86 minutes and the DRC deck over 80) |
+| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (about four hours here: detailed routing took 92 minutes, the ECO 52 and the sign-off run 48) |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/` |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` repairs timing on the extracted routed database |
 | `make flow-check-placed`, `make flow-check-final` | The project's floorplan, spare-cell and scan check on the placed or final database |
 | `make power-sources` | Rewrites the IR feed points in `signoff/erbach_tbr.power.toml` from the power grid |
 | `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
+| `make flow-trim-trial` | Removes bus clock delay stages from a copy of the final database and reports both trees again (`TRIM_SOURCE` picks another) |
 | `make bench` | `signoff` on the lock, design and testbench |
 | `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
 | `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
