@@ -150,7 +150,10 @@ The verdict line was:
 
 Crossings, antenna, drc and clocks found nothing in the layout. Each failed
 only on its row of the pending list, which the run had made stale ("nothing
-fails under the pending row"). Those rows are removed. The clean checkout
+fails under the pending row"). Those rows are removed. A run of
+``signoff --only crossings,antenna,clocks`` on the same database against
+the new list passed all three (3, 1 and 16 items). The DRC was not run
+again. The clean checkout
 lay outside the project's work folder, so lock had no locked limits to
 compare and was not applicable; lock passes in the working checkout.
 
@@ -218,6 +221,10 @@ exactly the 21 planned connections change. The register
 ``fetch_priority_q`` stands 1,010 to 1,120 um from the banks, because the
 flow placed it after the first global placement. The flow of commit
 845f247 places it after the final one.
+
+The continuous-integration script passed on a clean clone of commit
+e8aa716 with an empty home folder in about 22 minutes ("CI: 9 passed, 0
+failed"). The later commits change documents only.
 
 8 Not done
 ==========

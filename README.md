@@ -51,7 +51,8 @@ VSS), lvs, corners, parasitics, sdc, constrained, exceptions and goals.
 Crossings, antenna, drc (main rules, 0 markers) and clocks found nothing,
 and failed only on their rows of the pending list, which this run made
 stale and which are removed. The verdict line therefore read FAIL rather
-than OPEN. Lock had no locked limits to compare in the clean checkout and
+than OPEN. A second run of crossings, antenna and clocks alone against the
+new list passed. Lock had no locked limits to compare in the clean checkout and
 passes in the working one.
 The project's own checks on the final database and netlist passed: the
 scan shift simulation through all eight chains, the four-state reset
