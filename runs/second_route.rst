@@ -223,7 +223,7 @@ flow placed it after the first global placement. The flow of commit
 845f247 places it after the final one.
 
 The continuous-integration script passed on a clean clone of commit
-e8aa716 with an empty home folder in about 22 minutes ("CI: 9 passed, 0
+e8aa716 with an empty home folder in about 21 minutes ("CI: 9 passed, 0
 failed"). The later commits change documents only.
 
 8 Not done
