@@ -117,9 +117,9 @@ is the placed standard-cell area without fill, spares included.
      - GDS, sign-off (make signoff at 34556cb)
      - -0.138 (sign-off)
      - -0.138
-     - met at fast and typical
+     - +0.043 fast, +0.076 typical
      - 0
-     - 0 router violations; DRC in section 5 of second_route.rst
+     - 0 router violations; 0 DRC markers (main rules)
      - 52.06 % utilization, 1,467,761 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
