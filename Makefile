@@ -41,6 +41,7 @@ bench:
 include flow/flow.mk
 include flow/b0.mk
 include tests/dft.mk
+include tests/formal.mk
 
 # ============================================================================
 # Sign-off
@@ -56,6 +57,7 @@ FINAL_ODB = $(FLOW_BUILD)/11_final.odb
 signoff: flow-gds
 	$(MAKE) flow-check-final flow-check-power-sources
 	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
+	$(MAKE) merged-proof
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
 
 ci:
