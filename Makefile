@@ -53,10 +53,14 @@ early: flow-global-place
 # database and netlist, then every check of the sign-off configuration
 FINAL_ODB = $(FLOW_BUILD)/11_final.odb
 
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for a
+# run whose figures are to become the record.
+SIGNOFF_FLAGS ?=
+
 signoff: flow-gds
 	$(MAKE) flow-check-final flow-check-power-sources
 	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
 
 ci:
 	bash .ci/run
