@@ -1,18 +1,20 @@
 # ----------------------------------------------------------------------------
-# eco.tcl  Timing repair on the extracted routed database
+# eco.tcl  Timing and electrical repair on the extracted routed database
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
 
 set ::clock_tree_built 1
 open_stage 10_route
 set block [ord::get_db_block]
 
-# Repair and routing both run on eight threads here. The result depends on
-# the count, so it is fixed.
-set_thread_count 8
+# Repair, extraction and routing run on eight threads here. The result
+# depends on the count, so it is fixed.
+set ::eco_threads 8
+set_thread_count $::eco_threads
 
 # Verilog and SPEF give nets and instances one namespace, and the spare
 # groups name their tie nets after their tie cells.
@@ -22,106 +24,8 @@ foreach net [$block getNets] {
 
 set eco_setup_margin 0.05
 
-# Driver of a net that repair_design leaves over a limit
+# Driver of a net that repair leaves over a limit
 set eco_drive_buffer sg13g2_buf_8
-
-# ============================================================================
-# Extraction
-# ============================================================================
-
-# The routed wires are extracted with the kit's rules, and repair works on
-# that. The global-route estimate that the earlier repair used read the
-# worst setup path up to 2.7 ns better than the extraction. Extraction
-# reorders every wire, after which the router misread some of them as
-# diagonal (DRT-1010), so it runs in a session of its own on a saved copy.
-set extract_script [file join [file dirname [info script]] extract.tcl]
-
-proc extract {name} {
-    global flow extract_script
-    set ::env(EXTRACT_DB)   $flow(build)/$name.odb
-    set ::env(EXTRACT_SPEF) $flow(build)/$name.spef
-    write_db $::env(EXTRACT_DB)
-    exec openroad -no_init -exit -threads 8 -log $flow(build)/logs/$name.log $extract_script >@ stdout 2>@ stderr
-    file delete $::env(EXTRACT_DB)
-    read_extraction $::env(EXTRACT_SPEF)
-}
-
-# Wire length, and master, place and pin of every instance, on each signal
-# net. A buffer removal that repair tries and takes back leaves the pins as
-# they were but the two nets' wires joined, so the wire counts too.
-proc net_state {} {
-    set state {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        set wire [$net getWire]
-        dict set state [$net getName] [list [expr {$wire eq "NULL" ? 0 : [$wire length]}] [lsort $pins]]
-    }
-    return $state
-}
-
-# Worst setup and hold slack over both corners, in seconds
-proc worst_slacks {} {
-    set worst {}
-    foreach check {max min} {
-        lappend worst [tcl::mathfunc::min {*}[lmap corner {slow fast} {
-            sta::worst_slack_scene [sta::find_scene $corner] $check
-        }]]
-    }
-    return $worst
-}
-
-# Pins over their slew or capacitance limit at any corner, as read from the
-# timer's report
-proc electrical_violators {} {
-    global flow
-    set file [report_file eco_electrical_violators.txt]
-    report_check_types -max_slew -max_capacitance -violators > $file
-    set channel [open $file]
-    set lines [split [read $channel] \n]
-    close $channel
-    set pins {}
-    foreach line $lines {
-        set name [lindex $line 0]
-        if {[string match *(VIOLATED)* $line] && [string match */* $name]} { lappend pins $name }
-    }
-    return [lsort -unique $pins]
-}
-
-# repair_design of route-a1's routed database left single-load nets such as
-# the 476 um wire from an o21ai_1 to axil.s_axi_rdata[13] (4.3 ns of slew at
-# slow) as they were. Each signal net that still has a pin over a limit gets
-# a strong buffer beside its driver, which then drives the whole net.
-proc buffer_electrical_violators {master} {
-    set block [ord::get_db_block]
-    set nets {}
-    foreach name [electrical_violators] {
-        set pin [sta::find_pin $name]
-        if {$pin eq "NULL" || $pin eq ""} { error "no pin $name in the design" }
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        dict set nets [$net getName] $net
-    }
-    set buffered 0
-    dict for {name net} $nets {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
-        }
-        if {$driver eq "" || [llength [$net getBTerms]]} continue
-        lassign [$driver getAvgXY] ok x y
-        set buffer eco_drive_[incr ::eco_drive_buffers]
-        insert_buffer -net $name -buffer_cell $master -location [list [um $x] [um $y]] \
-            -buffer_name $buffer -net_name $buffer
-        incr buffered
-    }
-    puts "Buffered $buffered of [dict size $nets] nets with a pin over a slew or capacitance limit."
-}
 
 extract 10_eco_input
 report_stage_timing [report_file eco_timing_before.txt]
@@ -131,7 +35,7 @@ set_routing_layers -signal [join $flow(signal_layers) -]
 foreach {layer adjustment} $flow(route_layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set route_arguments [list -droute_end_iter $flow(route_end_iteration) -verbose 1]
+set ::eco_route_arguments [list -droute_end_iter $flow(route_end_iteration) -verbose 1]
 
 # The parasitics stay those of the extraction until repair changes a net;
 # a changed net is then estimated from its placement, as at the tree stage.
@@ -144,26 +48,6 @@ est::set_parasitics_src placement
 # ============================================================================
 # Bus clock trim
 # ============================================================================
-
-# Mean register arrival of clk less that of s_axi_aclk at each corner, in ns
-proc tree_gap {} {
-    lassign [::clock_arrival::measure clk]        name pins core
-    lassign [::clock_arrival::measure s_axi_aclk] name pins bus
-    return [dict map {corner time} $core {expr {1e9 * ($time - [dict get $bus $corner])}}]
-}
-
-# Delay of one bus clock delay stage at a corner, in ns
-proc stage_delay {inst corner} {
-    foreach pin {A X} {
-        set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
-        dict set time $pin [dict get [::clock_arrival::at_vertex $vertex rise] s_axi_aclk $corner]
-    }
-    return [expr {1e9 * ([dict get $time X] - [dict get $time A])}]
-}
-
-proc worst_of {gap} {
-    return [tcl::mathfunc::max {*}[lmap time [dict values $gap] {expr {abs($time)}}]]
-}
 
 # The delay stages were chosen at the tree stage on placement estimates,
 # which read the clk tree 0.42 ns (slow) and 0.27 ns (fast) slower than the
@@ -187,13 +71,7 @@ foreach inst [$block getInsts] {
 }
 puts "removing [llength $trimmed] bus clock stages, expected tree gap $gap"
 
-remove_fillers
-set before [net_state]
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
+set snapshot [eco_snapshot]
 global_route -start_incremental
 set empty_nets {}
 foreach inst $trimmed {
@@ -221,9 +99,8 @@ foreach inst $trimmed {
 # 63 over the capacitance limit at the slow corner, on nets that came out
 # longer than their global routes. Then setup and hold. On route-w4 an
 # electrical repair whose new nets had no estimate split the reset fan-out
-# with buf_1 cells that drove 0.5 pF once routed; the new nets here are
-# estimated from their global routes.
-
+# with buf_1 cells that drove 0.5 pF once routed, when new nets had no
+# wire at all; here they are estimated from their placement.
 repair_electrical
 buffer_electrical_violators $eco_drive_buffer
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
@@ -233,42 +110,29 @@ repair_timing -hold -hold_margin $flow(hold_margin) \
 puts "after repair:\n[slack_summary]"
 puts "tree gap after repair: [tree_gap]"
 
-# Unchanged cells stay where they are
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+eco_reroute $snapshot
 
-set touched 0
-dict for {name pins} [net_state] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr touched
-}
-puts "ECO: [llength [$block getInsts]] instances, $touched nets to route again"
-global_route -end_incremental
+# ============================================================================
+# Second pass
+# ============================================================================
 
-filler_placement $flow(fill_cells)
-detailed_route {*}$route_arguments -output_drc [report_file eco_drc.rpt]
-
-# Rerouted nets can break antenna rules again
-for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
-    remove_fillers
-    repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
-    filler_placement $flow(fill_cells)
-    check_placement -verbose
-    detailed_route {*}$route_arguments -output_drc [report_file eco_drc.rpt]
+# The nets that repair made were sized on placement estimates, and on the
+# trial of this stage on route-a1 some of its buf_1 fan-out buffers drove up
+# to 450 fF once routed. The routed result is extracted again, and every
+# net still over a limit gets a driver buffer, with setup and hold repair
+# around the change.
+extract 10_eco_second
+report_stage_timing [report_file eco_timing_second.txt]
+if {[llength [electrical_violators]]} {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    buffer_electrical_violators $eco_drive_buffer
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
+        -max_utilization [expr {100 * $flow(max_utilization)}]
+    repair_timing -hold -hold_margin $flow(hold_margin) \
+        -max_utilization [expr {100 * $flow(max_utilization)}]
+    puts "after the second pass:\n[slack_summary]"
+    eco_reroute $snapshot
 }
 
 foreach net $empty_nets {

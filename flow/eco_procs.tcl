@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# eco_procs.tcl  Procedures of the ECO stage
+# ----------------------------------------------------------------------------
+
+# Sourced by eco.tcl after common.tcl, route_settings.tcl and reports.tcl.
+# ::eco_threads is the thread count of the extraction sessions, and
+# ::eco_route_arguments the detailed router's arguments.
+
+set ::flow_dir [file dirname [info script]]
+
+# ============================================================================
+# Extraction and state
+# ============================================================================
+
+# The routed wires are extracted with the kit's rules, and repair works on
+# that. The global-route estimate that the earlier repair used read the
+# worst setup path up to 2.7 ns better than the extraction. Extraction
+# reorders every wire, after which the router misread some of them as
+# diagonal (DRT-1010), so it runs in a session of its own on a saved copy.
+
+proc extract {name} {
+    global flow
+    set extract_script [file join $::flow_dir extract.tcl]
+    set ::env(EXTRACT_DB)   $flow(build)/$name.odb
+    set ::env(EXTRACT_SPEF) $flow(build)/$name.spef
+    write_db $::env(EXTRACT_DB)
+    exec openroad -no_init -exit -threads $::eco_threads -log $flow(build)/logs/$name.log $extract_script >@ stdout 2>@ stderr
+    file delete $::env(EXTRACT_DB)
+    read_extraction $::env(EXTRACT_SPEF)
+}
+
+# Wire length, and master, place and pin of every instance, on each signal
+# net. A buffer removal that repair tries and takes back leaves the pins as
+# they were but the two nets' wires joined, so the wire counts too.
+proc net_state {} {
+    set state {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                [$inst getLocation] [$inst getOrient]]
+        }
+        set wire [$net getWire]
+        dict set state [$net getName] [list [expr {$wire eq "NULL" ? 0 : [$wire length]}] [lsort $pins]]
+    }
+    return $state
+}
+
+# Worst setup and hold slack over both corners, in seconds
+proc worst_slacks {} {
+    set worst {}
+    foreach check {max min} {
+        lappend worst [tcl::mathfunc::min {*}[lmap corner {slow fast} {
+            sta::worst_slack_scene [sta::find_scene $corner] $check
+        }]]
+    }
+    return $worst
+}
+
+# Pins over their slew or capacitance limit at any corner, as read from the
+# timer's report
+proc electrical_violators {} {
+    global flow
+    set file [report_file eco_electrical_violators.txt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set channel [open $file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set pins {}
+    foreach line $lines {
+        set name [lindex $line 0]
+        if {[string match *(VIOLATED)* $line] && [string match */* $name]} { lappend pins $name }
+    }
+    return [lsort -unique $pins]
+}
+
+# repair_design of route-a1's routed database left single-load nets such as
+# the 476 um wire from an o21ai_1 to axil.s_axi_rdata[13] (4.3 ns of slew at
+# slow) as they were. Each signal net that still has a pin over a limit gets
+# a strong buffer beside its driver, which then drives the whole net.
+proc buffer_electrical_violators {master} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach name [electrical_violators] {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { error "no pin $name in the design" }
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+    }
+    set buffered 0
+    dict for {name net} $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+        }
+        if {$driver eq "" || [llength [$net getBTerms]]} continue
+        lassign [$driver getAvgXY] ok x y
+        set buffer eco_drive_[incr ::eco_drive_buffers]
+        insert_buffer -net $name -buffer_cell $master -location [list [um $x] [um $y]] \
+            -buffer_name $buffer -net_name $buffer
+        incr buffered
+    }
+    puts "Buffered $buffered of [dict size $nets] nets with a pin over a slew or capacitance limit."
+}
+
+# ============================================================================
+# Legalisation and routing of the changes
+# ============================================================================
+
+# The nets and masters before a round of changes. Fill is taken out first.
+proc eco_snapshot {} {
+    remove_fillers
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return [list [net_state] $masters]
+}
+
+# Legalises only the new and resized cells, routes again every net whose
+# pins changed or moved, fills, and repairs antennas that the new wires
+# break, with at most two more passes of the router.
+proc eco_reroute {snapshot} {
+    global flow
+    lassign $snapshot before masters
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched 0
+    dict for {name pins} [net_state] {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr touched
+    }
+    puts "ECO: [llength [$block getInsts]] instances, $touched nets to route again"
+    global_route -end_incremental
+
+    filler_placement $flow(fill_cells)
+    detailed_route {*}$::eco_route_arguments -output_drc [report_file eco_drc.rpt]
+    for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
+        remove_fillers
+        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+        filler_placement $flow(fill_cells)
+        check_placement -verbose
+        detailed_route {*}$::eco_route_arguments -output_drc [report_file eco_drc.rpt]
+    }
+}
+
+# ============================================================================
+# Bus clock trim
+# ============================================================================
+
+# Mean register arrival of clk less that of s_axi_aclk at each corner, in ns
+proc tree_gap {} {
+    lassign [::clock_arrival::measure clk]        name pins core
+    lassign [::clock_arrival::measure s_axi_aclk] name pins bus
+    return [dict map {corner time} $core {expr {1e9 * ($time - [dict get $bus $corner])}}]
+}
+
+# Delay of one bus clock delay stage at a corner, in ns
+proc stage_delay {inst corner} {
+    foreach pin {A X} {
+        set vertex [lindex [[get_pins [$inst getName]/$pin] vertices] 0]
+        dict set time $pin [dict get [::clock_arrival::at_vertex $vertex rise] s_axi_aclk $corner]
+    }
+    return [expr {1e9 * ([dict get $time X] - [dict get $time A])}]
+}
+
+proc worst_of {gap} {
+    return [tcl::mathfunc::max {*}[lmap time [dict values $gap] {expr {abs($time)}}]]
+}
