@@ -157,7 +157,6 @@ in runs/second_route.rst. Other targets:
 | `make flow-check-placed`, `make flow-check-final` | The project's floorplan, spare-cell and scan check on the placed or final database |
 | `make power-sources` | Rewrites the IR feed points in `signoff/erbach_tbr.power.toml` from the power grid |
 | `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
-| `make flow-trim-trial` | Removes bus clock delay stages from a copy of the final database and reports both trees again (`TRIM_SOURCE` picks another) |
 | `make bench` | `signoff` on the lock, design and testbench |
 | `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
 | `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
