@@ -120,10 +120,11 @@ eco_reroute $snapshot
 # trial of this stage on route-a1 some of its buf_1 fan-out buffers drove up
 # to 450 fF once routed. The routed result is extracted again, and every
 # net still over a limit gets a driver buffer, with setup and hold repair
-# around the change.
+# around the change. The pass runs whenever a limit or a slack is missed.
 extract 10_eco_second
 report_stage_timing [report_file eco_timing_second.txt]
-if {[llength [electrical_violators]]} {
+lassign [worst_slacks] setup hold
+if {[llength [electrical_violators]] || $setup < 0 || $hold < 0} {
     set snapshot [eco_snapshot]
     global_route -start_incremental
     buffer_electrical_violators $eco_drive_buffer
