@@ -22,7 +22,12 @@ foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} { $net rename "[$net getName]_net" }
 }
 
-set eco_setup_margin 0.05
+# Setup margin of each repair pass, in ns, and the number of passes
+set eco_setup_margins {0.05 0.10 0.15 0.20}
+set eco_passes [llength $eco_setup_margins]
+# A pin within this share of its slew or capacitance limit on the flow's
+# extraction counts as over it
+set eco_electrical_margin 0.05
 
 # Driver of a net that repair leaves over a limit
 set eco_drive_buffer sg13g2_buf_8
@@ -102,8 +107,8 @@ foreach inst $trimmed {
 # with buf_1 cells that drove 0.5 pF once routed, when new nets had no
 # wire at all; here they are estimated from their placement.
 repair_electrical
-buffer_electrical_violators $eco_drive_buffer
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
+buffer_driver_of_pins [electrical_near_violators $eco_electrical_margin] $eco_drive_buffer
+repair_timing -setup -setup_margin [lindex $eco_setup_margins 0] -repair_tns 100 -skip_buffer_removal \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]
@@ -113,26 +118,41 @@ puts "tree gap after repair: [tree_gap]"
 eco_reroute $snapshot
 
 # ============================================================================
-# Second pass
+# Later passes
 # ============================================================================
 
-# The nets that repair made were sized on placement estimates, and on the
-# trial of this stage on route-a1 some of its buf_1 fan-out buffers drove up
-# to 450 fF once routed. The routed result is extracted again, and every
-# net still over a limit gets a driver buffer, with setup and hold repair
-# around the change. The pass runs whenever a limit or a slack is missed.
-extract 10_eco_second
-report_stage_timing [report_file eco_timing_second.txt]
-lassign [worst_slacks] setup hold
-if {[llength [electrical_violators]] || $setup < 0 || $hold < 0} {
+# The nets that repair made were sized on placement estimates. On the trial
+# of this stage on route-a1 some of its buf_1 fan-out buffers drove up to
+# 450 fF once routed, and on route-a2e the second pass read setup +0.043 ns
+# on estimates and -0.132 ns once its 58 nets were routed, while sign-off
+# read one SRAM output 1.5 % over its capacitance limit that the flow's
+# extraction read within it. So the routed result is extracted again after
+# each pass, and a further pass runs while a slack is missed or a pin is
+# within eco_electrical_margin of its limit. Each pass repairs setup with a
+# larger margin, since each has shown the routed nets slower than their
+# estimates.
+for {set pass 2} {1} {incr pass} {
+    extract 10_eco_pass$pass
+    report_stage_timing [report_file eco_timing_pass$pass.txt]
+    lassign [worst_slacks] setup hold
+    set near [electrical_near_violators $eco_electrical_margin]
+    puts "ECO pass $pass starts from setup [format %.3f [expr {1e9 * $setup}]]\
+        hold [format %.3f [expr {1e9 * $hold}]] ns, [llength $near] pins within\
+        [expr {round(100 * $eco_electrical_margin)}] % of a slew or capacitance limit"
+    if {![llength $near] && $setup >= 0 && $hold >= 0} break
+    if {$pass > $eco_passes} {
+        puts "ECO: $eco_passes passes made, the result is not clean"
+        break
+    }
+    set margin [lindex $eco_setup_margins [expr {$pass - 1}]]
     set snapshot [eco_snapshot]
     global_route -start_incremental
-    buffer_electrical_violators $eco_drive_buffer
-    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal \
+    buffer_driver_of_pins $near $eco_drive_buffer
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal \
         -max_utilization [expr {100 * $flow(max_utilization)}]
     repair_timing -hold -hold_margin $flow(hold_margin) \
         -max_utilization [expr {100 * $flow(max_utilization)}]
-    puts "after the second pass:\n[slack_summary]"
+    puts "after pass $pass (setup margin $margin ns):\n[slack_summary]"
     eco_reroute $snapshot
 }
 

@@ -59,31 +59,41 @@ proc worst_slacks {} {
     return $worst
 }
 
-# Pins over their slew or capacitance limit at any corner, as read from the
-# timer's report
-proc electrical_violators {} {
-    global flow
-    set file [report_file eco_electrical_violators.txt]
-    report_check_types -max_slew -max_capacitance -violators > $file
+# Pins whose slew or capacitance is within the given share of its limit at
+# any corner, from the timer's report of the worst pins. A line that names
+# a pin but does not read as limit, value and slack stops the stage.
+proc electrical_near_violators {margin} {
+    set file [report_file eco_electrical_near.txt]
+    report_check_types -max_slew -max_capacitance -max_count 2000 -digits 4 > $file
     set channel [open $file]
-    set lines [split [read $channel] \n]
+    set text [read $channel]
     close $channel
+    foreach section {{max slew} {max capacitance}} {
+        if {[string first $section $text] < 0} { error "$file has no $section section" }
+    }
     set pins {}
-    foreach line $lines {
+    foreach line [split $text \n] {
         set name [lindex $line 0]
-        if {[string match *(VIOLATED)* $line] && [string match */* $name]} { lappend pins $name }
+        if {![string match */* $name]} continue
+        lassign [lrange $line 1 3] limit value slack
+        if {![string is double -strict $limit] || ![string is double -strict $value]
+            || ![string is double -strict $slack]} {
+            error "cannot read the line '$line' of $file"
+        }
+        if {$slack < $margin * $limit} { lappend pins $name }
     }
     return [lsort -unique $pins]
 }
 
 # repair_design of route-a1's routed database left single-load nets such as
 # the 476 um wire from an o21ai_1 to axil.s_axi_rdata[13] (4.3 ns of slew at
-# slow) as they were. Each signal net that still has a pin over a limit gets
-# a strong buffer beside its driver, which then drives the whole net.
-proc buffer_electrical_violators {master} {
+# slow) as they were. Each signal net that has one of the given pins gets a
+# strong buffer beside its driver, which then drives the whole net. A net
+# that such a buffer already drives is left as it is.
+proc buffer_driver_of_pins {pin_names master} {
     set block [ord::get_db_block]
     set nets {}
-    foreach name [electrical_violators] {
+    foreach name $pin_names {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL" || $pin eq ""} { error "no pin $name in the design" }
         set net [[sta::sta_to_db_pin $pin] getNet]
@@ -97,13 +107,17 @@ proc buffer_electrical_violators {master} {
             if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
         }
         if {$driver eq "" || [llength [$net getBTerms]]} continue
+        if {[string match eco_drive_* [[$driver getInst] getName]]} {
+            puts "ECO: net $name is already driven by [[$driver getInst] getName]"
+            continue
+        }
         lassign [$driver getAvgXY] ok x y
         set buffer eco_drive_[incr ::eco_drive_buffers]
         insert_buffer -net $name -buffer_cell $master -location [list [um $x] [um $y]] \
             -buffer_name $buffer -net_name $buffer
         incr buffered
     }
-    puts "Buffered $buffered of [dict size $nets] nets with a pin over a slew or capacitance limit."
+    puts "Buffered $buffered of [dict size $nets] nets with a pin over or near a slew or capacitance limit."
 }
 
 # ============================================================================
