@@ -121,10 +121,28 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules)
      - 52.06 % utilization, 1,467,761 um2 of cells
+   * - route-a2
+     - P = 5, commit 218fb46
+     - 10_route (make signoff at 11eaded, empty build); ECO stopped on RSZ-0074
+     - -1.330 (flow's extraction, before the ECO)
+     - -36.39
+     - -0.082 fast
+     - 0
+     - 0 router violations
+     - not measured
+   * - route-a2e
+     - P = 5, commit 218fb46
+     - GDS, sign-off (make signoff at 916d419 on the stages of route-a2)
+     - -0.132 (sign-off)
+     - -0.173
+     - met (sign-off); +0.011 fast (flow)
+     - 0
+     - 0 router violations; drc did not report (run ended by a shutdown)
+     - 52.46 % utilization, 1,488,822 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
-route-w4 and route-a1 the sign-off figure on extracted parasitics.
+route-w4, route-a1 and route-a2e the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -143,3 +161,7 @@ route-w4 and route-a1 the sign-off figure on extracted parasitics.
   clock-tree and routed databases.
 - ``second_route.rst``: the estimates brought in line with sign-off's
   extraction, the timing ECO stage, and run route-a1 with its sign-off run.
+- ``third_route.rst``: the run from an empty build folder (route-a2), the
+  ECO with bus clock trim and electrical repair in two passes, its trials
+  on route-a1, run route-a2e with its sign-off run, and the rtl check's
+  merged registers.

@@ -227,7 +227,7 @@ It also refuses a source equal to its own output, which was tried once, and
 make stops when the source database does not exist.
 
 8 Run on the routed database
-===========================
+============================
 
 Run b0-trial-route applied the script to the routed database of run
 route-w4 (``10_route.odb``, before the final stage renamed the tie nets;
@@ -282,15 +282,15 @@ with 0 DRC violations and 0 antenna violations, every net stayed routed,
 no instance of the 755,882 changed master, place, orientation or status,
 and exactly the 21 planned pin connections changed.
 
-=============== ==================== ============================ ==========
-Change          Cells                Long net, routed              Setup,
-                                                                  routed (ns)
-=============== ==================== ============================ ==========
-1, bank 0       spare_362 NAND, MUX  ``fetch_priority_q`` 1,142 um +0.415
-1, bank 1       spare_368 NAND, MUX  as bank 0                    +0.426
-2               spare_9 MUX          ``head_secondary_active``    +5.065
+=============== ==================== ============================== ===========
+Change          Cells                Long net, routed               Setup,
+                                                                    routed (ns)
+=============== ==================== ============================== ===========
+1, bank 0       spare_362 NAND, MUX  ``fetch_priority_q`` 1,142 um  +0.415
+1, bank 1       spare_368 NAND, MUX  as bank 0                      +0.426
+2               spare_9 MUX          ``head_secondary_active``      +5.065
                                      1,288 um
-=============== ==================== ============================ ==========
+=============== ==================== ============================== ===========
 
 The routed column now comes from the copy's own extraction, with the
 sign-off capacitance scale. Hold is met at every touched pin (worst
@@ -306,3 +306,50 @@ present A0 database gives.
 
 Not run: timing on sign-off's own parasitics of the copy, the frozen check
 and a base-layer comparison of the GDS files.
+
+10 Run on route-a2e
+===================
+
+Run b0-trial-a2e applied the same script (unchanged since commit d9f0ab8)
+to the final database of route-a2e (RTL of commit 218fb46, flow of commit
+916d419), in which the flow has placed ``fetch_priority_q`` and its
+inverter after the final global placement:
+
+.. code-block:: text
+
+   make flow-b0-trial FLOW_BUILD=/var/cache/erbach-tbr/exp/b0-a2e \
+        B0_SOURCE=/var/cache/erbach-tbr/build-clean3/flow/11_final.odb
+
+The same five spare cells were used (spare_362 NAND and MUX, spare_368
+NAND and MUX, spare_9 MUX). No instance of the 751,247 changed master,
+place, orientation or status, exactly the 22 planned pin connections
+changed, every net stayed routed, and the router left 0 DRC violations;
+the Liberty checks of the grant rule (144 cases), the priority register
+and the format (4 cases) passed. ``fetch_priority_q`` now routes
+130.1 um, against 1,142 um on route-a1.
+
+=============== ==================== ============================ ==========
+Change          Cells                Longest net, routed          Setup,
+                                                                  routed (ns)
+=============== ==================== ============================ ==========
+1, bank 0       spare_362 NAND, MUX  ``arbiter.fetch_priority_q`` +1.039
+                                     130.1 um
+1, bank 1       spare_368 NAND, MUX  ``b0_bank1_comb_req``        -0.187
+                                     1,712.1 um
+2               spare_9 MUX          ``head_secondary_active``    +5.607
+                                     1,273.8 um
+=============== ==================== ============================ ==========
+
+Two findings are new. In route-a2e one load of bank 1's ``comb_req_q`` is
+the long-wire buffer ``wire12772``, 1,653 um away, so the spare MUX2 that
+takes over the net drives 1,712 um: 1.525 ns of slew at its output and
+-0.187 ns of setup through ``fetch_priority_q`` and ``fetch_req_q`` of
+bank 1 (the A0 database has +0.836 ns at that buffer's input). The same
+net broke an antenna rule after the edit (``antennas.txt``: one net). Hold
+is met at every touched pin (worst +0.188 ns). The B0 edit on this
+database therefore misses R6 on one net; a stronger spare, a second spare
+buffer near the MUX, or a placement that keeps ``wire12772`` near the bank
+would each answer it, and none was tried.
+
+Not run, as before: timing on sign-off's own parasitics of the copy, the
+frozen check and a base-layer comparison of the GDS files.
