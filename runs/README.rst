@@ -165,3 +165,6 @@ route-w4, route-a1 and route-a2e the sign-off figure on extracted parasitics.
   ECO with bus clock trim and electrical repair in two passes, its trials
   on route-a1, run route-a2e with its sign-off run, and the rtl check's
   merged registers.
+- ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
+  its causes, and the skew trim trial on placement and global-route
+  estimates.

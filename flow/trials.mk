@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# trials.mk  Trials on copies of flow databases
+# ----------------------------------------------------------------------------
+
+FLOW_BUILD   ?= build/flow
+FLOW_THREADS ?= 4
+TRIALS_BUILD ?= build/trials
+
+# Each trial works in its own folder under $(TRIALS_BUILD) and only reads
+# its source. A source other than the flow's own database is taken as it is,
+# without running its stage.
+trial_source = $(if $(filter $(FLOW_BUILD)/$(2).odb,$(1)),$(FLOW_BUILD)/$(2).sha1,$(1))
+TRIAL_OPENROAD = FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -exit -threads $(FLOW_THREADS)
+
+.PHONY: flow-clock-trim-trial flow-clock-arrival-dump
+
+# ============================================================================
+# Clock skew trim
+# ============================================================================
+
+TRIM_SOURCE ?= $(FLOW_BUILD)/7_place.odb
+TRIM_BUILD   = $(TRIALS_BUILD)/clock_trim
+
+# The clk tree of cts.tcl built on a copy of the placement, then trimmed.
+# The clock report is $(TRIM_BUILD)/reports/clock_trees.txt.
+flow-clock-trim-trial: $(call trial_source,$(TRIM_SOURCE),7_place)
+	@mkdir -p $(TRIM_BUILD)/logs
+	cp $(TRIM_SOURCE) $(TRIM_BUILD)/7_place.odb
+	FLOW_BUILD=$(TRIM_BUILD) $(TRIAL_OPENROAD) -log $(TRIM_BUILD)/logs/8_tree.log flow/trials/clock_trim_tree.tcl
+	FLOW_BUILD=$(TRIM_BUILD) $(TRIAL_OPENROAD) -log $(TRIM_BUILD)/logs/8_trim.log flow/trials/clock_trim_trial.tcl
+
+# ============================================================================
+# Clock arrival dump
+# ============================================================================
+
+# Every clk sink with its arrivals and the chain of tree cells above it, and
+# every tree cell with its delays, as tables for analysis. DUMP_PARASITICS
+# is placement, global_route or the name of an extracted SPEF.
+DUMP_SOURCE     ?= $(TRIM_BUILD)/8_trim.odb
+DUMP_PARASITICS ?= placement
+DUMP_BUILD       = $(TRIALS_BUILD)/clock_arrival
+DUMP_NAME        = $(basename $(notdir $(DUMP_SOURCE)))_$(basename $(notdir $(DUMP_PARASITICS)))
+
+flow-clock-arrival-dump: $(DUMP_SOURCE)
+	@mkdir -p $(DUMP_BUILD)
+	DUMP_SOURCE=$(DUMP_SOURCE) DUMP_PARASITICS=$(DUMP_PARASITICS) DUMP_OUT=$(DUMP_BUILD)/$(DUMP_NAME) \
+	    $(TRIAL_OPENROAD) -log $(DUMP_BUILD)/$(DUMP_NAME).log flow/trials/clock_arrival_dump.tcl

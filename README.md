@@ -128,6 +128,8 @@ not run. Other targets:
 | `make flow-check-placed`, `make flow-check-final` | The project's floorplan, spare-cell and scan check on the placed or final database |
 | `make power-sources` | Rewrites the IR feed points in `signoff/erbach_tbr.power.toml` from the power grid |
 | `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
+| `make flow-clock-trim-trial` | The clk tree of `cts.tcl` and its skew trim on a copy of the placed database, into `build/trials/clock_trim/` (`TRIM_SOURCE` picks another); see `runs/clock_skew.rst` |
+| `make flow-clock-arrival-dump` | Every clk sink of a database with its arrivals and tree path, as tables, into `build/trials/clock_arrival/` (`DUMP_SOURCE`, `DUMP_PARASITICS`) |
 | `make bench` | `signoff` on the lock, design and testbench |
 | `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
 | `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
