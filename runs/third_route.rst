@@ -27,6 +27,10 @@ route-a2e    ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
              commit 916d419, whose build folder started from the stages 1
              to 10 of route-a2 under matching content keys: the new ECO,
              the final stage, the GDS and every check
+route-a3     ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+             commit 6bd6718 with an empty build folder, on a new machine:
+             RTL 218fb46 from synthesis to GDS, the project's checks and
+             every ``signoff`` check
 ============ ============================================================
 
 2 ECO changes
@@ -338,4 +342,72 @@ Against route-a1 the new ECO took the pins over a limit from 163 to one,
 within 1.6 % of its limit, brought the bus tree inside design review R12,
 and left setup 0.132 ns short on one path that its second pass had
 changed.
+
+7 Run route-a3
+==============
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of commit
+6bd6718 from 13:43 UTC, with ``build/`` linked to an empty folder on a
+machine that held no earlier result. It is the first run to go from an
+empty build folder to a complete sign-off report. The stages took (4
+threads, routing and the ECO on 8):
+
+================= ========= ===================================================
+Stage             Seconds   Result
+================= ========= ===================================================
+1_synth           86        49,572 logic cells
+2 to 6            73        floorplan, grid, scan, global placement, spares
+7_place           227       setup -0.74 ns (ideal clocks)
+8_cts             586       14 bus tree stages
+9_grt             1,340     0 overflow, 6,717,823 um; setup -1.486 ns after
+                            repair
+10_route          3,122     0 router violations, 556,445 vias; 5 antenna
+                            nets after the repair pass
+10_eco            2,958     two passes; 0 router violations, 0 antenna nets
+11_final          233       setup -0.132 ns (flow's extraction)
+================= ========= ===================================================
+
+Every figure of the flow's logs equals that of route-a2 (stages 1 to 10)
+and route-a2e (ECO and final stage), from the global-route wire length and
+the ECO's 809 and 58 rerouted nets to the final clock report of section 6.
+The flow repeats exactly at its fixed thread counts. Detailed routing took
+3,122 s here against 5,509 s in route-a2, which shared the machine.
+
+The project's checks all passed, with the figures of route-a2e (section
+6). The sign-off run took 28 minutes on 8 jobs and gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL erbach_tbr (not signed off): 25 passed; failed: record;
+   open: rtl, slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+=========== ====== =====================================================
+Check       Result Figure
+=========== ====== =====================================================
+slack       OPEN   setup -0.132 ns at slow in ``func`` at 4 of 25,433
+                   endpoints (``deseg0.record_read_pointer[1]`` to
+                   ``deseg0.s1_end_fail``), 0.173 ns in all; every other
+                   item of both modes passed, hold worst +0.011 ns
+electrical  OPEN   1 pin over the capacitance limit at slow in both
+                   modes: ``A_DOUT[17]`` of ``blkbuf1.g_macro[0]``,
+                   64.99 fF against 64 fF
+rtl         OPEN   3 outputs, 116 registers and 24 SRAM enable inputs
+                   not proved, as in route-a1 (section 4)
+record      FAIL   the pending row for ``runs/signoff.csv`` covered
+                   nothing, since the run wrote the file
+drc         PASS   590 rules of the kit's main deck, 0 markers; GDS and
+                   database agree
+lvs         PASS   751,247 instances, 73,310 nets and 999 ports, no
+                   open or short
+ir          PASS   0.149 % on VDD, 0.200 % on VSS (limit 2 %)
+power       PASS   93.72 mW on the workload at typical
+=========== ====== =====================================================
+
+design, bench, coverage, mutants, gatesim, size, equiv, structure,
+crossings, placement, macros, grid, routing, antenna, corners, parasitics,
+clocks, sdc, constrained, exceptions and goals passed as well. The rtl
+check, tried again with ``signoff`` 1.6d, fails on the same points as
+before, so its pending row keeps the reason ``tool:``. The run wrote
+``runs/signoff.csv`` (committed as written, 20 figures). drc ran without
+the kit's extra rules and without density, as the configuration says.
 

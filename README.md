@@ -12,48 +12,43 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run route-a2e](doc/layout_routed.png)
+![Routed layout of run route-a3](doc/layout_routed.png)
 
-The picture shows run route-a2e after the ECO: the eight 512x64
-block-buffer macros in two columns against the west edge, with the column
+The picture shows run route-a3 after the ECO (that of route-a2e is the same
+to the byte): the eight 512x64 block-buffer macros in two columns against the west edge, with the column
 gap between them kept free of cells, the two 256x32 parameter macros at the
 west end of the north band, and the monitor keep-out at the south-east
 corner. It is drawn from the final DEF by `make flow-picture-final`.
 
 ## Status
 
-The design is **not signed off**. Two runs were made from the RTL of commit
-218fb46 (RTL freeze), both described in
-[runs/third_route.rst](runs/third_route.rst):
+The design is **not signed off**. The run of record is route-a3: `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 6bd6718 with
+an empty build folder, which took the RTL of commit 218fb46 (RTL freeze)
+through synthesis, scan, placement, the clock trees, routing, the ECO and
+the final stage to the GDS, ran the project's checks, and ran every
+`signoff` check in both modes (`func`, `shift`) at the slow, typical and
+fast corners ([runs/third_route.rst](runs/third_route.rst), section 7).
+It ended `SIGNOFF FAIL` with 25 checks passed, drc and lvs among them, and
+these left:
 
-- route-a2: `make signoff` on a clean checkout of commit 11eaded with an
-  empty build folder. Synthesis, floorplan, scan, placement, the clock
-  trees, global and detailed routing ran (stages 1 to 10, routing 5,509 s
-  on 8 threads), but the ECO stage of that commit stopped on
-  `RSZ-0074 Failed to build tree from global routes`, so make ended with an
-  error before the GDS. That ECO set no parasitics source for the nets that
-  repair changes.
-- route-a2e: `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-  commit 916d419, whose build folder began with the stages 1 to 10 of
-  route-a2. Their content keys are the same at both commits, so make redid
-  none of them. It ran the new ECO stage, the final stage, the GDS, the
-  project's checks and every `signoff` check in both modes (`func`,
-  `shift`) at the slow, typical and fast corners.
+| Check | Result | Figure |
+|---|---|---|
+| slack | open | setup -0.132 ns at 4 of 25,433 endpoints (slow, `func`); every hold item met |
+| electrical | open | one SRAM output, `A_DOUT[17]` of `blkbuf1.g_macro[0]`, at 64.99 fF against 64 fF |
+| rtl | open, `tool:` | the nine registers that synthesis merges stay unpaired; `make merged-proof` stands in |
+| record | fail | the pending row for `runs/signoff.csv` covered nothing once the run wrote it; the row is removed |
 
-No single `make signoff` has yet run from an empty build folder to a
-complete sign-off report.
-
-Route-a2e reached the GDS. Its sign-off run reported 24 checks before the
-machine was shut down, which ended it: 22 passed, slack is open with setup
--0.132 ns at 4 of 25,433 endpoints (slow corner, `func`), and electrical
-is open with one SRAM output at 64.99 fF against its 64 fF limit. drc, lvs,
-rtl and goals did not report. Every hold item passed, and the bus clock
-tree now reaches its registers within 0.151 ns of the `clk` tree
-(design review R12).
+Its flow figures equal those of the earlier runs route-a2 (stages 1 to 10)
+and route-a2e (ECO and final stage), made on another machine, so the flow
+repeats exactly at its fixed thread counts. The bus clock tree reaches its
+registers within 0.151 ns of the `clk` tree (design review R12). The `clk`
+tree itself spreads over 1.025 ns once routed; its causes and a trim trial
+are in [runs/clock_skew.rst](runs/clock_skew.rst).
 
 RTL freeze is declared at commit 218fb46. Later RTL changes need a report,
 a review finding or a failing test that asks for them. The final database
-of route-a2e holds 1,488,822 um2 of standard cells, spares included and
+of route-a3 holds 1,488,822 um2 of standard cells, spares included and
 fill aside, and 1,299,796 um2 of macros. By the plan's 52 % definition
 they give an outline of 2,668.90 x 2,053.00 um (5,479,266 um2), against
 the 2,659.68 x 2,044.98 um built.
@@ -73,21 +68,21 @@ and the commit of that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -0.132 ns at 4 of 25,433 endpoints (`deseg0.s1_end_fail`) | route-a2e sign-off | 916d419 |
-| Hold | no violation | every item met; +0.011 ns at fast on the flow's extraction | route-a2e sign-off | 916d419 |
-| Slew, capacitance, fan-out | Liberty limits | 1 pin over: SRAM `A_DOUT[17]` of `blkbuf1.g_macro[0]`, 64.99 fF against 64 fF | route-a2e sign-off | 916d419 |
-| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.151 ns early at slow, 0.065 ns early at fast | route-a2e final report | 916d419 |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -0.132 ns at 4 of 25,433 endpoints (`deseg0.s1_end_fail`) | route-a3 sign-off | 6bd6718 |
+| Hold | no violation | every item met; worst +0.011 ns at fast | route-a3 sign-off | 6bd6718 |
+| Slew, capacitance, fan-out | Liberty limits | 1 pin over: SRAM `A_DOUT[17]` of `blkbuf1.g_macro[0]`, 64.99 fF against 64 fF | route-a3 sign-off | 6bd6718 |
+| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.151 ns early at slow, 0.065 ns early at fast | route-a3 final report | 6bd6718 |
 | Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 218fb46 |
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 218fb46 |
 | Positions per cycle | 4 to 12 | 5 | bench workload | 218fb46 |
 | Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 218fb46 |
-| Logic cells | about 32,000 | 49,572 | route-a1 synthesis | 218fb46 |
-| Outline | 1.3 : 1 at 52 % | 2,659.68 x 2,044.98 um, 52.46 % final | route-a2e check | 916d419 |
-| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-a1 check | 34556cb |
-| Spare cells | 3 % of cell area, groups 120 um apart | 3.72 %, 105.8 um | route-a2e check | 916d419 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-a1 sign-off | 34556cb |
-| Static IR drop | 2 % per rail | 0.15 % VDD, 0.18 % VSS | route-a1 sign-off | 34556cb |
-| DRC, LVS | no marker | 0 DRC markers (main rules), LVS clean | route-a1 sign-off | 34556cb |
+| Logic cells | about 32,000 | 49,572 | route-a3 synthesis | 6bd6718 |
+| Outline | 1.3 : 1 at 52 % | 2,659.68 x 2,044.98 um, 52.46 % final | route-a3 check | 6bd6718 |
+| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-a3 check | 6bd6718 |
+| Spare cells | 3 % of cell area, groups 120 um apart | 3.72 %, 105.8 um | route-a3 check | 6bd6718 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-a3 sign-off | 6bd6718 |
+| Static IR drop | 2 % per rail | 0.149 % VDD, 0.200 % VSS | route-a3 sign-off | 6bd6718 |
+| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | route-a3 sign-off | 6bd6718 |
 
 The run table and the records behind these figures are in [runs/](runs/README.rst).
 
@@ -121,7 +116,7 @@ not run. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (about five hours here: detailed routing took 92 minutes, the ECO 89 on a shared machine and the sign-off run about 50); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (three hours in route-a3: detailed routing took 52 minutes, the ECO 49 and the sign-off run 28); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` trims the bus clock tree and repairs slew, capacitance, setup and hold on the extracted routed database, in two passes |
