@@ -121,10 +121,37 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules)
      - 52.06 % utilization, 1,467,761 um2 of cells
+   * - route-a2
+     - P = 5, commit 218fb46
+     - 10_route (make signoff at 11eaded, empty build); ECO stopped on RSZ-0074
+     - -1.330 (flow's extraction, before the ECO)
+     - -36.39
+     - -0.082 fast
+     - 0
+     - 0 router violations
+     - not measured
+   * - route-a2e
+     - P = 5, commit 218fb46
+     - GDS, sign-off (make signoff at 916d419 on the stages of route-a2)
+     - -0.132 (sign-off)
+     - -0.173
+     - met (sign-off); +0.011 fast (flow)
+     - 0
+     - 0 router violations; drc did not report (run ended by a shutdown)
+     - 52.46 % utilization, 1,488,822 um2 of cells
+   * - route-a3
+     - P = 5, commit 218fb46
+     - GDS, complete sign-off (make signoff at 6bd6718, empty build)
+     - -0.132 (sign-off)
+     - -0.173
+     - +0.011 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 52.46 % utilization, 1,488,822 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
-route-w4 and route-a1 the sign-off figure on extracted parasitics.
+route-w4, route-a1, route-a2e and route-a3 the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -143,3 +170,12 @@ route-w4 and route-a1 the sign-off figure on extracted parasitics.
   clock-tree and routed databases.
 - ``second_route.rst``: the estimates brought in line with sign-off's
   extraction, the timing ECO stage, and run route-a1 with its sign-off run.
+- ``third_route.rst``: the run from an empty build folder (route-a2), the
+  ECO with bus clock trim and electrical repair in two passes, its trials
+  on route-a1, run route-a2e, run route-a3 from an empty build folder with
+  its complete sign-off run, and the rtl check's merged registers.
+- ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
+  its causes, and the skew trim trial on placement and global-route
+  estimates.
+- ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
+  wrote in run route-a3, as written by ``signoff run --record``.
