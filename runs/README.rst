@@ -148,10 +148,19 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 52.46 % utilization, 1,488,822 um2 of cells
+   * - route-a3e
+     - P = 5, commit 218fb46
+     - GDS, sign-off (ECO in passes until clean, make signoff at 264c9fb on the stages of route-a3)
+     - +0.061 (sign-off)
+     - 0
+     - +0.036 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 52.50 % utilization, 1,490,809 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
-route-w4, route-a1, route-a2e and route-a3 the sign-off figure on extracted parasitics.
+route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -173,9 +182,10 @@ route-w4, route-a1, route-a2e and route-a3 the sign-off figure on extracted para
 - ``third_route.rst``: the run from an empty build folder (route-a2), the
   ECO with bus clock trim and electrical repair in two passes, its trials
   on route-a1, run route-a2e, run route-a3 from an empty build folder with
-  its complete sign-off run, and the rtl check's merged registers.
+  its complete sign-off run, the ECO that repeats its passes until the
+  routed result is clean (route-a3e), and the rtl check's merged registers.
 - ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
   its causes, and the skew trim trial on placement and global-route
   estimates.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run route-a3, as written by ``signoff run --record``.
+  wrote in run route-a3e, as written by ``signoff run --record``.

@@ -31,6 +31,9 @@ route-a3     ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
              commit 6bd6718 with an empty build folder, on a new machine:
              RTL 218fb46 from synthesis to GDS, the project's checks and
              every ``signoff`` check
+route-a3e    The ECO that repeats its passes (commit 55cad2e), from the
+             stages 1 to 10 of route-a3 under matching content keys, to
+             GDS and every check (``make signoff`` at commit 264c9fb)
 ============ ============================================================
 
 2 ECO changes
@@ -408,6 +411,119 @@ crossings, placement, macros, grid, routing, antenna, corners, parasitics,
 clocks, sdc, constrained, exceptions and goals passed as well. The rtl
 check, tried again with ``signoff`` 1.6d, fails on the same points as
 before, so its pending row keeps the reason ``tool:``. The run wrote
-``runs/signoff.csv`` (committed as written, 20 figures). drc ran without
+``runs/signoff.csv`` (20 figures, committed until route-a3e replaced it). drc ran without
 the kit's extra rules and without density, as the configuration says.
 
+
+8 ECO passes until the routed result is clean (route-a3e)
+=========================================================
+
+The second pass of route-a2e and route-a3 repaired setup to +0.043 ns on
+placement estimates of the nets it changed, and the same path read
+-0.132 ns once they were routed. Sign-off also read one SRAM output
+1.5 % over its capacitance limit, which the flow's extraction had within
+it. The ECO stage (commit 55cad2e) now:
+
+- extracts its routed result after every pass and starts a further pass
+  while setup or hold is missed or a pin is within 5 % of a slew or
+  capacitance limit, for at most four passes;
+- repairs setup with a margin that grows with each pass (0.05, 0.10,
+  0.15 and 0.20 ns), since each pass had found the routed nets slower
+  than their estimates;
+- gives a driver buffer to every net with a pin within 5 % of a limit, in
+  the first pass too, read from ``report_check_types`` at four digits. A
+  net that such a buffer already drives is left alone.
+
+Run route-a3e is ``make flow-gds`` and then ``make signoff
+SIGNOFF_FLAGS=--record`` in a checkout of branch eco-loop (commit 264c9fb,
+the ECO of 55cad2e with the records of route-a3 merged), whose build
+folder began with copies of the stages 1 to 10 of route-a3. Their content
+keys are unchanged, so make redid none of them. The stage's log reads:
+
+.. code-block:: text
+
+   ECO pass 2 starts from setup -0.230 hold -0.009 ns, 37 pins within 5 % of a slew or capacitance limit
+   ECO pass 3 starts from setup -0.076 hold 0.038 ns, 0 pins within 5 % of a slew or capacitance limit
+   ECO pass 4 starts from setup 0.042 hold 0.041 ns, 3 pins within 5 % of a slew or capacitance limit
+   ECO pass 5 starts from setup 0.048 hold 0.041 ns, 0 pins within 5 % of a slew or capacitance limit
+
+The passes compare as follows (slow setup and fast hold in ns, on the
+flow's extraction of the routed result before each pass, and on placement
+estimates of the changed nets after its repair):
+
+==== ============= ======================= ============== ===== ========
+Pass Setup margin  Routed, before repair   After repair   Nets  Router
+                   (setup / hold)          (setup / hold) again result
+==== ============= ======================= ============== ===== ========
+1    0.05          -1.330 / -0.082         -0.005 / 0.050 866   0 viol.
+2    0.10          -0.230 / -0.009         -0.004 / 0.050 158   0 viol.
+3    0.15          -0.076 / +0.038         +0.048 / 0.050 88    0 viol.
+4    0.20          +0.042 / +0.041         +0.048 / 0.050 53    0 viol.
+end                +0.048 / +0.041
+==== ============= ======================= ============== ===== ========
+
+Once the margin exceeded what routing took back, estimate and route agreed
+within 6 ps (pass 3: +0.048 estimated, +0.042 routed). Repair reached
++0.048 ns and no more with margins of 0.15 and 0.20 ns, and it could not
+buffer three nets (``RSZ-0075``, among them the input buffer
+``input5959``). The stage took 6,668 s on 8 threads against 2,958 s for
+two passes in route-a3. Every reroute ended with 0 router violations, and
+the last antenna check found no net. The final stage's extraction read
+setup +0.048 and hold +0.041 ns, and the trees:
+
+.. code-block:: text
+
+   clk         slow  registers  12402    3.110    2.701    3.651    0.950
+   clk         fast  registers  12402    1.339    1.170    1.748    0.578
+   s_axi_aclk  slow  registers    124    2.951    2.703    3.262    0.559
+   s_axi_aclk  fast  registers    124    1.268    1.065    1.455    0.390
+
+The bus tree reaches its registers 0.159 ns (slow) and 0.071 ns (fast)
+before the ``clk`` tree. The project's checks passed (utilization
+52.50 %, 1,490,809 um2 of cells, spares 3.72 % at 105.8 um, chains as in
+route-a3, scan shift, reset simulation and the merged-register proofs).
+
+The sign-off run took 30 minutes on 8 jobs. Slack and electrical passed
+every item. They were marked FAIL only because the pending rows of
+route-a3 for them no longer covered a miss, and those rows are removed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL erbach_tbr (not signed off): 25 passed; failed: slack, electrical; open: rtl;
+   not applicable: lock, frozen, rebuilt, levels, faults, record
+   fail pending/*: nothing fails under the pending row erbach_tbr:slack: remove the row
+   fail pending/*: nothing fails under the pending row erbach_tbr:electrical: remove the row
+
+=========== ====== =====================================================
+Check       Result Figure
+=========== ====== =====================================================
+slack       PASS   setup +0.061 ns at slow (``derm0.n_col[0]`` to
+                   ``derm0.u_setup.column_rest[12]``), hold +0.036 ns at
+                   fast (``s_axi_rready`` to ``axil.s_axi_rvalid``), in
+                   both modes, every item met
+electrical  PASS   0 pins over a limit; worst slew ``A_REN`` of
+                   ``blkbuf0.g_macro[2]`` 0.472 ns against 0.595 ns,
+                   worst capacitance ``A_DOUT[51]`` of
+                   ``blkbuf1.g_macro[1]`` 59.61 fF against 64 fF
+rtl         OPEN   as in route-a3, reason ``tool:``
+drc         PASS   590 rules of the kit's main deck, 0 markers
+lvs         PASS   750,834 instances, 73,396 nets and 999 ports, no
+                   open or short
+ir          PASS   0.148 % on VDD, 0.199 % on VSS
+power       PASS   93.70 mW on the workload at typical
+=========== ====== =====================================================
+
+The other checks passed as in route-a3. ``runs/signoff.csv`` now holds
+the figures of this run. Not run: a ``make signoff`` of this commit from
+an empty build folder. Since route-a3 reproduced the stages 1 to 10 of
+route-a2 exactly and their keys are unchanged, such a run is expected to
+give the same figures, but that was not shown.
+
+With those two rows removed, ``signoff run --only slack,electrical`` on the
+same database gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 318 s
+   PASS  slack        36 of 36 items passed, 319 s
+   figures: period_ns=8.695 setup_slack_ns=0.061228 hold_slack_ns=0.035926

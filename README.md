@@ -12,39 +12,49 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run route-a3](doc/layout_routed.png)
+![Routed layout of run route-a3e](doc/layout_routed.png)
 
-The picture shows run route-a3 after the ECO (that of route-a2e is the same
-to the byte): the eight 512x64 block-buffer macros in two columns against the west edge, with the column
-gap between them kept free of cells, the two 256x32 parameter macros at the
+The picture shows run route-a3e: the eight 512x64 block-buffer macros in
+two columns against the west edge, with the column gap between them kept
+free of cells, the two 256x32 parameter macros at the
 west end of the north band, and the monitor keep-out at the south-east
 corner. It is drawn from the final DEF by `make flow-picture-final`.
 
 ## Status
 
-The design is **not signed off**. The run of record is route-a3: `make
-signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 6bd6718 with
-an empty build folder, which took the RTL of commit 218fb46 (RTL freeze)
-through synthesis, scan, placement, the clock trees, routing, the ECO and
-the final stage to the GDS, ran the project's checks, and ran every
-`signoff` check in both modes (`func`, `shift`) at the slow, typical and
-fast corners ([runs/third_route.rst](runs/third_route.rst), section 7).
-It ended `SIGNOFF FAIL` with 25 checks passed, drc and lvs among them, and
-these left:
+The design is **not signed off**: of the `signoff` checks only rtl stays
+open, for a limit of the check itself (reason `tool:` below). Two runs
+from the RTL of commit 218fb46 (RTL freeze) are described in
+[runs/third_route.rst](runs/third_route.rst):
 
-| Check | Result | Figure |
-|---|---|---|
-| slack | open | setup -0.132 ns at 4 of 25,433 endpoints (slow, `func`); every hold item met |
-| electrical | open | one SRAM output, `A_DOUT[17]` of `blkbuf1.g_macro[0]`, at 64.99 fF against 64 fF |
-| rtl | open, `tool:` | the nine registers that synthesis merges stay unpaired; `make merged-proof` stands in |
-| record | fail | the pending row for `runs/signoff.csv` covered nothing once the run wrote it; the row is removed |
+- route-a3 (section 7): `make signoff SIGNOFF_FLAGS=--record` on a clean
+  checkout of commit 6bd6718 with an empty build folder, on a machine that
+  held no earlier result. It took the RTL through synthesis, scan,
+  placement, the clock trees, routing, the ECO and the final stage to the
+  GDS, ran the project's checks, and ran every `signoff` check in both
+  modes (`func`, `shift`) at the slow, typical and fast corners. It ended
+  with 25 checks passed, drc and lvs among them. Slack (setup -0.132 ns at
+  4 of 25,433 endpoints), electrical (one SRAM output at 64.99 fF against
+  64 fF) and rtl stayed open, and record failed on its pending row, which
+  the run made stale. Its flow figures equal those of route-a2 and
+  route-a2e, made on another machine, so the flow repeats exactly at its
+  fixed thread counts.
+- route-a3e (section 8): the ECO of commit 55cad2e, which repeats its
+  passes until the routed extraction is clean, run by `make signoff` at
+  commit 264c9fb on copies of the stages 1 to 10 of route-a3 (content keys
+  unchanged). Setup (+0.061 ns) and hold (+0.036 ns) are met in both
+  modes at every corner, no pin is over a slew or capacitance limit, and
+  drc, lvs and 23 other checks pass. Only rtl stays open.
 
-Its flow figures equal those of the earlier runs route-a2 (stages 1 to 10)
-and route-a2e (ECO and final stage), made on another machine, so the flow
-repeats exactly at its fixed thread counts. The bus clock tree reaches its
-registers within 0.151 ns of the `clk` tree (design review R12). The `clk`
-tree itself spreads over 1.025 ns once routed; its causes and a trim trial
-are in [runs/clock_skew.rst](runs/clock_skew.rst).
+The figures below come from route-a3e, the result of the present flow. A
+`make signoff` of the present flow from an empty build folder has not been
+run; route-a3 shows that the stages it shares with route-a3e repeat
+exactly.
+
+The bus clock tree reaches its registers within 0.159 ns of the `clk` tree
+(design review R12). The `clk` tree itself spreads over 0.95 to 1.03 ns
+once routed; its causes and a trim trial are in
+[runs/clock_skew.rst](runs/clock_skew.rst).
 
 RTL freeze is declared at commit 218fb46. Later RTL changes need a report,
 a review finding or a failing test that asks for them. The final database
@@ -68,21 +78,21 @@ and the commit of that run.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -0.132 ns at 4 of 25,433 endpoints (`deseg0.s1_end_fail`) | route-a3 sign-off | 6bd6718 |
-| Hold | no violation | every item met; worst +0.011 ns at fast | route-a3 sign-off | 6bd6718 |
-| Slew, capacitance, fan-out | Liberty limits | 1 pin over: SRAM `A_DOUT[17]` of `blkbuf1.g_macro[0]`, 64.99 fF against 64 fF | route-a3 sign-off | 6bd6718 |
-| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.151 ns early at slow, 0.065 ns early at fast | route-a3 final report | 6bd6718 |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.061 ns, every endpoint met | route-a3e sign-off | 264c9fb |
+| Hold | no violation | worst +0.036 ns at fast, both modes | route-a3e sign-off | 264c9fb |
+| Slew, capacitance, fan-out | Liberty limits | 0 pins over; worst capacitance 59.61 fF against 64 fF (SRAM output) | route-a3e sign-off | 264c9fb |
+| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.159 ns early at slow, 0.071 ns early at fast | route-a3e final report | 264c9fb |
 | Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | bench workload | 218fb46 |
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 218fb46 |
 | Positions per cycle | 4 to 12 | 5 | bench workload | 218fb46 |
 | Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 218fb46 |
 | Logic cells | about 32,000 | 49,572 | route-a3 synthesis | 6bd6718 |
-| Outline | 1.3 : 1 at 52 % | 2,659.68 x 2,044.98 um, 52.46 % final | route-a3 check | 6bd6718 |
+| Outline | 1.3 : 1 at 52 % | 2,659.68 x 2,044.98 um, 52.50 % final | route-a3e check | 264c9fb |
 | Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-a3 check | 6bd6718 |
 | Spare cells | 3 % of cell area, groups 120 um apart | 3.72 %, 105.8 um | route-a3 check | 6bd6718 |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-a3 sign-off | 6bd6718 |
-| Static IR drop | 2 % per rail | 0.149 % VDD, 0.200 % VSS | route-a3 sign-off | 6bd6718 |
-| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | route-a3 sign-off | 6bd6718 |
+| Static IR drop | 2 % per rail | 0.148 % VDD, 0.199 % VSS | route-a3e sign-off | 264c9fb |
+| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | route-a3e sign-off | 264c9fb |
 
 The run table and the records behind these figures are in [runs/](runs/README.rst).
 
@@ -109,17 +119,16 @@ its constraint and floorplan checks, checks that the committed IR feed
 points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, runs the
 merged-register proofs, and runs `signoff --early` on the placed database.
-It passed on a clean clone of commit 916d419 with an empty home folder in
-23 minutes ("CI: 10 passed, 0 failed"); the later commits change documents
-and the pending list, and remove the bus trim trial script, which CI does
-not run. Other targets:
+It passed on a clean clone of commit 755d714 with an empty home folder in
+20 minutes ("CI: 10 passed, 0 failed"); the later commits change the ECO
+stage, which CI does not run, the documents and the pending list. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (three hours in route-a3: detailed routing took 52 minutes, the ECO 49 and the sign-off run 28); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | The flow from RTL to GDS, the project's checks on the final database and netlist, then every sign-off check (three hours in route-a3: detailed routing took 52 minutes, the ECO 49 and the sign-off run 28; the ECO of route-a3e took 111 minutes in four passes); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` trims the bus clock tree and repairs slew, capacitance, setup and hold on the extracted routed database, in two passes |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` trims the bus clock tree and repairs slew, capacitance, setup and hold on the extracted routed database, in up to four passes until its extraction is clean |
 | `make flow-check-placed`, `make flow-check-final` | The project's floorplan, spare-cell and scan check on the placed or final database |
 | `make power-sources` | Rewrites the IR feed points in `signoff/erbach_tbr.power.toml` from the power grid |
 | `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
