@@ -353,3 +353,37 @@ would each answer it, and none was tried.
 
 Not run, as before: timing on sign-off's own parasitics of the copy, the
 frozen check and a base-layer comparison of the GDS files.
+
+11 Run on route-a3e
+===================
+
+Run b0-trial-a3e applied the same script to the final database of
+route-a3e, whose ECO ran in four passes:
+
+.. code-block:: text
+
+   make flow-b0-trial FLOW_BUILD=/var/cache/erbach-tbr/exp/b0-a3e \
+        B0_SOURCE=/var/cache/erbach-tbr/exp/loop-build/flow/11_final.odb
+
+It used the same five spare cells, changed exactly the 22 planned pin
+connections and no instance of the 750,834, and the router left 0 DRC
+violations with every net routed; the Liberty checks of section 10
+passed again. The figures repeat those of route-a2e within a few ps:
+
+=============== ==================== ============================ ==========
+Change          Cells                Longest net, routed          Setup,
+                                                                  routed (ns)
+=============== ==================== ============================ ==========
+1, bank 0       spare_362 NAND, MUX  ``arbiter.fetch_priority_q`` +1.030
+                                     130.6 um
+1, bank 1       spare_368 NAND, MUX  ``b0_bank1_comb_req``        -0.198
+                                     1,712.6 um
+2               spare_9 MUX          ``head_secondary_active``    +5.564
+                                     1,273.8 um
+=============== ==================== ============================ ==========
+
+The spare MUX of bank 1 still drives the long-wire buffer ``wire12772``
+1,653 um away, with 1.529 ns of slew at its output, and one net breaks an
+antenna rule after the edit. Hold is met at every touched pin (worst
++0.188 ns). The finding of section 10 stands, and none of the answers
+named there was tried.
