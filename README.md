@@ -119,9 +119,9 @@ its constraint and floorplan checks, checks that the committed IR feed
 points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, runs the
 merged-register proofs, and runs `signoff --early` on the placed database.
-It passed on a clean clone of commit 755d714 with an empty home folder in
-20 minutes ("CI: 10 passed, 0 failed"); the later commits change the ECO
-stage, which CI does not run, the documents and the pending list. Other targets:
+It passed on a clean clone of commit 6381453 with an empty home folder in
+15 minutes ("CI: 10 passed, 0 failed"); the later commits change only
+documents and the pending list. Other targets:
 
 | Target | What it does |
 |---|---|
