@@ -57,7 +57,7 @@ endef
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global-place flow-spares flow-place \
         flow-cts flow-grt flow-route flow-eco flow-final flow-gds \
-        flow-ci flow-check-placed flow-check-final flow-congestion flow-picture flow-picture-final \
+        flow-ci flow-check-placed flow-check-final flow-congestion flow-picture flow-picture-final flow-floorplan-picture \
         power-sources flow-check-power-sources FORCE
 
 # ============================================================================
@@ -180,5 +180,12 @@ flow-picture: $(FLOW_BUILD)/7_place.sha1
 
 flow-picture-final: $(FLOW_BUILD)/11_final.sha1
 	klayout -zz -r flow/picture.py -rd layout=$(FLOW_BUILD)/11_final.def -rd picture=$(FLOW_BUILD)/11_final.png -rd width=1200
+
+# Floorplan of the README, fill left out. A DEF other than the flow's own is
+# drawn as it is, without running the final stage.
+PICTURE_SOURCE ?= $(FLOW_BUILD)/11_final.def
+
+flow-floorplan-picture: $(if $(filter $(FLOW_BUILD)/11_final.def,$(PICTURE_SOURCE)),$(FLOW_BUILD)/11_final.sha1,$(PICTURE_SOURCE))
+	klayout -zz -r flow/floorplan_picture.py -rd layout=$(PICTURE_SOURCE) -rd picture=doc/floorplan.png -rd width=1000
 
 FORCE:
