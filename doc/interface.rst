@@ -10,7 +10,7 @@ south edge.
 1 Conventions
 =============
 
-``erbach_tbr`` has one parameter, ``POSITIONS_PER_CYCLE`` (P), with default 8
+``erbach_tbr`` has one parameter, ``POSITIONS_PER_CYCLE`` (P), with default 5
 and legal values 4 to 8. N stands for the carrier (0 or 1) and B for the bank
 (0 or 1). Directions are seen from the block.
 

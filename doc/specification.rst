@@ -14,11 +14,27 @@ from that buffer, checks and stores the decoded transport blocks, drains them
 to MAC-ehs and composes the HS-DPCCH word of every subframe.
 
 The block is implemented flat as the level ``erbach_tbr`` on IHP SG13G2 at
-115 MHz. It holds ten SRAM macros and about 32,000 standard cells (planned).
-The sizing parameter ``POSITIONS_PER_CYCLE`` (P) is the number of virtual IR
-buffer positions that each carrier resolves per cycle. Its default is 8 and
-its legal range is 4 to 8. A metal-only B0 stepping follows A0, and both
-revisions ship (section 9).
+115 MHz. It holds ten SRAM macros and about 50,000 logic cells at P = 5
+(planned). The sizing parameter ``POSITIONS_PER_CYCLE`` (P) is the number of
+virtual IR buffer positions that each carrier resolves per cycle. Its default
+is 5 and its legal range is 4 to 8. A metal-only B0 stepping follows A0, and
+both revisions ship (section 9).
+
+The planned size and P were set by the first synthesis, as the run record
+"First synthesis and the choice of P" describes. The 32,000 cells planned
+before it could not be reached by any P in range. The flow's synthesis
+counts the logic cells below (buffers and tie cells not counted).
+
+=== ============ ==================================================
+P   Logic cells  Run
+=== ============ ==================================================
+8   53,850       trial-p8
+5   49,708       trial-p5
+5   49,572       route-a3 (RTL freeze)
+=== ============ ==================================================
+
+At P = 4 the 32,400 cycles of combining and the pipeline latency exceed the
+throughput goal, so P = 5 is the smallest value that meets it.
 
 1.1 Units
 ---------
@@ -699,22 +715,28 @@ The outline is a rectangle 1.3 times as wide as high at 52 % utilization.
 Utilization counts standard cells (spares included, fill and decap aside) and
 macros over the core less the monitor keep-out. The project's floorplan check
 uses this definition. Signoff's ``utilisation_pct`` divides by the whole core
-and reads about 0.3 points lower. The planned outline is derived below.
+and reads about 0.3 points lower. The outline is derived below from the
+synthesis of run route-a3, as the floorplan script derives it.
 
-=================================== ============ ===============================
+=================================== ============ =======================================
 Item                                Area (mm2)   Basis
-=================================== ============ ===============================
+=================================== ============ =======================================
 Eight 512x64 macros                 1.2008       784.48 x 191.34 um each
 Two 256x32 macros                   0.0990       416.64 x 118.78 um each
-Standard cells (planned)            0.73         after scan, clock tree, repair
-Placed area                         2.03
-Core less keep-out at 52 %          3.904        2.03 / 0.52
-Keep-out                            0.0256       160 x 160 um
-Core                                3.929        W = 1.3 H gives H = 1,739 um
-=================================== ============ ===============================
+Standard cells after synthesis      0.9744       49,572 logic and 5,799 tie cells
+Standard cells (planned)            1.4695       scan flip-flops, one tie cell in 8,
+                                                 then 1.32 for port buffers, spares,
+                                                 repair, clock tree and diodes
+Placed area                         2.7693
+Core less keep-out at 52 %          5.3256       2.7693 / 0.52
+Keep-out inside the core            0.0225       150 x 150 um inside the 10 um margin
+Core                                5.3481       die W = 1.3 H with a 10 um margin
+                                                 gives H = 2,046 um
+=================================== ============ =======================================
 
-The planned core is 2,260 x 1,740 um. The exact outline is fixed at RTL
-freeze from the measured standard-cell area.
+Rounded to rows and sites, the die is 2,659.68 x 2,044.98 um and the core
+2,639.52 x 2,022.30 um. The final database of run route-a3e holds 1.4908 mm2
+of standard cells, 1.4 % above the plan, at 52.50 % utilization.
 
 8.2 Macros, rows and channels
 -----------------------------
@@ -723,15 +745,18 @@ The eight 512x64 macros stand in two columns of four rows against the west
 edge. Their pins lie on one long edge, which is the south edge in
 orientation R0. Only R0 and MX are used. Row 1 (MX) and row 2 (R0) face each
 other across channel A, and row 3 (MX) and row 4 (R0) across channel B. Rows 2
-and 3 stand back to back with a 10 um gap. Each channel is 100 um tall and
+and 3 stand back to back with a 10 um gap. Each channel is 140 um tall and
 holds its carrier's block-buffer logic. Channel A serves carrier 1 and
 channel B carrier 0. Each carrier's four macros face one channel.
 
-A vertical channel of 90 um between the two columns carries the north-south
-signals, because Metal1 to Metal4 are blocked over the macros and Metal5 runs
-east-west. The macro block is 2 x 784.48 + 90 = 1,659 um wide and 4 x 191.34
-+ 2 x 100 + 10 = 975 um tall. The two 256x32 macros sit at the west end of
-the north band.
+A vertical channel (the column gap) of 200 um between the two columns
+carries the north-south signals, because Metal1 to Metal4 are blocked over
+the macros and Metal5 runs east-west. A soft placement blockage keeps cells
+out of it. Channels of 100 um and a gap of 90 um overflowed in global
+routing, as the run record "Floorplan repair and first routing" describes.
+The macro block is 2 x 784.48 + 200 = 1,769 um wide and 4 x 191.34 + 2 x 140
++ 10 = 1,055 um tall, 1,061 um once the rows snap to the placement grid. The
+two 256x32 macros sit at the west end of the north band.
 
 8.3 Regions
 -----------
@@ -746,24 +771,24 @@ The logic lies in the regions below.
      - Position and size
      - Contents
    * - North band
-     - Above row 4, about 2,260 x 530 um
+     - Above row 4, about 2,640 x 730 um
      - ``tbr_param`` with both 256x32 macros at the west end, ``tbr_derm``,
        ``tbr_arbiter``, fetch buffer at the east end
    * - East column
-     - East of the macros, about 600 x 975 um
+     - East of the macros, about 870 x 1,060 um
      - ``tbr_deseg`` of each carrier level with its channel, ``tbr_dpcch`` at
        the south end
    * - South band
-     - Below row 1, about 2,260 x 230 um
+     - Below row 1, about 2,640 x 230 um
      - ``tbr_mac_if``, ``tbr_axil``, clock entry
    * - Channels A and B
-     - Between facing rows, 1,659 x 100 um each
+     - Between facing rows, 1,769 x 140 um each
      - Block-buffer write registers, read capture flip-flops, 4:1 read mux
    * - Vertical channel
-     - Between the macro columns, 90 x 975 um
+     - Between the macro columns, 200 x 1,060 um
      - North-south wiring and its buffers
 
-The regions add to 230 + 975 + 530 = 1,735 um of height.
+The regions add to 231 + 1,061 + 731 = 2,022 um of height.
 
 8.4 Pins
 --------
@@ -781,11 +806,11 @@ Pins follow the data flow, as listed below. Counts are at P = 8.
    * - North
      - ``sb0_`` over the west half, ``sb1_`` over the east half
      - 452
-     - 2,260
+     - 2,660
    * - West
      - ``dmp0_``, ``dmp1_``, ``scch0_``, ``scch1_`` on the north part
      - 141
-     - 530
+     - 600
    * - West
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` at the south end
      - 18
@@ -794,12 +819,12 @@ Pins follow the data flow, as listed below. Counts are at P = 8.
      - ``fetch_`` at the north end, ``dec1_`` level with channel A, ``dec0_``
        level with channel B
      - 176
-     - 1,580
+     - 1,880
    * - South
      - ``mac_``, ``s_axi_``, clocks and resets, then ``fb_`` and ``ce_`` just
        west of the keep-out
      - 246
-     - 2,100
+     - 2,500
 
 No pin lies on the edge length that the keep-out occupies.
 
@@ -833,22 +858,11 @@ flip-flop is on the clock tree and on a scan chain. Groups are inserted after
 global placement with their inputs tied.
 
 Groups stand no more than 120 um apart over every standard-cell region, so
-the pitch sets their count. A grid of at most 120 um needs the counts below.
-
-=================== =============== ======
-Region              Grid            Groups
-=================== =============== ======
-North band          19 x 5 less 7   88
-East column         5 x 9           45
-South band          19 x 2 less 2   36
-Channels A and B    2 x 14          28
-Vertical channel    1 x 8           8
-Total                               205
-=================== =============== ======
-
-The planned 205 groups take 26,800 um2, 3.7 % of the planned standard-cell
-area, above the required 3 % and inside the 52 %. The project's floorplan
-check reports the measured share and the largest distance between
+the pitch sets their count. The flow places one group at the centre of each
+cell of a grid of at most 110 um over each region. In run route-a3 that gave
+424 groups of 55,390 um2, 3.8 % of the planned standard-cell area and 3.72 %
+of the final one, above the required 3 % and inside the 52 %. The project's
+floorplan check reports the measured share and the largest distance between
 neighbouring groups.
 
 9 B0 stepping
