@@ -12,13 +12,19 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Routed layout of run route-a3e](doc/layout_routed.png)
+![Floorplan of run route-a3e](doc/floorplan.png)
 
-The picture shows run route-a3e: the eight 512x64 block-buffer macros in
-two columns against the west edge, with the column gap between them kept
-free of cells, the two 256x32 parameter macros at the
-west end of the north band, and the monitor keep-out at the south-east
-corner. It is drawn from the final DEF by `make flow-picture-final`.
+*Floorplan of run route-a3e, drawn from its final DEF without fill by `make flow-floorplan-picture`.*
+
+The eight 512x64 block-buffer macros stand in two columns against the west
+edge, with channel A (carrier 1) and channel B (carrier 0) between facing
+rows and the column gap kept free of cells. The two 256x32 parameter macros
+sit at the west end of the north band, and the monitor keep-out at the
+south-east corner. Cells are coloured by the top-level instance that holds
+them. Most cells carry no hierarchical name after synthesis and repair
+(51,300 of the 72,746 drawn), and these take the instance of most of their
+neighbours on nets of up to 40 pins, so the edges between units are
+approximate.
 
 ## Status
 
@@ -86,7 +92,7 @@ and the commit of that run.
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | bench workload | 218fb46 |
 | Positions per cycle | 4 to 12 | 5 | bench workload | 218fb46 |
 | Last decoded bit to feedback word | 8 cycles | 6 | bench feedback | 218fb46 |
-| Logic cells | about 32,000 | 49,572 | route-a3 synthesis | 6bd6718 |
+| Logic cells | about 50,000 at P = 5 (32,000 before the first synthesis) | 49,572 | route-a3 synthesis | 6bd6718 |
 | Outline | 1.3 : 1 at 52 % | 2,659.68 x 2,044.98 um, 52.50 % final | route-a3e check | 264c9fb |
 | Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-a3 check | 6bd6718 |
 | Spare cells | 3 % of cell area, groups 120 um apart | 3.72 %, 105.8 um | route-a3 check | 6bd6718 |
@@ -121,7 +127,8 @@ four-state reset simulation on the placed netlist and the RTL, runs the
 merged-register proofs, and runs `signoff --early` on the placed database.
 It passed on a clean clone of commit 6381453 with an empty home folder in
 15 minutes ("CI: 10 passed, 0 failed"); the later commits change only
-documents and the pending list. Other targets:
+documents, the pending list and the floorplan picture's script and make
+target, which CI does not run. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -129,6 +136,7 @@ documents and the pending list. Other targets:
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` trims the bus clock tree and repairs slew, capacitance, setup and hold on the extracted routed database, in up to four passes until its extraction is clean |
+| `make flow-floorplan-picture` | Draws `doc/floorplan.png` from the final DEF without fill (`PICTURE_SOURCE` picks another DEF) |
 | `make flow-check-placed`, `make flow-check-final` | The project's floorplan, spare-cell and scan check on the placed or final database |
 | `make power-sources` | Rewrites the IR feed points in `signoff/erbach_tbr.power.toml` from the power grid |
 | `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
@@ -148,8 +156,10 @@ the content of its inputs changes.
 ## Sizing
 
 `POSITIONS_PER_CYCLE` was set after the first synthesis. No value from 4 to
-8 brings the design near the planned 32,000 cells (40,258 at P = 4 and
-44,921 at P = 8 in a flat Yosys count), and at P = 4 the workload cannot
-meet the throughput goal of 32,400 cycles once the pipeline latency is
-counted. P = 5 is the nearest value that meets it, and the planned size is
-corrected to about 50,000 logic cells.
+8 brings the design near the 32,000 cells first planned (40,258 at P = 4 and
+44,921 at P = 8 in a flat Yosys count, 53,850 logic cells at P = 8 in the
+flow's synthesis of run trial-p8), and at P = 4 the workload cannot meet the
+throughput goal of 32,400 cycles once the pipeline latency is counted. P = 5
+is the nearest value that meets it, and the planned size is corrected to
+about 50,000 logic cells: 49,708 in run trial-p5 and 49,572 on the frozen RTL
+in run route-a3 ([runs/first_synthesis.rst](runs/first_synthesis.rst)).
