@@ -241,7 +241,7 @@ for name, cell_unit in unit.items():
 # Column gap and keep-out
 gap_shapes = layer(channel_colour, dither=1, width=2, style=2)
 keepout_shapes = layer(keepout_colour, dither=9, width=2)
-keepout = None
+gap = keepout = None
 routing_blocked = [box for kind, box in blockages if kind.startswith("LAYER Metal")]
 for kind, box in blockages:
     if kind == "PLACEMENT + SOFT":
@@ -250,8 +250,8 @@ for kind, box in blockages:
     elif kind == "PLACEMENT" and box in routing_blocked:
         keepout_shapes.insert(box)
         keepout = box
-if keepout is None:
-    raise RuntimeError("no keep-out found in %s" % layout)
+if gap is None or keepout is None:
+    raise RuntimeError("no column gap or keep-out found in %s" % layout)
 
 # Macros, with their pin edge drawn heavy
 macro_shapes = layer(macro_colour, frame=frame_colour, width=2)
