@@ -43,6 +43,7 @@ include flow/b0.mk
 include flow/trials.mk
 include tests/dft.mk
 include tests/formal.mk
+include tests/arbiter.mk
 
 # ============================================================================
 # Sign-off
