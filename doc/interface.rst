@@ -446,26 +446,12 @@ address or resource, or states that the order is free.
        combining write. B0 arbitrates the read channel between the fetch read
        and the combining read. A combining write is never delayed.
 
-6 Integration notes
-===================
-
-6.1 Clock pins
---------------
-
-``s_axi_aclk`` must be the core clock's source divided by two, rising with
-every second ``clk`` edge at the block's pins. The skew between the ``clk``
-and ``s_axi_aclk`` pins must stay within 150 ps at every corner, in both
-directions. The block's SDC adds these 150 ps to the setup and hold
-uncertainty of every path between the two clocks (0.41 ns setup, 0.20 ns
-hold). Inside the block the ``s_axi_aclk`` tree is balanced to the ``clk``
-tree within 200 ps, and that difference is already in the block's timing.
-
-6.2 Reset sequencing
---------------------
+6 Reset sequencing
+==================
 
 Both resets are synchronized in assertion and release, so both clocks must
-run while a reset is applied. Each reset pin must stay low for at least two
-edges of its clock. At power-up the outputs are unknown until the second
+run while a reset is applied. Each reset pin must stay low for at least three
+edges of its clock (section 2.2 of the specification). At power-up the outputs are unknown until the second
 ``clk`` edge after ``rst_n`` falls, and the external soft buffer must accept
 any write in that window. Its contents are never read as valid data after a
 core reset, because every process starts with new data.
@@ -482,14 +468,44 @@ firmware then follows this sequence:
 After a reset of ``s_axi_aresetn`` alone, ``CONTROL`` is 0, ``SEED`` is 0x8016 and
 must be written again before the next block arrives.
 
-6.3 Electrical
---------------
+The clock pins, power, keep-out and hand-off views are described in the
+document Erbach-TBR integration notes.
 
-The port budgets of section 3.3 of the specification assume an
-``sg13g2_buf_2`` driving every input and a 20 fF load on every output. In
-functional mode ``test_mode`` and ``scan_en`` are tied to 0. The block's
-power pins are its TopMetal1 stripes, and its 2 % static IR drop is judged
-with the chip's TopMetal2 grid of horizontal stripes on a 200 um pitch
-feeding them. The chip's own drop comes on top of that. The 160 x 160 um
-south-east corner is kept free for the chip's process and temperature
-monitor, with no Metal1 to Metal4 routing.
+7 Revisions A0 and B0
+=====================
+
+Both revisions ship. B0 is a metal-only stepping that rewires spare cells
+placed in A0, so its ports, register map, reset values and port timing are
+those of A0, and the ``ID`` register reads the same in both. B0 differs from
+A0 in the two behaviours below (section 9 of the specification).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Behaviour
+     - A0
+     - B0
+   * - Read grant at a bank when a combining read (``comb_req_q``) and a
+       fetch read (``fetch_req_q``) are both requested
+     - Round-robin. After a grant the other requester has priority.
+     - The fetch read is granted whenever ``fetch_occupancy_q`` is below 4
+       (``fetch_priority_q`` high). Otherwise the grant is round-robin as in
+       A0.
+   * - HS-DPCCH format of a record whose snapshot has the secondary carrier
+       deactivated, with ``CONTROL.secondary_enable`` at 1
+     - Dual format, ``fb_dual`` = 1. Carrier 1 counts as DTX, and
+       ``fb_cqi1`` and ``fb_pci1`` carry the latest report.
+     - Single format, ``fb_dual`` = 0. Carrier 0's verdict is coded by the
+       single-carrier codebook, and ``fb_cqi1`` and ``fb_pci1`` are 0.
+
+For a record that does not schedule carrier 1, the dual codewords A/DTX,
+N/DTX and DTX/DTX carry the same ``fb_ack`` and ``fb_ack_dtx`` as the single
+codewords A, N and DTX, so the two revisions differ there only in ``fb_dual``
+and the carrier 1 fields. If a record schedules carrier 1 while its snapshot
+has the carrier deactivated, A0 reports both verdicts in the dual codeword,
+and B0 consumes carrier 1's verdict without reporting it.
+
+With ``secondary_enable`` at 0 both revisions send the single format, and
+with the secondary carrier active they send the dual format. A single
+requester at a bank is granted at once in both revisions.
