@@ -134,6 +134,7 @@ documents and the pending list. Other targets:
 | `make flow-b0-trial` | The B0 spare-cell edit on a copy of the final database (`B0_SOURCE` picks another) |
 | `make flow-clock-trim-trial` | The clk tree of `cts.tcl` and its skew trim on a copy of the placed database, into `build/trials/clock_trim/` (`TRIM_SOURCE` picks another); see `runs/clock_skew.rst` |
 | `make flow-clock-arrival-dump` | Every clk sink of a database with its arrivals and tree path, as tables, into `build/trials/clock_arrival/` (`DUMP_SOURCE`, `DUMP_PARASITICS`) |
+| `make views` | The hand-off views of one level from its final database into `build/views/LEVEL/` (`VIEWS_LEVEL=a0` by default, `b0` for the B0 database): GDS, LEF abstract, Liberty models at slow, typical and fast (one session each), netlists with and without power pins, SPEF of each corner and the SDC of both modes, then `make views-check` on them. About 6 minutes on 2 threads for route-a3e (`FLOW_BUILD` picks the build folder). The views are described in [doc/integration.rst](doc/integration.rst) |
 | `make bench` | `signoff` on the lock, design and testbench |
 | `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
 | `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
