@@ -41,6 +41,7 @@ bench:
 include flow/flow.mk
 include flow/b0.mk
 include flow/trials.mk
+include flow/calibrate.mk
 include tests/dft.mk
 include tests/formal.mk
 
