@@ -42,6 +42,7 @@ include flow/flow.mk
 include flow/b0.mk
 include flow/trials.mk
 include flow/views.mk
+include flow/calibrate.mk
 include tests/dft.mk
 include tests/formal.mk
 include tests/arbiter.mk
