@@ -273,11 +273,21 @@ module erbach_tbr #(
   wire [15:0] block1_tb_size;
   wire [3:0]  block1_fillers;
 
+  // Both carriers take their record valid from this one register
+  reg scch_valid_q;
+
+  always @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n)
+      scch_valid_q <= 1'b0;
+    else
+      scch_valid_q <= scch0_valid;
+  end
+
   tbr_param param0 (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .test_mode          (test_mode),
-    .scch_valid         (scch0_valid),
+    .scch_valid_q       (scch_valid_q),
     .scch_sched         (scch0_sched),
     .scch_process       (scch0_process),
     .scch_rv            (scch0_rv),
@@ -316,14 +326,13 @@ module erbach_tbr #(
     .access_read_data   (access0_read_data)
   );
 
-  // Both carriers see the same scch0_valid, so the record valid of carrier 0
-  // stands for both.
+  // The record valid of carrier 0 stands for both
   /* verilator lint_off PINCONNECTEMPTY */
   tbr_param param1 (
     .clk                (clk),
     .rst_n              (core_reset_n),
     .test_mode          (test_mode),
-    .scch_valid         (scch0_valid),
+    .scch_valid_q       (scch_valid_q),
     .scch_sched         (scch1_sched),
     .scch_process       (scch1_process),
     .scch_rv            (scch1_rv),

@@ -96,13 +96,14 @@ module tbr_derm_assembly #(
     end
   endgenerate
 
+  // Slot 15 is always in the upper part, so it is never buffered
   reg  [2:0]  touched;
-  wire [95:0] buffer_word [0:2];
+  wire [89:0] buffer_word [0:2];
 
   generate
     for (g = 0; g < 3; g = g + 1) begin : g_buffer
       wire        buffer_clk;
-      reg  [95:0] buffer;
+      reg  [89:0] buffer;
 
       tbr_clock_gate u_gate (
         .clk       (clk),
@@ -111,7 +112,7 @@ module tbr_derm_assembly #(
         .gated_clk (buffer_clk)
       );
 
-      for (k = 0; k < 16; k = k + 1) begin : g_cell
+      for (k = 0; k < 15; k = k + 1) begin : g_cell
         always @(posedge buffer_clk or negedge reset_n)
           if (!reset_n)
             buffer[6*k+:6] <= 6'd0;
@@ -127,10 +128,12 @@ module tbr_derm_assembly #(
   wire [95:0] closed_word;
 
   generate
-    for (k = 0; k < 16; k = k + 1) begin : g_close
+    for (k = 0; k < 15; k = k + 1) begin : g_close
       assign closed_word[6*k+:6] = slot_upper[k] ? slot_value[6*k+:6] : buffer_word[step_stream][6*k+:6];
     end
   endgenerate
+
+  assign closed_word[95:90] = slot_value[95:90];
 
   // A closing step waits while the skid register is full.  The stall comes
   // from registers only, so word_ready never reaches the walker.

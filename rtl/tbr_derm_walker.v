@@ -203,7 +203,6 @@ module tbr_derm_walker #(
 
   reg         w2_valid;
   reg  [2:0]  w2_choose;
-  reg  [1:0]  w2_stream;
   reg  [16:0] w2_pattern;
   reg  [16:0] w2_left;
   reg  [3:0]  w2_slot;
@@ -237,7 +236,6 @@ module tbr_derm_walker #(
   always @(posedge w2_clk or negedge reset_n) begin
     if (!reset_n) begin
       w2_choose    <= 3'd0;
-      w2_stream    <= 2'd0;
       w2_pattern   <= 17'd0;
       w2_left      <= 17'd0;
       w2_slot      <= 4'd0;
@@ -251,7 +249,6 @@ module tbr_derm_walker #(
       w2_completes <= 1'b0;
     end else begin
       w2_choose    <= choose;
-      w2_stream    <= selected;
       w2_pattern   <= pattern[selected];
       w2_left      <= left[selected];
       w2_slot      <= slot[selected];
@@ -265,6 +262,9 @@ module tbr_derm_walker #(
       w2_completes <= completes[selected];
     end
   end
+
+  // The stream number is the one-hot choice, encoded
+  wire [1:0] w2_stream = {w2_choose[2], w2_choose[1]};
 
   // --------------------------------------------------------------------------
   // W2: value bounds of each lane

@@ -30,7 +30,7 @@ module tbr_dpcch (
   input  wire [1:0] ce_pci1,
 
   output reg        fb_valid,
-  output reg  [9:0] fb_ack,
+  output wire [9:0] fb_ack,
   output reg        fb_ack_dtx,
   output reg        fb_dual,
   output reg  [4:0] fb_cqi0,
@@ -261,10 +261,16 @@ module tbr_dpcch (
   // Feedback port registers
   // --------------------------------------------------------------------------
 
+  // Every codeword repeats bit 4 in bit 0 and bit 5 in bit 9, so those two
+  // pins are driven from the registers of bits 4 and 5.
+  reg [8:1] fb_ack_q;
+
+  assign fb_ack = {fb_ack_q[5], fb_ack_q[8:1], fb_ack_q[4]};
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fb_valid   <= 1'b0;
-      fb_ack     <= 10'd0;
+      fb_ack_q   <= 8'd0;
       fb_ack_dtx <= 1'b0;
       fb_dual    <= 1'b0;
       fb_cqi0    <= 5'd0;
@@ -274,7 +280,7 @@ module tbr_dpcch (
     end else begin
       fb_valid <= compose;
       if (compose) begin
-        fb_ack     <= codeword;
+        fb_ack_q   <= codeword[8:1];
         fb_ack_dtx <= codeword_dtx;
         fb_dual    <= dual_format;
         fb_cqi0    <= current_report[13:9];

@@ -31,14 +31,14 @@ module tbr_mac_if (
 
     output reg         release0_valid,
     output reg         release1_valid,
-    output reg         release_half,
+    output wire        release_half,
 
     output reg         mac_valid,
     input  wire        mac_ready,
     output reg  [63:0] mac_data,
     output reg         mac_first,
     output reg         mac_last,
-    output reg         mac_carrier,
+    output wire        mac_carrier,
     output reg  [2:0]  mac_process,
     output reg  [15:0] mac_size
 );
@@ -144,6 +144,8 @@ module tbr_mac_if (
     end
 
     // Buffer requests
+    assign release_half = read_half;
+
     always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
             drain0_valid   <= 1'b0;
@@ -155,7 +157,6 @@ module tbr_mac_if (
             read_address   <= 10'd0;
             release0_valid <= 1'b0;
             release1_valid <= 1'b0;
-            release_half   <= 1'b0;
         end else begin
             drain0_valid   <= start & ~order_head[20];
             drain1_valid   <= start & order_head[20];
@@ -166,7 +167,6 @@ module tbr_mac_if (
             read_address   <= issue_count[9:0];
             release0_valid <= finished & ~active_carrier;
             release1_valid <= finished & active_carrier;
-            release_half   <= active_half;
         end
     end
 
@@ -234,6 +234,8 @@ module tbr_mac_if (
     // MAC port
     // ========================================================================
 
+    assign mac_carrier = active_carrier;
+
     // mac_ready has to steer these registers in the cycle it is sampled,
     // because a word must change on the edge that transfers it.
     always @(posedge clk or negedge reset_n) begin
@@ -242,7 +244,6 @@ module tbr_mac_if (
             mac_data    <= 64'd0;
             mac_first   <= 1'b0;
             mac_last    <= 1'b0;
-            mac_carrier <= 1'b0;
             mac_process <= 3'd0;
             mac_size    <= 16'd0;
         end else begin
@@ -256,7 +257,6 @@ module tbr_mac_if (
             end
 
             if (start) begin
-                mac_carrier <= order_head[20];
                 mac_process <= order_head[18:16];
                 mac_size    <= head_size;
             end

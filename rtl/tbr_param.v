@@ -7,7 +7,7 @@ module tbr_param (
   input  wire        rst_n,
   input  wire        test_mode,
 
-  input  wire        scch_valid,
+  input  wire        scch_valid_q,
   input  wire        scch_sched,
   input  wire [2:0]  scch_process,
   input  wire [2:0]  scch_rv,
@@ -56,7 +56,6 @@ module tbr_param (
   // HS-SCCH port registers
   // --------------------------------------------------------------------------
 
-  reg       scch_valid_q;
   reg       scch_sched_q;
   reg [2:0] scch_process_q;
   reg [2:0] scch_rv_q;
@@ -65,14 +64,12 @@ module tbr_param (
   reg [2:0] scch_order_type_q;
   reg       scch_order_q;
 
+  // scch_valid_q comes registered from the top, where both carriers share it
   always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scch_valid_q       <= 1'b0;
+    if (!rst_n)
       scch_order_valid_q <= 1'b0;
-    end else begin
-      scch_valid_q       <= scch_valid;
+    else
       scch_order_valid_q <= scch_order_valid;
-    end
   end
 
   always @(posedge clk) begin
