@@ -42,7 +42,6 @@ include flow/flow.mk
 include flow/b0.mk
 include flow/trials.mk
 include tests/dft.mk
-include tests/formal.mk
 
 # ============================================================================
 # Sign-off
@@ -62,7 +61,6 @@ SIGNOFF_FLAGS ?=
 signoff: flow-gds
 	$(MAKE) flow-check-final flow-check-power-sources
 	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
-	$(MAKE) merged-proof
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
 
 ci:

@@ -63,13 +63,14 @@ fill aside, and 1,299,796 um2 of macros. By the plan's 52 % definition
 they give an outline of 2,668.90 x 2,053.00 um (5,479,266 um2), against
 the 2,659.68 x 2,044.98 um built.
 
-The rtl check of `signoff` leaves unproved the registers that synthesis
-merged into registers of equal next state (nine of them) and what depends
-on them. That is a limit of the check, which gives each netlist register
-one RTL partner; its pending row says so with the reason `tool:`. The
-project's own `make merged-proof` stands in: SymbiYosys k-induction proofs
-show each merged pair equal in the RTL (tests/formal/README.rst). equiv
-(final against synthesised netlist) and all gate-level runs pass.
+On route-a3 the rtl check of `signoff` left unproved nine RTL registers
+that synthesis had merged into registers of equal next state, and what
+depends on them, because the check gives each netlist register one RTL
+partner. The RTL now holds each state bit in one register, so synthesis
+merges none. On a placed database of that RTL the rtl check passes, with
+two CRC-24 register bits resting on its random runs. It has not been run
+on a final database since, so its pending row stands. equiv (final
+against synthesised netlist) and all gate-level runs passed on route-a3.
 
 ## Targets
 
@@ -101,7 +102,7 @@ The run table and the records behind these figures are in [runs/](runs/README.rs
 The project needs these installed tools: `signoff` (the sign-off command of
 this machine, which judges every check), OpenROAD-flow-scripts with
 OpenROAD and Yosys (`$FLOW_HOME`), the IHP SG13G2 kit (`$PDK_ROOT`),
-Verilator, SymbiYosys (`sby`) with Yices, KLayout and Python 3. `make model` also needs Rumur (Debian
+Verilator, KLayout and Python 3. `make model` also needs Rumur (Debian
 package `rumur`).
 
 ## Use
@@ -117,11 +118,12 @@ runs `signoff run signoff/erbach_tbr.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through placement with
 its constraint and floorplan checks, checks that the committed IR feed
 points match the power grid, runs the scan shift simulation and the
-four-state reset simulation on the placed netlist and the RTL, runs the
-merged-register proofs, and runs `signoff --early` on the placed database.
+four-state reset simulation on the placed netlist and the RTL, and runs
+`signoff --early` on the placed database.
 It passed on a clean clone of commit 6381453 with an empty home folder in
-15 minutes ("CI: 10 passed, 0 failed"); the later commits change only
-documents and the pending list. Other targets:
+15 minutes ("CI: 10 passed, 0 failed", the merged-register proofs then
+included). It has not been run whole since the duplicate registers were
+removed from the RTL. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -137,7 +139,6 @@ documents and the pending list. Other targets:
 | `make bench` | `signoff` on the lock, design and testbench |
 | `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
 | `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
-| `make merged-proof` | SymbiYosys proofs that the nine registers synthesis merges equal their partners in the RTL; `make merged-proof-bad` runs the same proofs on unequal pairs and must fail |
 
 The level is flat, so `signoff`'s flat timing across a hierarchy of
 hardened blocks does not apply to it.
