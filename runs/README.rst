@@ -157,6 +157,15 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 52.50 % utilization, 1,490,809 um2 of cells
+   * - regs-place
+     - P = 5, commit a78211a
+     - 7_place, rtl check on it
+     - -0.69
+     - -0.85
+     - not built
+     - not run
+     - not run
+     - 49,634 logic cells at synthesis
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -184,6 +193,9 @@ route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on ext
   on route-a1, run route-a2e, run route-a3 from an empty build folder with
   its complete sign-off run, the ECO that repeats its passes until the
   routed result is clean (route-a3e), and the rtl check's merged registers.
+- ``rtl_registers.rst``: the duplicate and unread registers removed from
+  the RTL, the function checks before and after, and the rtl check on the
+  placed database of run regs-place.
 - ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
   its causes, and the skew trim trial on placement and global-route
   estimates.

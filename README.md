@@ -68,7 +68,8 @@ that synthesis had merged into registers of equal next state, and what
 depends on them, because the check gives each netlist register one RTL
 partner. The RTL now holds each state bit in one register, so synthesis
 merges none. On a placed database of that RTL the rtl check passes, with
-two CRC-24 register bits resting on its random runs. It has not been run
+two CRC-24 register bits resting on its random runs
+([runs/rtl_registers.rst](runs/rtl_registers.rst)). It has not been run
 on a final database since, so its pending row stands. equiv (final
 against synthesised netlist) and all gate-level runs passed on route-a3.
 
