@@ -113,12 +113,20 @@ and 104 (control). They are the same mutants as survivors 5, 27, 29 and
 parent's survivor 30 (the parameter SRAM enable stuck at 1) was not drawn
 after the change.
 
+On the placed database of regs-place the rest of what CI runs also
+passed: ``make flow-check-placed``, ``make scan-shift`` (eight chains, 124
+to 1,772 flip-flops), ``make reset-x`` and ``make reset-x-netlist`` (23
+control outputs), and the early run of ``signoff`` (sdc, constrained and
+exceptions, 60,106 timed endpoints as in route-a3e). The whole of
+``.ci/run`` was not run.
+
 ``make lint`` fails before and after the change with the same output:
 three width warnings in files that were not changed, and an error for each
 of the three cells that Verilator cannot find (``sg13g2_slgcp_1`` and both
 SRAM macros). A clean lint needs models or stubs of those cells, which
-the target does not give. The lock check of the function run failed because the locked limits
-have changed since commit 375eb06, on which this branch is based.
+the target does not give. The lock check of the function run and of the early run failed because
+the locked limits have changed since commit 375eb06, on which this branch
+is based.
 
 5 The rtl check on run regs-place
 =================================
