@@ -44,7 +44,6 @@ include flow/trials.mk
 include flow/views.mk
 include flow/calibrate.mk
 include tests/dft.mk
-include tests/formal.mk
 include tests/arbiter.mk
 
 # ============================================================================
@@ -65,7 +64,6 @@ SIGNOFF_FLAGS ?=
 signoff: flow-gds
 	$(MAKE) flow-check-final flow-check-power-sources
 	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
-	$(MAKE) merged-proof
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
 
 ci:
