@@ -324,8 +324,51 @@ def case_reset():
     return case
 
 
+def case_activation():
+    case = Case("activation")
+    for carrier in (0, 1):
+        for process in range(8):
+            case.entry(carrier, process, 0, tiny_entry(64))
+    case.initial_writes = [(tm.REG_CONTROL, 1), (tm.REG_SCRAMBLE_SEED, 0x1357)]
+    bad = ("parity", 3)
+    serial = [0]
+
+    # Every block is new data, so that no combining read of this case
+    # follows a demapper's last beat.
+    def block(carrier, process, fail=False, ndi=0):
+        serial[0] += 1
+        return Block(process, 0, ndi, seed=0xA000 + serial[0],
+                     payload=0xA100 + serial[0], flip=bad if fail else None)
+
+    deactivate = (1, 0)
+    activate = (1, 1)
+    other = (0, 0)
+    ce = (9, 2, 17, 1)
+    # Every order below follows a record whose feedback is still waiting.
+    # Records 2, 3, 6, 7 and 8 are composed while the secondary carrier is
+    # deactivated.
+    case.steps = [
+        Step(blocks=(block(0, 0), block(1, 0)), drain=1, ce=ce),
+        Step(blocks=(block(0, 1), block(1, 1, True)), orders=(deactivate, None), ce=ce),
+        Step(blocks=(block(0, 2), block(1, 2)), ce=ce),
+        Step(blocks=(block(0, 3, True), None), orders=(None, activate), ce=ce),
+        Step(blocks=(block(0, 4, True), block(1, 4)), drain=1, ce=(21, 3, 5, 0),
+             reads=[tm.REG_STATUS]),
+        # Both carriers order in one record, and carrier 1's order wins.
+        Step(orders=(activate, deactivate), ce=(21, 3, 5, 0)),
+        Step(blocks=(block(0, 6), None), ce=(21, 3, 5, 0)),
+        Step(blocks=(None, block(1, 7)), orders=(other, None), ce=(21, 3, 5, 0)),
+        Step(blocks=(block(0, 0, ndi=1), block(1, 0, True, ndi=1)), orders=(activate, None),
+             ce=(21, 3, 5, 0)),
+        Step(blocks=(block(0, 1, ndi=1), block(1, 1, ndi=1)), drain=1, ce=(30, 1, 2, 2),
+             reads=[tm.REG_STATUS]),
+    ]
+    case.final_reads = list(ALL_REGISTERS)
+    return case
+
+
 CASES = (case_workload, case_crc, case_puncture, case_repeat, case_saturation,
-         case_no_free_half, case_feedback, case_reset)
+         case_no_free_half, case_feedback, case_reset, case_activation)
 
 
 # ----------------------------------------------------------------------------
