@@ -42,7 +42,7 @@
      $display("NOTE case %s: %0d records, %0d+%0d decoder blocks, %0d+%0d fetch blocks, %0d+%0d MAC beats, %0d feedback words",
               name, record_count, phase_dec_blocks[0].size(), phase_dec_blocks[1].size(),
               fetch_block_expect[0].size(), fetch_block_expect[1].size(), mac_expect[0].size(),
-@@ -1791,6 +1808,176 @@
+@@ -1791,6 +1808,182 @@
    end
  
    // ==========================================================================
@@ -65,6 +65,7 @@
 +  logic [2:0] grant_job_process;
 +  int     grant_job_words;
 +  int     grant_job_offset;
++  longint grant_job_start;
 +  int     grant_occupancy = 0;
 +  int     grant_in_flight = 0;
 +  bit     grant_request [2] = '{1'b0, 1'b0};
@@ -141,6 +142,7 @@
 +          grant_job_process = process;
 +          grant_job_words   = fetch_block_expect[carrier][0].words;
 +          grant_job_offset  = 0;
++          grant_job_start   = cycle;
 +          granted           = 1'b1;
 +          granted_bank      = b;
 +          started           = 1'b1;
@@ -170,8 +172,12 @@
 +      // request of the cycle that just ended, from the state of the one before
 +      offset_next = grant_job_offset + granted;
 +      credit      = grant_occupancy + grant_in_flight + granted < 8;
-+      if (granted && grant_job_offset == grant_job_words - 1)
++      if (granted && grant_job_offset == grant_job_words - 1) begin
 +        grant_job_active = 1'b0;
++        if (grant_job_words > 1000)
++          $display("NOTE fetch of carrier %0d process %0d: %0d reads in %0d cycles", grant_job_carrier,
++                   grant_job_process, grant_job_words, cycle - grant_job_start + 1);
++      end
 +      grant_request[0] = grant_job_active && credit && offset_next % 2 == 0;
 +      grant_request[1] = grant_job_active && credit && offset_next % 2 == 1;
 +      grant_job_offset = offset_next;
@@ -219,7 +225,7 @@
    // Sequencing
    // ==========================================================================
  
-@@ -2211,6 +2398,16 @@
+@@ -2211,6 +2404,16 @@
        write_config(k);
        mac_hold_active = control.mac_hold;
        pulse_ce(k);
@@ -236,7 +242,7 @@
        present_record(k);
  
        if (control.core_reset == 2'd2) begin
-@@ -2324,6 +2521,8 @@
+@@ -2324,6 +2527,8 @@
  
      if (measure_workload)
        print_workload_figures();
