@@ -187,5 +187,7 @@ route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on ext
 - ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
   its causes, and the skew trim trial on placement and global-route
   estimates.
+- ``b0_function.rst``: the B0 RTL and testbench patches, the B0 bench
+  runs and Murphi runs, and the B0 figures against A0's.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
   wrote in run route-a3e, as written by ``signoff run --record``.
