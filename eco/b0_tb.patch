@@ -33,7 +33,15 @@
        default: begin
          bench_error($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -838,6 +853,8 @@
+@@ -528,6 +543,7 @@
+   int               checked_mac = 0;
+   int               checked_fb = 0;
+   int               checked_registers = 0;
++  int               fetch_jobs_expected = 0;
+ 
+   task automatic read_case_file(input string name);
+     int    fd;
+@@ -838,6 +854,8 @@
        end
      end
  
@@ -42,7 +50,7 @@
      $display("NOTE case %s: %0d records, %0d+%0d decoder blocks, %0d+%0d fetch blocks, %0d+%0d MAC beats, %0d feedback words",
               name, record_count, phase_dec_blocks[0].size(), phase_dec_blocks[1].size(),
               fetch_block_expect[0].size(), fetch_block_expect[1].size(), mac_expect[0].size(),
-@@ -1791,6 +1808,182 @@
+@@ -1791,6 +1809,181 @@
    end
  
    // ==========================================================================
@@ -76,7 +84,6 @@
 +  int     fetch_wins [2][9];
 +  int     comb_wins [2][9];
 +  int     fetch_jobs_seen = 0;
-+  int     fetch_jobs_expected = 0;
 +
 +  function automatic void grant_monitor_reset();
 +    grant_job_active  = 1'b0;
