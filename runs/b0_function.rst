@@ -86,8 +86,8 @@ Record Order          Snapshot  A0      B0
 Run a0-bench is ``signoff run signoff/erbach_tbr.toml --only
 lock,design,bench`` on commit 375eb06. Run b0-bench is the same command on a
 configuration in ``build/`` that includes the locked B0 limits and names
-``design_b0.json``, on commit 343dd7d after ``make b0-rtl``. Both ran on
-2 cores.
+``design_b0.json``, on commit 343dd7d after ``make b0-rtl``, and it gave the
+same result on commit 685c163. Both ran on 2 cores.
 
 .. code-block:: text
 
@@ -207,6 +207,20 @@ limits, the power file, both modes and both macros.
 ``goals`` added, five of the six goals passed and ``die_area_um2`` was not
 measured, as no layout was judged.
 
+Run b0-cm added coverage and mutants on the same configuration and commit
+343dd7d, on 2 cores, and both passed:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 144 s
+         lines 99.47 % (1501 of 1509), branches 97.759 % (698 of 714)
+   PASS  mutants      2 of 2 items passed, 577 s
+         all 90 % (27 of 30 caught, 2 others proved equivalent)
+         control 95 % (19 of 20 caught)
+
+No mutant of this draw fell on a line that the RTL patch changes. The
+faults of section 4 cover those lines.
+
 7 Open points
 =============
 
@@ -221,6 +235,5 @@ measured, as no layout was judged.
   fails the job count, so the monitor runs in ``b0_edges`` alone.
 - The ``activation`` case runs only in the B0 testbench. A0's bench has
   eleven runs and would need a run of its own for it.
-- No B0 netlist exists, so gate simulation, equivalence of the patched RTL
-  with the spare-cell edit, coverage and mutants on the B0 design were not
-  judged by this run.
+- No B0 netlist exists, so gate simulation and the equivalence of the
+  patched RTL with the spare-cell edit were not run.
