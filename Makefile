@@ -40,6 +40,7 @@ bench:
 
 include flow/flow.mk
 include flow/b0.mk
+include flow/b0_eco.mk
 include flow/trials.mk
 include tests/dft.mk
 include tests/formal.mk
