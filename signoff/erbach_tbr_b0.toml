@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# erbach_tbr_b0.toml  Sign-off configuration of the B0 stepping
+# ----------------------------------------------------------------------------
+
+include = ["signoff/erbach_tbr_b0.limits.toml", "signoff/erbach_tbr.power.toml",
+           "signoff/erbach_tbr.common.toml"]
+design  = "design_b0.json"
+patience = 4
+
+# A0's final stage and the B0 stage, each in its own build folder
+[vars]
+a0 = "build/flow"
+b0 = "build/flow_b0"
+
+# The netlist that equivalence compares with is the B0 RTL of
+# build/b0/rtl synthesized by the A0 script.
+[files]
+synth = "$b0/1_synth.v"
+odb   = "$b0/12_b0.odb"
+gds   = "$b0/12_b0.gds"
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "$a0/11_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "B0 rewires spare cells placed in A0 and changes no layer below Metal1"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
