@@ -157,6 +157,15 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 52.50 % utilization, 1,490,809 um2 of cells
+   * - b0-a3e
+     - A0 netlist of route-a3e, B0 edit by spare cells
+     - B0 database and GDS (make flow-b0), sign-off without the RTL checks
+     - -0.773 (sign-off)
+     - -2.340
+     - +0.036 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean, 1 antenna net
+     - as route-a3e, no cell changed
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -187,5 +196,7 @@ route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on ext
 - ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
   its causes, and the skew trim trial on placement and global-route
   estimates.
+- ``b0_eco.rst``: the B0 stage on the final database of route-a3e, its
+  rewired pins, the base-layer comparison and the B0 sign-off checks.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
   wrote in run route-a3e, as written by ``signoff run --record``.
