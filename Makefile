@@ -41,6 +41,7 @@ bench:
 include flow/flow.mk
 include flow/b0.mk
 include eco/b0.mk
+include flow/b0_eco.mk
 include flow/trials.mk
 include flow/views.mk
 include flow/calibrate.mk
