@@ -509,9 +509,19 @@ if {$route_mode ne "global"} {
 set changes {}
 set touched {}
 
+# A0 keeps the tap nets dont_touch, and the database refuses pin changes on
+# them. Their flag comes off for the edit and goes back on after it.
+set held_nets {}
+
 proc rewire {iterm net} {
     set old [$iterm getNet]
     set old_name [expr {$old eq "NULL" ? "-" : [$old getName]}]
+    foreach touched_net [list $old $net] {
+        if {$touched_net ne "NULL" && [$touched_net isDoNotTouch]} {
+            $touched_net setDoNotTouch 0
+            lappend ::held_nets $touched_net
+        }
+    }
     if {$old ne "NULL"} {
         $iterm disconnect
         dict set ::touched $old_name $old
@@ -555,6 +565,7 @@ rewire $format_pin $format_b0
 set new_nets(format) [list $format_b0]
 
 foreach name [array names spare] { $spare($name) setDoNotTouch 1 }
+foreach net $held_nets { $net setDoNotTouch 1 }
 
 # ============================================================================
 # Routing

@@ -158,3 +158,25 @@ proc macros_of {master} {
     }
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
+
+# The flip-flop of a named register. Synthesis also names tie cells after
+# their register, so only cells with a clock pin count.
+proc register_of {name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string first "$name\$_" [string map {\\ {}} [$inst getName]]] != 0} continue
+        if {[[$inst getMaster] findMTerm CLK] ne "NULL"} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "register $name matches [llength $found] flip-flops, expected exactly one"
+    }
+    return [lindex $found 0]
+}
+
+# The instance that drives a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { return [$iterm getInst] }
+    }
+    error "net [$net getName] has no driving cell"
+}

@@ -13,9 +13,14 @@ set block [ord::get_db_block]
 # ============================================================================
 
 # ABC's buffers go before any sizing, so cells are counted without them.
-set_dont_touch [get_nets $flow(kept_nets)]
+# The B0 nets stay dont_touch for good, because buffer removal merged the
+# unloaded head_secondary_active into its neighbour under another name.
+foreach name $flow(b0_nets) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "B0 net $name not found" }
+    $net setDoNotTouch 1
+}
 remove_buffers
-unset_dont_touch [get_nets $flow(kept_nets)]
 
 foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
     set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]

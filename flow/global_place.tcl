@@ -79,6 +79,16 @@ foreach iterm [$named getITerms] {
     puts "[$driver getName] placed at $at, driving arbiter.fetch_priority_q"
 }
 
+# The format register stands beside the driver of head_secondary_active, so
+# that the B0 mux between them and its D pin is short. Placed freely, it sat
+# by its D input in the bus block, 1,390 um from that driver. Its own D net
+# stays free for repair, as it comes from the bus block either way.
+set head_driver [driver_of [$block findNet dpcch.head_secondary_active]]
+set format [register_of $flow(b0_format)]
+lassign [$head_driver getLocation] head_x head_y
+set at [place_firm $format [expr {[um $head_x] - [um [[$format getMaster] getWidth]]}] [expr {[um $head_y] + $row_height}]]
+puts "[$format getName] placed at $at beside [$head_driver getName]"
+
 # ============================================================================
 # Tie cells
 # ============================================================================

@@ -202,6 +202,10 @@ proc stitch_scan_chains {} {
     }
     lappend chains [list $flow(bus_chain) $flow(bus_clock) $bus]
 
+    # A B0 tap register never ends a chain. Route-a3e ended one on bank 1's
+    # comb_req_q, whose net then carried a long-wire buffer to scan_out.
+    set b0_flops [lmap name $flow(b0_registers) {register_of $name}]
+
     set stitched {}
     foreach chain $chains {
         lassign $chain index clock flops
@@ -214,7 +218,7 @@ proc stitch_scan_chains {} {
             set flop [lindex $flops $last]
             set q [[$flop findITerm Q] getNet]
             if {[dict exists $pairs $flop] || [dict exists $pairs [lindex $flops $last-1]]} continue
-            if {![has_reset $flop]} continue
+            if {![has_reset $flop] || $flop in $b0_flops} continue
             if {$q eq "NULL" || ![llength [$q getBTerms]]} break
         }
         if {$last < 0} { error "no flop of chain $index has a reset and drives no port" }

@@ -15,9 +15,13 @@ set flow(sdc)            constraints/erbach_tbr_func.sdc
 # Clock gates are instantiated by the RTL and never inferred or sized.
 set flow(dont_use)       {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
-# Nets that the B0 edit connects to. Synthesis keeps them, and the buffer
-# removal must not merge them into a neighbour under another name.
-set flow(kept_nets)      {dpcch.head_secondary_active}
+# B0 taps. The edit reads these registers' outputs and the named nets,
+# whose drivers A0 leaves unloaded. The named nets are dont_touch from the
+# floorplan on, the register outputs and the drivers from the spare stage on.
+set flow(b0_registers)   {arbiter.fetch_priority_q arbiter.u_bank0.fetch_req_q arbiter.u_bank0.comb_req_q
+                          arbiter.u_bank1.fetch_req_q arbiter.u_bank1.comb_req_q}
+set flow(b0_nets)        {arbiter.fetch_priority_q dpcch.head_secondary_active}
+set flow(b0_format)      dpcch.dual_format
 
 set flow(block_buffer)   RM_IHPSG13_1P_512x64_c2_bm_bist
 set flow(parameters)     RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -103,6 +103,42 @@ foreach region [cell_regions] {
     }
 }
 
+# One more group stands at the centre of each B0 change's taps: per bank the
+# fetch and combining request registers, the fetch-priority driver and the
+# grant loads of comb_req_q, and for the format change the format register
+# and the driver of head_secondary_active.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_point {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [centre $inst] inst_x inst_y
+        set x [expr {$x + $inst_x / [llength $insts]}]
+        set y [expr {$y + $inst_y / [llength $insts]}]
+    }
+    return [list $x $y]
+}
+
+set priority_driver [driver_of [$block findNet arbiter.fetch_priority_q]]
+set b0_points {}
+foreach bank {arbiter.u_bank0 arbiter.u_bank1} {
+    set comb_request [register_of $bank.comb_req_q]
+    set taps [list $comb_request [register_of $bank.fetch_req_q] $priority_driver]
+    foreach iterm [[[$comb_request findITerm Q] getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+        lappend taps [$iterm getInst]
+    }
+    lappend b0_points [mean_point $taps]
+}
+lappend b0_points [mean_point [list [register_of $flow(b0_format)] \
+                                    [driver_of [$block findNet dpcch.head_secondary_active]]]]
+set first_b0_group [llength $points]
+lappend points {*}$b0_points
+
 set clock_net [[$block findBTerm clk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 array set spare_master $flow(spare_cells)
@@ -156,12 +192,33 @@ foreach {role inst} $spares {
 set chains [stitch_scan_chains]
 
 # ============================================================================
+# B0 taps
+# ============================================================================
+
+# The tap registers' outputs stay dont_touch from here on, so that repair
+# neither buffers them nor moves their loads behind a repeater. Stitching
+# has to come first, because the database refuses to connect a pin to a
+# dont_touch net. The drivers of the B0 nets, which A0 leaves unloaded,
+# are kept too. They are marked after the supply connection, which skips
+# dont_touch cells.
+foreach name $flow(b0_registers) {
+    [[[register_of $name] findITerm Q] getNet] setDoNotTouch 1
+}
+foreach name $flow(b0_nets) {
+    [driver_of [$block findNet $name]] setDoNotTouch 1
+}
+
+# ============================================================================
 # Reports
 # ============================================================================
 
 set report [open [report_file spares.txt] w]
 puts $report "spare_groups     $group"
 puts $report [format "spare_area_um2   %.1f" $spare_area]
+foreach point $b0_points label {bank0 bank1 format} {
+    puts $report [format "b0_group_%-7s spare_%d at %.1f %.1f" $label $first_b0_group {*}$point]
+    incr first_b0_group
+}
 close $report
 
 set report [open [report_file scan_chains.txt] w]
