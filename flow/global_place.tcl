@@ -90,6 +90,73 @@ set at [place_firm $format [expr {[um $head_x] - [um [[$format getMaster] getWid
 puts "[$format getName] placed at $at beside [$head_driver getName]"
 
 # ============================================================================
+# Read capture flip-flops
+# ============================================================================
+
+# Each macro's A_DOUT flip-flops stand in the rows just outside the pin
+# strip, in the order of their pins. A flop takes the row that puts it
+# nearest to its pin. Global placement had them up to 300 um away, which
+# loaded A_DOUT with up to 64 fF against its limit of 64.
+set capture_report {}
+foreach macro [concat [macros_of $flow(block_buffer)] [macros_of $flow(parameters)]] {
+    set box [$macro getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sinks {}
+    set facing ""
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        lassign [$iterm getAvgXY] ok pin_x pin_y
+        set facing [expr {$pin_y < $middle ? "south" : "north"}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getIoType] ne "INPUT"} continue
+            set flop [$load getInst]
+            if {[[$flop getMaster] findMTerm CLK] eq "NULL" || [[$load getMTerm] getName] ne "D"} {
+                error "[$macro getName]/[[$iterm getMTerm] getName] drives [$flop getName]/[[$load getMTerm] getName], not a flip-flop's D"
+            }
+            lappend sinks [list [um $pin_x] [um $pin_y] $flop]
+        }
+    }
+    if {![llength $sinks]} { error "[$macro getName] has no read capture flip-flops" }
+
+    # Row origins outward from the pin strip
+    set rows {}
+    for {set row 0} {$row < $flow(capture_rows)} {incr row} {
+        if {$facing eq "south"} {
+            set top [expr {[um [$box yMin]] - $flow(pin_halo)}]
+            lappend rows [expr {$core_y + (floor(($top - $core_y) / $row_height + 1e-9) - 1 - $row) * $row_height}]
+        } else {
+            set bottom [expr {[um [$box yMax]] + $flow(pin_halo)}]
+            lappend rows [expr {$core_y + (ceil(($bottom - $core_y) / $row_height - 1e-9) + $row) * $row_height}]
+        }
+    }
+
+    set free_x [lrepeat [llength $rows] -1e9]
+    set farthest 0.0
+    foreach sink [lsort -real -index 0 $sinks] {
+        lassign $sink pin_x pin_y flop
+        set width [um [[$flop getMaster] getWidth]]
+        set wanted [expr {round(($pin_x - $width / 2) / $site_width) * $site_width}]
+        set best ""
+        for {set row 0} {$row < [llength $rows]} {incr row} {
+            set x [expr {max($wanted, [lindex $free_x $row])}]
+            set cost [expr {$x - $wanted + $row * $row_height}]
+            if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $row $x] }
+        }
+        lassign $best cost row x
+        set y [lindex $rows $row]
+        place_firm $flop $x $y
+        lset free_x $row [expr {$x + $width + $flow(capture_gap)}]
+        set distance [expr {abs($x + $width / 2 - $pin_x) + abs($y + $row_height / 2 - $pin_y)}]
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    lappend capture_report [format "%-45s %-5s %3d flops  farthest %5.1f um from its pin" \
+        [string map {\\ {}} [$macro getName]] $facing [llength $sinks] $farthest]
+}
+set report [open [report_file read_capture.txt] w]
+puts $report [join $capture_report \n]
+close $report
+
+# ============================================================================
 # Tie cells
 # ============================================================================
 

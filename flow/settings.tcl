@@ -109,6 +109,11 @@ set flow(spare_cells)    {inverter sg13g2_inv_1 nand sg13g2_nand2_1 nor sg13g2_n
                           low sg13g2_tielo flop sg13g2_sdfrbpq_1}
 set flow(spare_max_gap)  120.0
 
+# Read capture flip-flops stand in this many rows along their macro's pin
+# edge, a site pair apart so that a resized flop still fits.
+set flow(capture_rows)   2
+set flow(capture_gap)    0.96
+
 # ============================================================================
 # Repair
 # ============================================================================
