@@ -42,7 +42,7 @@ if {!$routed_nets} {
 }
 set source_fills [llength [$block getFills]]
 
-set_routing_layers -signal [join $flow(signal_layers) -]
+set_flow_routing_layers
 foreach {layer adjustment} $flow(route_layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

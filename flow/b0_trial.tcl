@@ -32,7 +32,7 @@ set routed_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { incr routed_nets }
 }
-set_routing_layers -signal [join $flow(signal_layers) -]
+set_flow_routing_layers
 foreach {layer adjustment} $flow(route_layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

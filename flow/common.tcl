@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+set flow(wire_rc) [file join [file dirname [info script]] wire_rc.tcl]
 
 set_thread_count $flow(threads)
 
@@ -45,6 +46,20 @@ proc read_constraints {} {
     if {!$scaled} {
         error "no wire capacitance found in $flow(platform)/setRC.tcl"
     }
+
+    # Wire and via RC calibrated on a routed extraction replace the
+    # platform's, which read resistance 1.4 to 5.8 times too high
+    source $flow(wire_rc)
+}
+
+# Clock nets on the clock layers of route_settings.tcl, both in routing and
+# in the placement estimate of every corner
+proc set_flow_routing_layers {} {
+    global flow
+    set_routing_layers -signal [join $flow(signal_layers) -] -clock [join $flow(clock_layers) -]
+    foreach corner [dict keys $flow(capacitance_scale)] {
+        set_wire_rc -clock -layers $flow(clock_layers) -corner $corner
+    }
 }
 
 # An extracted SPEF goes to each corner with sign-off's capacitance scale
@@ -66,7 +81,8 @@ proc read_extraction {spef} {
 proc repair_electrical {} {
     global flow
     unset_case_analysis [get_ports $flow(static_inputs)]
-    repair_design -max_utilization [expr {100 * $flow(max_utilization)}]
+    repair_design -slew_margin $flow(electrical_margin) -cap_margin $flow(electrical_margin) \
+        -max_utilization [expr {100 * $flow(max_utilization)}]
     set_case_analysis 0 [get_ports $flow(static_inputs)]
 }
 

@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] route_settings.tcl]
 
 open_stage 7_place
 
-set_routing_layers -signal [join $flow(signal_layers) -]
+set_flow_routing_layers
 foreach {layer adjustment} $flow(layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -5,8 +5,10 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 
 open_stage 7_place
+set_flow_routing_layers
 
 # ============================================================================
 # Clock trees
@@ -19,6 +21,8 @@ clock_tree_synthesis \
     -sink_clustering_size         $flow(cts_cluster_size) \
     -sink_clustering_max_diameter $flow(cts_cluster_diameter) \
     -distance_between_buffers     $flow(cts_buffer_distance) \
+    -macro_clustering_size        $flow(cts_macro_cluster_size) \
+    -macro_clustering_max_diameter $flow(cts_macro_cluster_diameter) \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -26,6 +30,38 @@ set_propagated_clock [all_clocks]
 buffer_slow_clock_sinks $flow(cts_sink_slew) $flow(cts_sink_buffer)
 split_clock_nets $flow(cts_cluster_size)
 estimate_parasitics -placement
+report_clock_trees [report_file clock_trees_built.txt]
+
+# ============================================================================
+# Skew trim
+# ============================================================================
+
+# The trim reads propagated arrivals with the port budgets of the built
+# tree. Every change is legalised before the next arrivals are read, since
+# pads left on their node's site read 0.2 ns less skew than once legalised.
+set ::clock_tree_built 1
+uplevel #0 [list source $flow(sdc)]
+detailed_placement
+estimate_parasitics -placement
+set trim_summary [list [clock_trim::summary "as built"]]
+
+clock_trim::reassign $flow(trim_reassign) $flow(trim_window) $flow(cts_cluster_size)
+detailed_placement
+estimate_parasitics -placement
+lappend trim_summary [clock_trim::summary "after reassignment"]
+
+for {set round 1} {$round <= $flow(trim_rounds)} {incr round} {
+    set changed [clock_trim::balance $flow(trim_step) $flow(trim_pad)]
+    detailed_placement
+    estimate_parasitics -placement
+    lappend trim_summary [clock_trim::summary "after round $round"]
+    if {!$changed} break
+}
+
+set channel [open [report_file clock_trim.txt] w]
+puts $channel [join $trim_summary \n]
+puts $channel [join $clock_trim::changes \n]
+close $channel
 
 # ============================================================================
 # Tree matching
@@ -54,9 +90,11 @@ proc tree_gap {} {
 proc add_bus_clock_stage {kind} {
     global flow
     set block [ord::get_db_block]
-    set net   [[$block findBTerm s_axi_aclk] getNet]
+    set net   [[$::bus_clock_port findITerm X] getNet]
     if {![info exists ::bus_clock_head]} {
-        set root [[lindex [$net getITerms] 0] getInst]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} { set root [$iterm getInst] }
+        }
         lassign [$root getLocation] x y
         set die  [$block getDieArea]
         set step [expr {2 * $x < [$die xMin] + [$die xMax] ? $flow(cts_buffer_distance) : -$flow(cts_buffer_distance)}]
@@ -75,6 +113,21 @@ proc add_bus_clock_stage {kind} {
 proc worst_of {gap} {
     return [tcl::mathfunc::max {*}[lmap time [dict values $gap] {expr {abs($time)}}]]
 }
+
+# The s_axi_aclk pin lies at the die's edge, some 1 mm from its tree's
+# root. A buffer beside the pin drives that wire, since the port's own
+# driver read 0.6 ns on it at placement and 1.3 ns on global routes. The
+# delay stages follow this buffer.
+set bus_pin [lindex [[[ord::get_db_block] findBTerm s_axi_aclk] getBPins] 0]
+set bus_box [lindex [$bus_pin getBoxes] 0]
+insert_buffer -net s_axi_aclk -buffer_cell [dict get $flow(delay_stages) long] \
+    -buffer_name bus_clock_port -net_name bus_clock_port \
+    -location [list [um [expr {([$bus_box xMin] + [$bus_box xMax]) / 2}]] [um [expr {([$bus_box yMin] + [$bus_box yMax]) / 2}]]]
+set ::bus_clock_port [[lindex [[[[ord::get_db_block] findBTerm s_axi_aclk] getNet] getITerms] 0] getInst]
+if {![string match bus_clock_port* [$::bus_clock_port getName]]} {
+    error "s_axi_aclk drives [$::bus_clock_port getName], not its port buffer"
+}
+estimate_parasitics -placement
 
 set ::bus_clock_stages 0
 set gap [tree_gap]

@@ -36,7 +36,7 @@ extract 10_eco_input
 report_stage_timing [report_file eco_timing_before.txt]
 report_clock_trees  [report_file clock_trees_routed.txt]
 
-set_routing_layers -signal [join $flow(signal_layers) -]
+set_flow_routing_layers
 foreach {layer adjustment} $flow(route_layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

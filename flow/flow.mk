@@ -24,7 +24,7 @@ FLOW_SYNTH = $(FLOW_ORFS) clean_synth && \
              cp $(FLOW_SYNTHESIZED)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v && \
              cp $(FLOW_ORFS_DIR)/reports/ihp-sg13g2/erbach_tbr/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 
-FLOW_COMMON  = flow/settings.tcl flow/common.tcl constraints/erbach_tbr_func.sdc /opt/signoff/sdc.tcl
+FLOW_COMMON  = flow/settings.tcl flow/common.tcl flow/wire_rc.tcl constraints/erbach_tbr_func.sdc /opt/signoff/sdc.tcl
 
 FLOW_KEY_1 := $(call flow_hash,$(FLOW_RTL) flow/config.mk constraints/erbach_tbr_func.sdc)
 FLOW_KEY_2 := $(call flow_hash,$(FLOW_COMMON) flow/pins.tcl flow/floorplan.tcl) $(FLOW_KEY_1)
@@ -35,7 +35,7 @@ FLOW_KEY_6 := $(call flow_hash,$(FLOW_COMMON) flow/scan_chains.tcl flow/spares.t
 FLOW_KEY_7 := $(call flow_hash,$(FLOW_COMMON) flow/place.tcl) $(FLOW_KEY_6)
 
 FLOW_LATE    = $(FLOW_COMMON) flow/route_settings.tcl flow/reports.tcl
-FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl) $(FLOW_KEY_7)
+FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl flow/clock_trim.tcl) $(FLOW_KEY_7)
 FLOW_KEY_9  := $(call flow_hash,$(FLOW_LATE) flow/grt.tcl) $(FLOW_KEY_8)
 FLOW_KEY_10 := $(call flow_hash,$(FLOW_LATE) flow/route.tcl) $(FLOW_KEY_9)
 FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl) $(FLOW_KEY_10)

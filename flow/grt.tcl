@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] reports.tcl]
 set ::clock_tree_built 1
 open_stage 8_cts
 
-set_routing_layers -signal [join $flow(signal_layers) -]
+set_flow_routing_layers
 foreach {layer adjustment} $flow(route_layer_adjust) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -44,7 +44,7 @@ global_route -end_incremental -allow_congestion \
     -congestion_report_file [report_file congestion_repair_design.rpt]
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $flow(setup_margin) -repair_tns 100 \
+repair_timing -setup -setup_margin $flow(grt_setup_margin) -repair_tns 100 \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]

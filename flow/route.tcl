@@ -24,7 +24,7 @@ check_placement -verbose
 # Detailed route
 # ============================================================================
 
-set_routing_layers -signal [join $flow(signal_layers) -]
+set_flow_routing_layers
 
 # Eight threads for the longest step. The result depends on the count, so
 # it is fixed here.

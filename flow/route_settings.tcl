@@ -15,6 +15,17 @@ set flow(cts_cluster_size)     8
 set flow(cts_cluster_diameter) 60.0
 set flow(cts_buffer_distance)  200.0
 
+# The macro tree of the 109 clock gates and 10 SRAMs clustered at the tool's
+# 1,569 um diameter, so that SRAM clock pins spread over 0.62 ns. Clusters
+# of 8 within 300 um brought them to 0.19 ns.
+set flow(cts_macro_cluster_size)     8
+set flow(cts_macro_cluster_diameter) 300.0
+
+# Clock nets are routed on the upper signal layers, and the tree is built
+# and balanced on their wire RC. On the platform's clock RC the tree was
+# balanced against twice the wire delay that routing gave it.
+set flow(clock_layers)         {Metal4 Metal5}
+
 # Clock pins whose slew exceeds cts_sink_slew (slow corner, placement
 # estimate) get a buffer of their own. Sign-off allows 0.15 ns at typical.
 set flow(cts_sink_slew)        0.075
@@ -27,6 +38,15 @@ set flow(delay_stages)         {long sg13g2_buf_16 short sg13g2_buf_4}
 set flow(tree_match)           0.05
 set flow(tree_limit)           0.20
 
+# Skew trim of the built clk tree: leaf buffers fed over trim_reassign um
+# move to a nearer net of the same gates, then up to trim_rounds rounds pad
+# early subtrees and remove late delay buffers in steps of trim_step ns.
+set flow(trim_reassign)        300.0
+set flow(trim_window)          0.25
+set flow(trim_rounds)          7
+set flow(trim_step)            0.12
+set flow(trim_pad)             sg13g2_buf_16
+
 # ============================================================================
 # Timing repair
 # ============================================================================
@@ -34,6 +54,10 @@ set flow(tree_limit)           0.20
 # Setup reads about 0.6 ns worse on global-route parasitics than on
 # placement estimates, so the tree's repair aims above zero.
 set flow(cts_setup_margin)     0.15
+
+# On the calibrated RC the global-route estimate read the routed WNS 0.19 ns
+# optimistic (route-a3), so repair on it aims that far above zero.
+set flow(grt_setup_margin)     0.20
 set flow(hold_margin)          0.05
 
 # ============================================================================

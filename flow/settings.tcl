@@ -122,6 +122,11 @@ set flow(setup_margin)   0.0
 set flow(static_inputs)  {test_mode}
 set flow(max_utilization) 0.70
 
+# Slew and capacitance are repaired this far (percent) inside their limits,
+# so that the routed extraction, which reads longer wires than a placement
+# estimate, stays within them.
+set flow(electrical_margin) 10
+
 # Global-route capacity taken off each layer. North-south nets can cross
 # the macro rows only in the column gap and the east column, and 0.65 and
 # 0.50 on Metal2 and Metal3 left those crossings overflowed.

@@ -12,22 +12,7 @@ TRIALS_BUILD ?= build/trials
 trial_source = $(if $(filter $(FLOW_BUILD)/$(2).odb,$(1)),$(FLOW_BUILD)/$(2).sha1,$(1))
 TRIAL_OPENROAD = FLOW_THREADS=$(FLOW_THREADS) openroad -no_init -exit -threads $(FLOW_THREADS)
 
-.PHONY: flow-clock-trim-trial flow-clock-arrival-dump
-
-# ============================================================================
-# Clock skew trim
-# ============================================================================
-
-TRIM_SOURCE ?= $(FLOW_BUILD)/7_place.odb
-TRIM_BUILD   = $(TRIALS_BUILD)/clock_trim
-
-# The clk tree of cts.tcl built on a copy of the placement, then trimmed.
-# The clock report is $(TRIM_BUILD)/reports/clock_trees.txt.
-flow-clock-trim-trial: $(call trial_source,$(TRIM_SOURCE),7_place)
-	@mkdir -p $(TRIM_BUILD)/logs
-	cp $(TRIM_SOURCE) $(TRIM_BUILD)/7_place.odb
-	FLOW_BUILD=$(TRIM_BUILD) $(TRIAL_OPENROAD) -log $(TRIM_BUILD)/logs/8_tree.log flow/trials/clock_trim_tree.tcl
-	FLOW_BUILD=$(TRIM_BUILD) $(TRIAL_OPENROAD) -log $(TRIM_BUILD)/logs/8_trim.log flow/trials/clock_trim_trial.tcl
+.PHONY: flow-clock-arrival-dump
 
 # ============================================================================
 # Clock arrival dump
@@ -36,7 +21,7 @@ flow-clock-trim-trial: $(call trial_source,$(TRIM_SOURCE),7_place)
 # Every clk sink with its arrivals and the chain of tree cells above it, and
 # every tree cell with its delays, as tables for analysis. DUMP_PARASITICS
 # is placement, global_route or the name of an extracted SPEF.
-DUMP_SOURCE     ?= $(TRIM_BUILD)/8_trim.odb
+DUMP_SOURCE     ?= $(FLOW_BUILD)/8_cts.odb
 DUMP_PARASITICS ?= placement
 DUMP_BUILD       = $(TRIALS_BUILD)/clock_arrival
 DUMP_NAME        = $(basename $(notdir $(DUMP_SOURCE)))_$(basename $(notdir $(DUMP_PARASITICS)))
