@@ -6,7 +6,7 @@ SHELL          := /bin/bash
 POSITIONS      ?= 5
 SIGNOFF_CONFIG  = signoff/erbach_tbr.toml
 
-.PHONY: all cases model-test model lint bench ci signoff early clean-signoff
+.PHONY: all cases model-test model lint bench ci signoff signoff-a0 b0-layout early clean-signoff
 
 all: flow-place
 
@@ -63,10 +63,21 @@ FINAL_ODB = $(FLOW_BUILD)/11_final.odb
 # run whose figures are to become the record.
 SIGNOFF_FLAGS ?=
 
+# A0's sign-off, the B0 trial and the B0 layout run side by side, and B0's
+# sign-off follows, since both sign-off runs write runs/signoff.csv with
+# --record. B0 is signed off even where an A0 step failed.
 signoff: flow-gds
 	$(MAKE) flow-check-final flow-check-power-sources
 	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/full $(SIGNOFF_FLAGS)
+	$(MAKE) -k -j 3 signoff-a0 flow-b0-trial b0-layout; a0=$$?; \
+	signoff run signoff/erbach_tbr_b0.toml -j 8 --out build/signoff/b0 $(SIGNOFF_FLAGS); b0=$$?; \
+	exit $$(( a0 || b0 ))
+
+signoff-a0:
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full $(SIGNOFF_FLAGS)
+
+b0-layout: flow-b0 flow-b0-synth
+	$(MAKE) compare-base-layers
 
 ci:
 	bash .ci/run
