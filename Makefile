@@ -6,7 +6,7 @@ SHELL          := /bin/bash
 POSITIONS      ?= 5
 SIGNOFF_CONFIG  = signoff/erbach_tbr.toml
 
-.PHONY: all cases model-test model lint bench ci signoff signoff-a0 b0-layout early clean-signoff
+.PHONY: all cases model-test model lint bench ci signoff signoff-a0 views-a0 b0-layout early clean-signoff
 
 all: flow-place
 
@@ -69,15 +69,21 @@ SIGNOFF_FLAGS ?=
 signoff: flow-gds
 	$(MAKE) flow-check-final flow-check-power-sources
 	$(MAKE) scan-shift reset-x reset-x-netlist DFT_ODB=$(FINAL_ODB) DFT_BUILD=build/dft/final
-	$(MAKE) -k -j 3 signoff-a0 flow-b0-trial b0-layout; a0=$$?; \
+	$(MAKE) -k -j 4 signoff-a0 views-a0 flow-b0-trial b0-layout; a0=$$?; \
 	signoff run signoff/erbach_tbr_b0.toml -j 8 --out build/signoff/b0 $(SIGNOFF_FLAGS); b0=$$?; \
 	exit $$(( a0 || b0 ))
 
+# The clock report reads the power of the sign-off run, failed or not.
 signoff-a0:
-	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full $(SIGNOFF_FLAGS); status=$$?; \
+	$(MAKE) flow-clock-report && exit $$status
+
+views-a0:
+	$(MAKE) views VIEWS_LEVEL=a0 VIEWS_THREADS=2
 
 b0-layout: flow-b0 flow-b0-synth
 	$(MAKE) compare-base-layers
+	$(MAKE) views VIEWS_LEVEL=b0 VIEWS_THREADS=2
 
 ci:
 	bash .ci/run

@@ -189,3 +189,17 @@ flow-floorplan-picture: $(if $(filter $(FLOW_BUILD)/11_final.def,$(PICTURE_SOURC
 	klayout -zz -r flow/floorplan_picture.py -rd layout=$(PICTURE_SOURCE) -rd picture=doc/floorplan.png -rd width=1000
 
 FORCE:
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Clock-tree cells of the final database with their area and their share of
+# the workload's power in the sign-off run
+CLOCK_POWER ?= build/signoff/full/power/instances.tsv
+
+.PHONY: flow-clock-report
+flow-clock-report: $(FLOW_BUILD)/11_final.odb $(CLOCK_POWER)
+	CLOCK_SOURCE=$(FLOW_BUILD)/11_final.odb CLOCK_POWER=$(CLOCK_POWER) \
+	CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_tree_cells.txt \
+	    openroad -no_init -exit -threads 1 -log $(FLOW_BUILD)/logs/clock_tree_cells.log flow/clock_tree_cells.tcl
