@@ -157,6 +157,15 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 52.50 % utilization, 1,490,809 um2 of cells
+   * - b0ready
+     - P = 5, commit 218fb46
+     - 10_route (make flow-route at 79923f4, empty build), no ECO
+     - -1.713 (global route, after repair)
+     - -19.32
+     - -0.001 fast (global route)
+     - 0
+     - 0 router violations; 10 antenna nets
+     - 1,477,867 um2 at 9_grt (design area less macros)
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -187,5 +196,9 @@ route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on ext
 - ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
   its causes, and the skew trim trial on placement and global-route
   estimates.
+- ``b0_readiness.rst``: the B0 taps kept dont_touch, spare groups and the
+  format register placed beside them, the SRAM read capture flip-flops
+  fixed at their macro pins, and run b0ready to detailed route with the B0
+  trial on it.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
   wrote in run route-a3e, as written by ``signoff run --record``.
