@@ -86,6 +86,47 @@ proc repair_electrical {} {
     set_case_analysis 0 [get_ports $flow(static_inputs)]
 }
 
+# repair_timing can string dozens of rebuffer cells in a row on one path
+# and then fail on it. A chain of 34 such buffers held 4.3 ns of a -0.23 ns
+# path after the tree stage, and the path met timing once it was gone.
+# Chains of min_length or more single-load rebuffer cells are removed.
+proc remove_rebuffer_chains {min_length} {
+    set block [ord::get_db_block]
+    set next {}
+    set inner {}
+    foreach inst [$block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} continue
+        set net [[$inst findITerm X] getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} { lappend loads [$iterm getInst] }
+        }
+        if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+            dict set next [$inst getName] [[lindex $loads 0] getName]
+            dict set inner [[lindex $loads 0] getName] 1
+        }
+    }
+    set names {}
+    set lengths {}
+    dict for {head load} $next {
+        if {[dict exists $inner $head]} continue
+        set chain [list $head]
+        while {[dict exists $next [lindex $chain end]]} { lappend chain [dict get $next [lindex $chain end]] }
+        if {[llength $chain] >= $min_length} {
+            lappend names {*}$chain
+            lappend lengths [llength $chain]
+        }
+    }
+    puts "Rebuffer chains of $min_length or more: [llength $lengths] ([join [lsort -integer -decreasing $lengths] {, }] cells)"
+
+    # remove_buffers with no argument strips every buffer, the clock tree too.
+    if {[llength $names]} {
+        remove_buffers {*}$names
+    }
+    return [llength $names]
+}
+
 # Spare flip-flops stand alone, 110 um apart, and the tree builder hung some
 # of them on upper tree nets, where sign-off read up to 0.4 ns of slew at
 # their clock pins. A register clock pin whose estimated slew exceeds the

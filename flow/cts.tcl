@@ -188,6 +188,7 @@ puts "before repair:\n[slack_summary]"
 
 repair_timing -setup -setup_margin $flow(cts_setup_margin) -repair_tns 100 \
     -max_utilization [expr {100 * $flow(max_utilization)}]
+remove_rebuffer_chains $flow(rebuffer_chain)
 repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 detailed_placement

@@ -50,6 +50,7 @@ repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 
 global_route -start_incremental
+remove_rebuffer_chains $flow(rebuffer_chain)
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file [report_file congestion_repair_timing.rpt]

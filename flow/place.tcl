@@ -28,6 +28,7 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $flow(setup_margin) -repair_tns 100 \
     -max_utilization [expr {100 * $flow(max_utilization)}]
+remove_rebuffer_chains $flow(rebuffer_chain)
 detailed_placement
 check_placement -verbose
 

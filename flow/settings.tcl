@@ -127,6 +127,9 @@ set flow(max_utilization) 0.70
 # estimate, stays within them.
 set flow(electrical_margin) 10
 
+# Shortest chain of rebuffer cells that is taken out after setup repair
+set flow(rebuffer_chain) 4
+
 # Global-route capacity taken off each layer. North-south nets can cross
 # the macro rows only in the column gap and the east column, and 0.65 and
 # 0.50 on Metal2 and Metal3 left those crossings overflowed.

@@ -409,25 +409,14 @@ to +0.04 ns).
 6 Reproduction
 ==============
 
-``make flow-clock-trim-trial`` copies ``build/flow/7_place.odb`` (or
-``TRIM_SOURCE``) to ``build/trials/clock_trim``, builds the tree with
-``flow/trials/clock_trim_tree.tcl`` and runs the trim with the x_trim10
-settings (``flow/trials/clock_trim_trial.tcl``). It writes
-``reports/clock_trees.txt`` and the trim log ``reports/clock_trim.txt``
-there. Run once in a build folder holding the stages 1 to 7 of route-a3
-with their stamps, on 3 threads, it gave:
-
-.. code-block:: text
-
-   clock       corner sinks      count     mean      min      max     skew
-   clk         fast  macros        10    1.572    1.522    1.644    0.123
-   clk         fast  registers  12402    1.579    1.498    1.770    0.272
-   clk         slow  macros        10    3.281    3.229    3.335    0.106
-   clk         slow  registers  12402    3.278    3.209    3.518    0.309
-
-These are the figures of x_trim10 in every digit. The tree database
-before the trim is the same file, byte for byte, as the study's rebuilt
-tree (0.728). The run took 9 minutes.
+The trial target ``make flow-clock-trim-trial`` and its two scripts
+(``clock_trim_tree.tcl`` and ``clock_trim_trial.tcl``) ran the trim with
+the x_trim10 settings on a copy of ``7_place``. Run once in a build folder
+holding the stages 1 to 7 of route-a3, on 3 threads, they gave the
+figures of x_trim10 in every digit (register skew 0.309 slow, 0.272 fast)
+in 9 minutes. The trim now runs inside the tree stage (``cts.tcl`` with
+``flow/clock_trim.tcl``, section 8), so the trial target and its scripts
+were removed. They stand in the history before commit c60b08a.
 
 ``make flow-clock-arrival-dump`` writes the table of every ``clk`` sink with
 its arrivals and the chain of tree cells above it, and the table of every
@@ -474,3 +463,50 @@ been run in this form.
   beyond 5.4.
 - The trim's thresholds (300 um, 0.25 ns window, 0.12 ns step, 0.5 % and
   99.5 % bounds) were set once and not swept.
+
+8 The trim in the tree stage
+============================
+
+8.1 Changes
+-----------
+
+Commit c60b08a puts the trim of section 5.1 into ``cts.tcl`` and changes
+how the tree is built and estimated:
+
+- The macro tree is clustered at 8 within 300 um (section 5.3).
+- Clock nets are routed on Metal4 and Metal5, and the tree is built and
+  trimmed on the wire RC of those layers (``set_flow_routing_layers``).
+- Every stage reads the wire and via RC calibrated on route-a3's
+  extraction (``flow/wire_rc.tcl``, ``runs/rc_calibration.rst``). The
+  platform's resistance was 1.4 to 5.8 times the extracted one, which is
+  the estimate error of section 4.4.
+- A ``sg13g2_buf_16`` beside the ``s_axi_aclk`` pin drives the wire to the
+  bus tree. The port's driver had read 0.6 ns on that wire at placement and
+  1.3 ns on global routes, and the delay stages had been matched on the
+  placement figure.
+
+8.2 Trials on global routes
+---------------------------
+
+Each trial built the tree stage on one copy of a ``7_place`` of the RTL
+before the register clean-up and was global-routed with the settings of
+``grt.tcl``, without the global-route repair. All were read on the
+calibrated RC. Figures are register skew in ns (slow / fast) and the mean
+``s_axi_aclk`` arrival less the ``clk`` one at slow:
+
+=========================================== =============== =============== ========
+Trial                                       ``8_cts``       Global route    Bus gap
+=========================================== =============== =============== ========
+route-a3 (platform RC, no trim; 5.2)        0.726 / 0.493   1.238 / 0.795   +0.93
+trim and macro clusters, platform RC (B)    0.322 / 0.226   0.468 / 0.179   +0.87
+as B, clock nets on Metal4 and Metal5 (A)   0.351 / 0.200   0.414 / 0.185   +0.52
+as A, calibrated RC (C)                     0.276 / 0.116   0.304 / 0.139   +1.02
+as C, buffer at the bus pin (D)             0.276 / 0.116   0.304 / 0.146   +0.40
+=========================================== =============== =============== ========
+
+The ``8_cts`` figures of A and B are on the RC that each trial was built
+on, the others on the calibrated RC. Trial D is the flow of commit
+c60b08a. The trial scripts were scratch copies of the global-route stage
+and are not in the repository. The remaining bus gap on global routes is
+taken out by the ECO stage, which removes delay stages on the routed
+extraction (``eco.tcl``).
