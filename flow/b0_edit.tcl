@@ -153,28 +153,65 @@ set priority_register [find_register {^arbiter\.fetch_priority_q\$_}]
 set priority_q        [pin_net $priority_register Q]
 
 # The priority flop and the occupancy registers load every cycle, so the
-# flop holds its D cone evaluated on the occupancy registers' D nets at the
-# present occupancy. Buffers in front of those nets carry the same value.
+# flop holds its D cone for the occupancy that their D nets carry. The
+# cones can share logic and read present register values, so both are
+# simulated on random values of the register outputs and ports that they
+# reach, and the stored value is read off for each next occupancy. A net
+# driven by no cell, or by a register output, is such a leaf.
+proc sample_net {net} {
+    set name [$net getName]
+    if {[dict exists $::sample $name]} { return [dict get $::sample $name] }
+    set out ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set out $iterm }
+    }
+    if {$out eq ""} {
+        set value [expr {int(rand() * 2)}]
+    } else {
+        set inst [$out getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$out getMTerm] getName]
+        if {![dict exists $::functions $master $pin]} {
+            error "Liberty holds no function for $master/$pin"
+        }
+        if {[regexp {IQ} [dict get $::functions $master $pin]]} {
+            set value [expr {int(rand() * 2)}]
+        } else {
+            set values {}
+            foreach input [lsort -unique [function_inputs $master $pin]] {
+                dict set values $input [sample_net [pin_net $inst $input]]
+            }
+            set value [apply_function $master $pin $values]
+        }
+    }
+    dict set ::sample $name $value
+    return $value
+}
+
 set occupancy_next {}
 foreach bit {0 1 2 3} {
     lappend occupancy_next [pin_net [find_register "^arbiter\\.u_buffer\\.fetch_occupancy_q\\\[$bit\\\]\\\$_"] D]
 }
+expr {srand(1)}
+set seen {}
+for {set trial 0} {$trial < 2000} {incr trial} {
+    set ::sample {}
+    set occupancy 0
+    foreach net $occupancy_next bit {0 1 2 3} {
+        set occupancy [expr {$occupancy | ([sample_net $net] << $bit)}]
+    }
+    set stored [sample_net [pin_net $priority_register D]]
+    if {[dict exists $seen $occupancy] && [dict get $seen $occupancy] != $stored} {
+        error "[$priority_register getName]/D is no function of the next occupancy alone: occupancy $occupancy gives both values"
+    }
+    dict set seen $occupancy $stored
+}
 set priority_stored {}
 for {set occupancy 0} {$occupancy <= 8} {incr occupancy} {
-    set leaves {}
-    foreach net $occupancy_next bit {0 1 2 3} {
-        while 1 {
-            dict set leaves [$net getName] [expr {($occupancy >> $bit) & 1}]
-            set inst [[driver $net] getInst]
-            set master [[$inst getMaster] getName]
-            if {![dict exists $functions $master X] || [dict get $functions $master X] ne "A"} break
-            set net [pin_net $inst A]
-        }
+    if {![dict exists $seen $occupancy]} {
+        error "no random state of the occupancy cone gave occupancy $occupancy"
     }
-    if {[catch {evaluate [pin_net $priority_register D] $leaves} stored]} {
-        error "[$priority_register getName]/D is no function of the next occupancy alone: $stored"
-    }
-    lappend priority_stored $stored
+    lappend priority_stored [dict get $seen $occupancy]
 }
 
 # Synthesis can map the register, which resets to 1, onto a flop that
