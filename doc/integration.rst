@@ -3,11 +3,11 @@ Erbach-TBR integration notes
 ==============================
 
 Erbach-TBR is delivered to the chip as one hard block, ``erbach_tbr``, of
-2,659.68 x 2,044.98 um on IHP SG13G2. Its core runs at 115 MHz on ``clk``
+2,659.20 x 2,044.98 um on IHP SG13G2. Its core runs at 115 MHz on ``clk``
 and its AXI4-Lite slave on ``s_axi_aclk``. One supply pair enters on its
 TopMetal1 stripes, and a 160 x 160 um corner is left to the chip's process
-and temperature monitor. The figures below come from run route-a3e, the
-final database of the present flow, and from ``make views`` on that
+and temperature monitor. The figures below come from run route-a4, the
+closing run of the present flow, and from ``make views`` on its final
 database. Ports, registers and their behaviour are specified in the
 Erbach-TBR interface document.
 
@@ -77,8 +77,8 @@ block's own. Derates and clock uncertainty are removed. Each model holds the
 clock tree path of both clock pins, setup and hold arcs of the inputs and
 clock-to-output tables of the outputs. Scan shift has no model.
 
-Writing the views of route-a3e took 6 minutes on 2 threads, most of it in
-the three model sessions (about a minute each).
+Writing the views of route-a4 took 4 minutes on 2 threads, most of it in
+the three model sessions (about 45 s each).
 
 2 Pins
 ======
@@ -87,7 +87,7 @@ the three model sessions (about a minute each).
 ----------------
 
 The 997 signal pins are listed below by side, as read from the abstract of
-route-a3e. Positions along the north and south sides count from the west
+route-a4. Positions along the north and south sides count from the west
 edge, and along the east and west sides from the south edge. The range gives
 the centres of the first and last pin of each group. Pins are 0.20 x 0.72 um,
 on Metal2 on the north and south sides and on Metal3 on the east and west
@@ -97,26 +97,26 @@ sides.
 Side   Group               Layer  Pins  Range (um)
 ====== =================== ====== ===== =================
 North  ``sb0_``            Metal2 226   1,086.72-1,302.72
-North  ``sb1_``            Metal2 226   1,852.80-2,636.16
-West   ``scan_in``,        Metal3 16    207.48-231.00
+North  ``sb1_``            Metal2 226   1,845.12-2,630.40
+West   ``scan_in``,        Metal3 16    57.96-231.00
        ``scan_out``
 West   ``test_mode``       Metal3 1     224.28
 West   ``scan_en``         Metal3 1     231.84
-West   ``scch0_``          Metal3 16    1,480.08-2,034.48
-West   ``scch1_``          Metal3 15    1,645.56-2,032.80
-West   ``dmp0_``           Metal3 37    1,693.44-1,826.16
-West   ``dmp1_``           Metal3 37    1,797.60-1,896.72
-East   ``dec1_``           Metal3 35    471.24-573.72
+West   ``scch0_``          Metal3 16    1,464.96-2,034.48
+West   ``dmp0_``           Metal3 37    1,591.80-1,665.72
+West   ``scch1_``          Metal3 15    1,652.28-2,032.80
+West   ``dmp1_``           Metal3 37    1,823.64-1,907.64
+East   ``dec1_``           Metal3 35    458.64-573.72
 East   ``dec0_``           Metal3 35    1,081.92-1,110.48
-East   ``fetch_``          Metal3 106   1,444.80-1,578.36
+East   ``fetch_``          Metal3 106   1,444.80-1,612.80
 South  ``s_axi_``          Metal2 112   10.56-696.96
-South  ``s_axi_aclk``      Metal2 1     203.52
-South  ``s_axi_aresetn``   Metal2 1     296.64
-South  ``rst_n``           Metal2 1     747.84
-South  ``clk``             Metal2 1     748.80
+South  ``s_axi_aresetn``   Metal2 1     150.72
+South  ``s_axi_aclk``      Metal2 1     204.48
+South  ``rst_n``           Metal2 1     746.88
+South  ``clk``             Metal2 1     747.84
 South  ``mac_``            Metal2 88    846.72-1,742.40
-South  ``fb_``             Metal2 27    1,843.20-1,868.16
-South  ``ce_``             Metal2 15    2,216.64-2,230.08
+South  ``fb_``             Metal2 27    1,842.24-1,867.20
+South  ``ce_``             Metal2 15    2,215.68-2,229.12
 ====== =================== ====== ===== =================
 
 No pin lies on the 160 um of the south and east sides that the keep-out
@@ -157,14 +157,14 @@ these 150 ps to the uncertainty of every path between the two clocks, which
 gives 0.41 ns for setup and 0.20 ns for hold. Inside the block the
 ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` tree, and
 the mean arrivals of the two trees differ by at most 200 ps at every corner
-(finding R12 of the Erbach-TBR design review). Sign-off of route-a3e read
-the bus registers 0.159 ns (slow) and 0.071 ns (fast) ahead of the core
-registers, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
+(finding R12 of the Erbach-TBR design review). Sign-off of route-a4 read
+the mean bus register 0.026 ns (slow) and 0.030 ns (fast) after the mean
+core register, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays below were measured by ``make views`` on route-a3e,
+The insertion delays below were measured by ``make views`` on route-a4,
 from the rising edge at the pin to the clock pins of the flip-flops and the
 SRAMs, without derate. Each figure is the mean over the sinks, with the
 earliest and latest sink in parentheses. The first column has a sharp edge
@@ -174,41 +174,46 @@ pin and no other load, close to the condition of sign-off.
 ============== ======== ======== ===================== ==================
 Clock          Sinks    Corner   Sharp edge (ns)       Behind buf_2 (ns)
 ============== ======== ======== ===================== ==================
-``clk``        12,402   slow     2.590 (2.183-3.133)   3.047
-               flops    typical  1.683 (1.439-2.145)   1.935
-                        fast     1.176 (1.008-1.585)   1.313
-``clk``        10       slow     2.716 (2.415-3.271)   3.172
-               SRAMs    typical  1.760 (1.577-2.147)   2.011
-                        fast     1.237 (1.111-1.521)   1.373
-``s_axi_aclk`` 124      slow     2.768 (2.520-3.079)   2.869
-               flops    typical  1.757 (1.534-1.993)   1.815
-                        fast     1.205 (1.002-1.392)   1.236
+``clk``        12,405   slow     2.363 (2.203-2.762)   3.226
+               flops    typical  1.575 (1.469-1.812)   2.030
+                        fast     1.128 (1.058-1.308)   1.356
+``clk``        10       slow     2.435 (2.326-2.588)   3.297
+               SRAMs    typical  1.618 (1.545-1.730)   2.073
+                        fast     1.162 (1.110-1.248)   1.390
+``s_axi_aclk`` 124      slow     3.143 (2.872-3.604)   3.234
+               flops    typical  1.980 (1.763-2.321)   2.036
+                        fast     1.350 (1.165-1.614)   1.383
 ============== ======== ======== ===================== ==================
 
-Because of the load on ``clk``, the difference between the two trees depends
-on the edge that the chip delivers to the pins. Behind ``sg13g2_buf_2`` the
-bus registers are clocked 0.178 ns (slow) to 0.077 ns (fast) ahead of the
-core flip-flops. With sharp edges they are clocked 0.178 ns (slow) to
-0.029 ns (fast) after them. Both lie within the 200 ps of the block's own
-balance. With sharp edges, the paths between the two clocks keep the slack
-listed below, with the sign-off derates, uncertainty and pin skew applied.
+The ``clk`` pin loads its driver with 142 fF, since the tree's root cells
+hang on it directly, while ``s_axi_aclk`` drives a buffer beside its pin.
+The two trees are therefore balanced only behind a driver like the
+constraints' ``sg13g2_buf_2``: there the bus registers are clocked
+0.008 ns (slow) to 0.027 ns (fast) after the core flip-flops. With sharp
+edges they are clocked 0.780 ns (slow) to 0.222 ns (fast) after them, and
+the paths from ``s_axi_aclk`` to ``clk`` miss setup at slow. With sharp
+edges, the paths between the two clocks keep the slack listed below, with
+the sign-off derates, uncertainty and pin skew applied.
 
 ============== ============== ========= ============ ===========
 Launch         Capture        Corner    Setup (ns)   Hold (ns)
 ============== ============== ========= ============ ===========
-``clk``        ``s_axi_aclk`` slow      0.589        0.908
-``clk``        ``s_axi_aclk`` typical   3.354        0.583
-``clk``        ``s_axi_aclk`` fast      4.972        0.376
-``s_axi_aclk`` ``clk``        slow      0.528        0.787
-``s_axi_aclk`` ``clk``        typical   3.603        0.408
-``s_axi_aclk`` ``clk``        fast      5.235        0.189
+``clk``        ``s_axi_aclk`` slow      1.110        0.417
+``clk``        ``s_axi_aclk`` typical   3.785        0.261
+``clk``        ``s_axi_aclk`` fast      5.310        0.112
+``s_axi_aclk`` ``clk``        slow      -0.516       1.413
+``s_axi_aclk`` ``clk``        typical   3.066        0.759
+``s_axi_aclk`` ``clk``        fast      4.991        0.397
 ============== ============== ========= ============ ===========
 
+Until ``clk`` gets a pin buffer like that of ``s_axi_aclk``, the chip must
+drive ``clk`` through a cell like ``sg13g2_buf_2`` beside the pin, or time
+the paths into and out of the block from its netlist and parasitics with
+its own drivers.
+
 The models take a sharp edge at the clock pins, and the insertion delay
-that they give does not grow with a slow edge at the pin. The chip should
-therefore drive ``clk`` from a strong clock buffer, or time the paths into
-and out of the block from its netlist and parasitics with the chip's own
-drivers. Either way the skew between the two pins must stay within 150 ps.
+that they give does not grow with a slow edge at the pin. Either way the
+skew between the two pins must stay within 150 ps.
 
 4 Resets
 ========
@@ -262,24 +267,24 @@ domain's flip-flops directly, so a reset pin must stay high for the whole
 shift. No capture mode is constrained.
 
 Full scan is stitched into eight chains, listed below with their lengths in
-route-a3e. Spare flip-flops are on the chains, and chain 7 holds the
+route-a4. Spare flip-flops are on the chains, and chain 7 holds the
 ``s_axi_aclk`` registers and no others.
 
 ====== ================ ================= =============== =========
 Chain  Input            Output            Clock           Flops
 ====== ================ ================= =============== =========
-0      ``scan_in[0]``   ``scan_out[0]``   ``clk``         1,771
+0      ``scan_in[0]``   ``scan_out[0]``   ``clk``         1,772
 1      ``scan_in[1]``   ``scan_out[1]``   ``clk``         1,772
 2      ``scan_in[2]``   ``scan_out[2]``   ``clk``         1,772
-3      ``scan_in[3]``   ``scan_out[3]``   ``clk``         1,771
+3      ``scan_in[3]``   ``scan_out[3]``   ``clk``         1,772
 4      ``scan_in[4]``   ``scan_out[4]``   ``clk``         1,772
 5      ``scan_in[5]``   ``scan_out[5]``   ``clk``         1,772
-6      ``scan_in[6]``   ``scan_out[6]``   ``clk``         1,772
+6      ``scan_in[6]``   ``scan_out[6]``   ``clk``         1,773
 7      ``scan_in[7]``   ``scan_out[7]``   ``s_axi_aclk``  124
 ====== ================ ================= =============== =========
 
 A shift simulation through every chain passed on the final netlist of
-route-a3e (``make scan-shift``). No test patterns are delivered with the
+route-a4 (``make scan-shift``). No test patterns are delivered with the
 block.
 
 6 Power
@@ -317,28 +322,28 @@ The block's drop below the feed points is listed below.
 ====== ========= ========== ==============================
 Rail   Drop      Limit      Run
 ====== ========= ========== ==============================
-VDD    0.148 %   2 %        route-a3e sign-off, 1.78 mV
-VSS    0.199 %   2 %        route-a3e sign-off, 2.39 mV
+VDD    0.147 %   2 %        route-a4 sign-off, 1.76 mV
+VSS    0.137 %   2 %        route-a4 sign-off, 1.64 mV
 ====== ========= ========== ==============================
 
 The drop was computed with the power of the testbench workload at the
-typical corner (93.7 mW, route-a3e sign-off). The drop of the chip's grid
+typical corner (92.9 mW, route-a4 sign-off). The drop of the chip's grid
 from its supply to the feed points adds to the block's. The chip's own
-limit must therefore cover its share and the block's, which is 0.199 % at
-most in route-a3e against the 2 % that the block is allowed.
+limit must therefore cover its share and the block's, which is 0.147 % at
+most in route-a4 against the 2 % that the block is allowed.
 
 7 Keep-out
 ==========
 
-The monitor keep-out is the square from x = 2,499.68 to 2,659.68 um and
+The monitor keep-out is the square from x = 2,499.20 to 2,659.20 um and
 y = 0 to 160 um. The block places no cell there and draws no Metal1 to
 Metal5 shape in it. Four of its TopMetal1 stripes cross it (VSS at
 x = 2,518.48 and 2,594.08 um, VDD at 2,556.28 and 2,631.88 um), covering
-5.1 % of its area. These figures come from the GDS of route-a3e.
+5.1 % of its area. These figures come from the GDS of route-a4.
 
 The abstract obstructs TopMetal1 over the keep-out and no layer from Metal1
 to Metal5. The chip may place its monitor there and route it on Metal1 to
-Metal4, and it may run TopMetal2 over it. Metal5 is free in route-a3e, but
+Metal4, and it may run TopMetal2 over it. Metal5 is free in route-a4, but
 the block's router is barred only from Metal1 to Metal4 there, so a later
 routing may use Metal5. The abstract's outline is the full rectangle, so the
 chip's placement must accept the monitor inside the block's outline.
@@ -347,15 +352,15 @@ chip's placement must accept the monitor inside the block's outline.
 =============
 
 Spare groups stand on a grid over every standard-cell region for later
-metal-only changes. Their figures in route-a3e are listed below.
+metal-only changes. Their figures in route-a4 are listed below.
 
 ============================== ===========================================
 Item                           Figure
 ============================== ===========================================
-Groups                         424, inputs tied
+Groups                         427, inputs tied (424 on the grid, 3 at the B0 taps)
 Grid pitch                     110 um
 Largest distance to a group    105.8 um (limit 120 um)
-Share of standard-cell area    3.72 % (55,390 um2)
+Share of standard-cell area    3.85 % (55,786 um2)
 ============================== ===========================================
 
 Each group holds the cells below.

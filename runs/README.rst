@@ -184,10 +184,19 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 10 antenna nets
      - 1,477,867 um2 at 9_grt (design area less macros)
+   * - route-a4
+     - P = 5, commit 6378188
+     - GDS, A0 sign-off, B0 function checks (make signoff at 6378188, empty build)
+     - -0.053 (sign-off)
+     - -0.059
+     - -0.053 fast, output hold (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 51.75 % utilization, 1,450,720 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
-route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on extracted parasitics.
+route-w4, route-a1, route-a2e, route-a3, route-a3e and route-a4 the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -215,8 +224,13 @@ route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on ext
   the RTL, the function checks before and after, and the rtl check on the
   placed database of run regs-place.
 - ``clock_skew.rst``: the ``clk`` skew of route-a3 at the tree and routed,
-  its causes, and the skew trim trial on placement and global-route
-  estimates.
+  its causes, the skew trim trial on placement and global-route
+  estimates, and the trim in the tree stage with its global-route trials.
+- ``rc_calibration.rst``: the wire and via RC fitted on route-a3's
+  extraction, and placement and global-route slack against it.
+- ``arbiter_bench.rst``: the unit testbench of the arbiter with one case
+  for each Murphi counterexample, on the RTL and on copies with each fault
+  planted.
 - ``b0_function.rst``: the B0 RTL and testbench patches, the B0 bench
   runs and Murphi runs, and the B0 figures against A0's.
 - ``b0_eco.rst``: the B0 stage on the final database of route-a3e, its
@@ -225,5 +239,10 @@ route-w4, route-a1, route-a2e, route-a3 and route-a3e the sign-off figure on ext
   format register placed beside them, the SRAM read capture flip-flops
   fixed at their macro pins, and run b0ready to detailed route with the B0
   trial on it.
+- ``fourth_route.rst``: run route-a4 from an empty build folder, the
+  estimates against its extraction, the rebuffer chains, its clock trees,
+  the A0 sign-off and its three failures, the stopped B0 stage and the
+  views.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run route-a3e, as written by ``signoff run --record``.
+  wrote in run route-a4 for both configurations, as written by
+  ``signoff run --record``.
