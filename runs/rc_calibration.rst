@@ -79,7 +79,8 @@ Metal2       4.389e-04         1.749e-04
 Metal3       4.403e-04         2.063e-04
 Metal4       4.362e-04         1.909e-04
 Metal5       4.399e-04         2.185e-04
-Via1 to 4    2.006e-02 to 2.011e-02 (kohm)
+Via1 to 4    2.006e-02 to      (kohm per via)
+             2.011e-02
 signal wire  4.396e-04         1.974e-04
 clock wire   4.395e-04         1.947e-04
 ============ ================= ======================
