@@ -17,9 +17,9 @@ duplicate registers (``runs/rtl_registers.rst``), with the calibrated
 wire RC (``runs/rc_calibration.rst``), the clock-tree stage of
 ``runs/clock_skew.rst`` section 8, the read capture and B0 placement of
 ``runs/b0_readiness.rst``, and the removal of rebuffer chains. The run
-then signed off A0, made the B0 trial and the B0 layout from A0's final
-database, compared their base layers, wrote the views of both levels and
-signed off B0.
+then signed off A0 and wrote A0's views. The B0 trial and the B0 stage
+stopped at their first check, so B0 was completed afterwards on the same
+A0 stages, as section 8 describes.
 
 The stages took the times below (seconds, 4 threads, detailed routing and
 the ECO on 8):
@@ -207,22 +207,104 @@ reports:
 8 B0
 ====
 
-The B0 trial and the B0 stage both stopped at their first check:
+8.1 The stopped check
+---------------------
+
+Within ``make signoff`` the B0 trial and the B0 stage both stopped at
+their first check:
 
 .. code-block:: text
 
    Error: b0_trial.tcl, 25 arbiter.fetch_priority_q$_DFF_PN1_/D is no function of the next occupancy alone: arbiter.u_buffer.fetch_occupancy_q\[2\]$_DFF_PN0_/IQ is not connected
 
-The check evaluates the D cone of ``fetch_priority_q`` on the D nets of the
+The check evaluated the D cone of ``fetch_priority_q`` on the D nets of the
 occupancy register, to learn which value the flop stores for each
-occupancy. In the netlist of the new RTL, synthesis shares logic so that
-the cone also reads the present value of ``fetch_occupancy_q[2]``, and the
-evaluation reaches a register output. The check has to take present-state
-values as inputs too. No B0 database, GDS or views were made, and the base
-layers were not compared. The B0 sign-off ran its function checks on the
-patched RTL: design, bench (16 of 16 runs, ``b0_edges`` among them),
-coverage and mutants passed. Every check that needs the B0 layout failed
-for want of it.
+occupancy. In the netlist of the present RTL, synthesis shares logic so
+that the cone also reads the present value of ``fetch_occupancy_q[2]``,
+and the evaluation reached a register output. Commit dbaaf4f simulates
+both cones on 2,000 random values of the register outputs and ports that
+they reach, and reads the stored value off for each next occupancy. It
+also stops if one occupancy gives both values.
+
+A second fault stood behind it: ``eco/b0.mk`` set ``B0_BUILD`` to
+``build/b0`` with ``:=``, which overrode the B0 stage's folder, so the
+stage wrote to ``build/b0`` while the views and the B0 configuration read
+``build/flow_b0``. Commit 9fd0393 renames the variable.
+
+8.2 Trial, stage and comparison on route-a4
+-------------------------------------------
+
+After commit dbaaf4f, on route-a4's final database and unchanged A0
+stages (their content keys held), the B0 trial ran on a copy in
+``build/b0trial`` and ``make b0-layout`` ran in the run's folder. The
+stage's outputs were then copied, with their stamps, from ``build/b0`` to
+``build/flow_b0``, where ``make flow-b0 flow-b0-synth`` found every stage
+up to date. The trial reads:
+
+.. code-block:: text
+
+   routing                detailed route of the touched nets, 0 DRC violations in the block, 0 nets with antenna violations, all nets routed
+   priority check         occupancy 0 to 8 and the reset state give occupancy < 4 on arbiter.fetch_priority_q
+   grant check            144 cases of occupancy 0 to 8, fetch, comb and rr match the B0 grant rule
+   format check           4 cases match secondary_enable & head_secondary_active
+   spare cells used       5 cells (2 nand, 3 mux) from 3 groups
+   pin connections changed: 22 (planned 22, as planned)
+
+Every change uses the spare group placed at its taps. The distances
+(cell centres) and routed lengths of the touched nets, and the worst slack
+over both corners on the copy's extraction, are listed below:
+
+================ =========================== ============== ========== =========
+Change           Spare cells, taps and loads Routed nets    Setup (ns) Hold (ns)
+================ =========================== ============== ========== =========
+Bank 0 grant     ``spare_424``, 4 to 34 um   4.4 to 126 um  +0.750     +0.151
+Bank 1 grant     ``spare_425``, 6 to 94 um   5.1 to 126 um  +0.910     +0.174
+Format select    ``spare_426``, 7 to 21 um   15 to 21 um    +5.970     +0.380
+================ =========================== ============== ========== =========
+
+The only long net of an edit is the A0 net ``axil.secondary_enable``
+(1,910 um routed), which the format change taps 12 um from the D pin that
+it already reaches. The worst slew at a spare output is 0.131 ns, and the
+driver of ``fetch_priority_q`` reads 0.179 ns. The bank 1 fault of
+route-a3e (1,712.6 um to a long-wire buffer, setup -0.198 ns) is gone.
+
+The B0 stage (719 s) made the same 22 connections and wrote B0's database,
+GDS, netlists and parasitics. ``make compare-base-layers`` on A0's and B0's
+GDS reads:
+
+.. code-block:: text
+
+   base   1/0     Activ.drawing              11107057     11107057       0.0000        0
+   base   5/0     GatPoly.drawing             8003555      8003555       0.0000        0
+   base   6/0     Cont.drawing               20876078     20876078       0.0000        0
+   IDENTICAL: 56 layers (51 base, 5 other)
+
+8.3 B0 sign-off
+---------------
+
+``signoff run signoff/erbach_tbr_b0.toml --record`` then ran every check of
+B0 in the run's folder, with the pending list of commit 9fd0393, which
+still held a row for each check that had failed for want of a B0
+database. Each such row failed as stale, and apart from those rows the
+checks read:
+
+- frozen against A0's final database: ports, pins, pin order, outline,
+  clock tree, placement and base layers with 0 changes; ``cells_added``,
+  ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 and 21 nets
+  rerouted;
+- bench 16 of 16 runs, coverage, mutants, gatesim, size, structure,
+  crossings, drc (0 markers), lvs (758,649 instances, 70,879 nets), ir,
+  power (92.91 mW) and the goals passed;
+- rtl passed: 12,091 of 12,093 next states proved and no difference in 64
+  random runs;
+- equiv left 6 of 12,102 next states undecided, all CRC-24 bits of
+  ``deseg0`` and ``deseg1``. B0's final netlist keeps A0's CRC gates,
+  while ``files.synth`` is a separate synthesis of the B0 RTL that maps
+  them differently;
+- slack, clocks and electrical failed with A0's figures, since B0 keeps
+  A0's layout.
+
+The pending list now holds only the rows of the last two items.
 
 9 Views
 =======
@@ -234,17 +316,21 @@ ns for ``clk`` and 3.143 ns for ``s_axi_aclk`` at slow (1.128 and 1.350
 ns at fast). Behind ``sg13g2_buf_2``, the driver of the constraints, they
 are 3.226 and 3.234 ns (1.356 and 1.383 ns). The ``clk`` pin loads its
 driver with 142 fF against 41 fF for ``s_axi_aclk``, so the two trees
-match only behind a driver like the constraints' one. The views of B0
-were not made.
+match only behind a driver like the constraints' one. After the B0 stage,
+``make views VIEWS_LEVEL=b0`` wrote and checked the 13 views of B0 in the
+same time (``views check: 13 views in build/views/b0 passed``).
 
 10 Not done
 ===========
 
-- No fix of the four A0 causes above was made or run. Each needs a change
-  before the tree stage (trim fanout, leaf placement on the pin side of the
-  ``param`` macros, bus tree trim, a ``clk`` pin buffer like the one of
-  ``s_axi_aclk``) or to the reset constraint, and then a run from that
-  stage.
+- No fix of the four A0 causes of section 7 was made or run. Each needs a
+  change before the tree stage (trim fanout, leaf placement on the pin
+  side of the ``param`` macros, a trim of the bus tree, a ``clk`` pin
+  buffer like the one of ``s_axi_aclk``) or to the reset constraint, and
+  then a run from that stage.
 - The ``clk`` skew target (0.40 ns) is missed at 0.559 ns.
-- The base-layer comparison, B0 ECO, B0 views and B0 sign-off on a layout
-  wait for the B0 check of section 8.
+- The B0 trial, stage, comparison, views and sign-off of section 8 ran
+  after ``make signoff``, with commits dbaaf4f and 9fd0393, on the A0
+  stages of route-a4. A ``make signoff`` that runs them in one go on a
+  clean checkout has not been made.
+- B0's equiv leaves 6 CRC-24 bits undecided (section 8.3).

@@ -25,4 +25,17 @@ erbach_tbr_b0,bench_deseg_crc_beat,1320
 erbach_tbr_b0,bench_deseg_cycles,1319
 erbach_tbr_b0,bench_feedback_latency,6
 erbach_tbr_b0,bench_positions_per_cycle,5
+erbach_tbr_b0,cell_area_um2,1.45072e+06
 erbach_tbr_b0,combine_rate_ratio,1.00073
+erbach_tbr_b0,core_area_um2,5.33693e+06
+erbach_tbr_b0,die_area_um2,5.43801e+06
+erbach_tbr_b0,excepted_endpoints,8
+erbach_tbr_b0,exceptions,8
+erbach_tbr_b0,hold_slack_ns,-0.053128
+erbach_tbr_b0,max_delays_ns,8.695
+erbach_tbr_b0,period_ns,8.695
+erbach_tbr_b0,power_mw,92.9058
+erbach_tbr_b0,setup_slack_ns,-0.052555
+erbach_tbr_b0,synth_cells,103239
+erbach_tbr_b0,timed_endpoints,60112
+erbach_tbr_b0,wire_length_um,5.23057e+06

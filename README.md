@@ -68,12 +68,17 @@ What the closing work settled:
   ([runs/arbiter_bench.rst](runs/arbiter_bench.rst)).
 - B0 is written as patches to A0's RTL and testbench (`eco/`), and its
   bench, coverage and mutant runs pass on the patched RTL
-  ([runs/b0_function.rst](runs/b0_function.rst)). The B0 trial and stage of
-  route-a4 stopped at their own mapping check, which commit dbaaf4f
-  corrects; their run on route-a4's database is described in the record's
-  section 8.
-- `make views` writes and checks the hand-off views; for A0 they were
-  built in route-a4. The integration notes are in
+  ([runs/b0_function.rst](runs/b0_function.rst)). In route-a4 the B0 trial
+  and stage stopped at their own mapping check. With that check corrected
+  (commit dbaaf4f) and the B0 folder's name fixed (commit 9fd0393), they
+  ran on route-a4's A0 stages: the edit uses the spare groups at its taps,
+  every touched path meets setup (+0.750 ns or more) and hold (+0.151 ns
+  or more), no cell was added, removed, moved or resized, and the A0 and
+  B0 GDS are identical on all 51 base layers. B0's sign-off then passed
+  frozen, drc, lvs and rtl, and carries A0's three failures and 6
+  undecided CRC-24 bits in equiv (record section 8).
+- `make views` writes and checks the hand-off views; the 13 views of each
+  revision were built from route-a4. The integration notes are in
   [doc/integration.rst](doc/integration.rst).
 
 Release 1.0 has not been made.
@@ -104,7 +109,8 @@ The table lists each target with the figure of run route-a4 (commit
 | Power on the workload | none | 92.91 mW, of which the clock tree 47.93 mW | route-a4 sign-off | 6378188 |
 | DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | route-a4 sign-off | 6378188 |
 
-The B0 figures of the table's function rows are the same as A0's
+B0 keeps A0's layout, so its layout figures are A0's; its function rows
+are the same as A0's as well
 ([runs/b0_function.rst](runs/b0_function.rst)). The run table and the
 records behind these figures are in [runs/](runs/README.rst). The open
 items, each with its figure and cause, are the rows of
