@@ -140,9 +140,9 @@ points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, runs
 `signoff --early` on the placed database, and runs the arbiter's unit
 testbench with its planted faults.
-It passed on a clean clone of commit 6378188 with an empty home folder in
-13 minutes ("CI: 10 passed, 0 failed"). The later commits change the B0 edit's mapping check, documents,
-records and the pending list, none of which CI runs. Other targets:
+It passed on a clean clone of commit 9a63cf2 with an empty home folder in
+14 minutes ("CI: 10 passed, 0 failed"); the later commit changes only this
+line. Other targets:
 
 | Target | What it does |
 |---|---|
