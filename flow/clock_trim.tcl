@@ -210,6 +210,75 @@ proc clock_trim::reassign {limit window max_fanout} {
     return $moved
 }
 
+# Loads of a buffer's input net once the buffer is removed and its own loads
+# join that net
+proc clock_trim::merged_fanout {inst} {
+    set loads 0
+    foreach iterm [list [clock_input $inst] [output $inst]] {
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { return 1000 }
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other getIoType] eq "INPUT"} { incr loads }
+        }
+    }
+    return [expr {$loads - 1}]
+}
+
+# ============================================================================
+# Leaf buffers beside their sinks
+# ============================================================================
+
+# The tree builder places a leaf buffer on its topology's node. Where that
+# node falls on a macro, legalisation puts the buffer at the nearest free
+# row, which can be the macro's far side: the param0 read capture flops at
+# the macro's pins were clocked over 370 um of wire at 232 ps of slew. A
+# leaf buffer further than limit um from the sink nearest its sinks'
+# centroid is moved onto that sink, where legalisation finds a row beside it.
+proc clock_trim::relocate_leaves {limit} {
+    variable changes
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set sinks {}
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            if {[string match clkload* [$load getName]]} continue
+            if {[string match sg13g2_buf_* [[$load getMaster] getName]]} { set leaf 0; break }
+            lassign [$iterm getAvgXY] ok x y
+            lappend sinks [list $x $y [$load getName]]
+        }
+        if {!$leaf || ![llength $sinks]} continue
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / [llength $sinks]}]
+        set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+        set nearest ""
+        foreach sink $sinks {
+            lassign $sink x y
+            set distance [expr {abs($x - $mean_x) + abs($y - $mean_y)}]
+            if {$nearest eq "" || $distance < $best} {
+                set nearest $sink
+                set best $distance
+            }
+        }
+        lassign [centre $inst] driver_x driver_y
+        lassign $nearest x y name
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($scale)}]
+        if {$distance <= $limit} continue
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+        lappend changes [format "relocate %s %.0f um to %s" [$inst getName] $distance $name]
+    }
+    puts "Moved $moved leaf buffers more than $limit um from their sinks."
+    return $moved
+}
+
 # ============================================================================
 # Balancing round
 # ============================================================================
@@ -218,8 +287,10 @@ proc clock_trim::reassign {limit window max_fanout} {
 # is removed, and a cell whose whole subtree stands early by half a step
 # gets one pad cell on its output. No sink may leave the low or high
 # quantile, and a path takes one change per round. Early sinks that share a
-# net with later ones then get one pad for the group.
-proc clock_trim::balance {step pad_cell {low_fraction 0.005} {high_fraction 0.995}} {
+# net with later ones then get one pad for the group. A removal that would
+# leave its input net over max_fanout loads is skipped: on route-a4 one
+# left delaybuf_98_clk driving 17.
+proc clock_trim::balance {step pad_cell max_fanout {low_fraction 0.005} {high_fraction 0.995}} {
     variable subtree
     variable parent
     variable direct
@@ -244,7 +315,8 @@ proc clock_trim::balance {step pad_cell {low_fraction 0.005} {high_fraction 0.99
         lassign $subtree($inst) low high sum count
         set mean [expr {$sum / $count}]
         set name [$inst getName]
-        if {[string match delaybuf_* $name] && $low - $step >= $lower && $mean >= $middle + $step / 2} {
+        if {[string match delaybuf_* $name] && $low - $step >= $lower && $mean >= $middle + $step / 2
+            && [merged_fanout $inst] <= $max_fanout} {
             remove_buffers [get_cells $name]
             incr removed
             set taken($inst) 1

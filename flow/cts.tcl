@@ -27,6 +27,29 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# Clock pin buffers
+# Each clock pin drives a buffer beside it, which drives the wire of about
+# 1 mm to its tree's root. The clk pin drove that wire itself, and loaded
+# the chip's driver with 142 fF: with a sharp edge at the pin, clk then
+# arrived 0.78 ns earlier than s_axi_aclk.
+proc port_clock_buffer {port name} {
+    global flow
+    set block [ord::get_db_block]
+    set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+    insert_buffer -net [[[$block findBTerm $port] getNet] getName] -buffer_cell [dict get $flow(delay_stages) long] \
+        -buffer_name $name -net_name $name \
+        -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    if {![string match $name* [$buffer getName]]} {
+        error "$port drives [$buffer getName], not its pin buffer"
+    }
+    return $buffer
+}
+port_clock_buffer clk clock_port
+
+clock_trim::relocate_leaves $flow(leaf_reach)
+detailed_placement
 buffer_slow_clock_sinks $flow(cts_sink_slew) $flow(cts_sink_buffer)
 split_clock_nets $flow(cts_cluster_size)
 estimate_parasitics -placement
@@ -51,12 +74,17 @@ estimate_parasitics -placement
 lappend trim_summary [clock_trim::summary "after reassignment"]
 
 for {set round 1} {$round <= $flow(trim_rounds)} {incr round} {
-    set changed [clock_trim::balance $flow(trim_step) $flow(trim_pad)]
+    set changed [clock_trim::balance $flow(trim_step) $flow(trim_pad) $flow(cts_cluster_size)]
     detailed_placement
     estimate_parasitics -placement
     lappend trim_summary [clock_trim::summary "after round $round"]
     if {!$changed} break
 }
+
+split_clock_nets $flow(cts_cluster_size)
+detailed_placement
+estimate_parasitics -placement
+lappend trim_summary [clock_trim::summary "trimmed"]
 
 set channel [open [report_file clock_trim.txt] w]
 puts $channel [join $trim_summary \n]
@@ -114,19 +142,8 @@ proc worst_of {gap} {
     return [tcl::mathfunc::max {*}[lmap time [dict values $gap] {expr {abs($time)}}]]
 }
 
-# The s_axi_aclk pin lies at the die's edge, some 1 mm from its tree's
-# root. A buffer beside the pin drives that wire, since the port's own
-# driver read 0.6 ns on it at placement and 1.3 ns on global routes. The
-# delay stages follow this buffer.
-set bus_pin [lindex [[[ord::get_db_block] findBTerm s_axi_aclk] getBPins] 0]
-set bus_box [lindex [$bus_pin getBoxes] 0]
-insert_buffer -net s_axi_aclk -buffer_cell [dict get $flow(delay_stages) long] \
-    -buffer_name bus_clock_port -net_name bus_clock_port \
-    -location [list [um [expr {([$bus_box xMin] + [$bus_box xMax]) / 2}]] [um [expr {([$bus_box yMin] + [$bus_box yMax]) / 2}]]]
-set ::bus_clock_port [[lindex [[[[ord::get_db_block] findBTerm s_axi_aclk] getNet] getITerms] 0] getInst]
-if {![string match bus_clock_port* [$::bus_clock_port getName]]} {
-    error "s_axi_aclk drives [$::bus_clock_port getName], not its port buffer"
-}
+# The s_axi_aclk pin buffer heads the delay stages.
+set ::bus_clock_port [port_clock_buffer s_axi_aclk bus_clock_port]
 estimate_parasitics -placement
 
 set ::bus_clock_stages 0

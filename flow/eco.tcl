@@ -29,6 +29,15 @@ set eco_passes [llength $eco_setup_margins]
 # extraction counts as over it
 set eco_electrical_margin 0.05
 
+# Hold margin of each repair, and the least setup and hold at which the
+# routed result counts as clean. Sign-off picks the port budgets' reference
+# register at each corner on its own, the flow one register for both: on
+# route-a4 the flow read +0.001 ns of hold on s_axi_rdata at fast and
+# sign-off -0.053 ns.
+set eco_hold_margin 0.10
+set eco_clean_setup 0.0
+set eco_clean_hold  0.06
+
 # Driver of a net that repair leaves over a limit
 set eco_drive_buffer sg13g2_buf_8
 
@@ -110,7 +119,7 @@ repair_electrical
 buffer_driver_of_pins [electrical_near_violators $eco_electrical_margin] $eco_drive_buffer
 repair_timing -setup -setup_margin [lindex $eco_setup_margins 0] -repair_tns 100 -skip_buffer_removal \
     -max_utilization [expr {100 * $flow(max_utilization)}]
-repair_timing -hold -hold_margin $flow(hold_margin) \
+repair_timing -hold -hold_margin $eco_hold_margin \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 puts "after repair:\n[slack_summary]"
 puts "tree gap after repair: [tree_gap]"
@@ -139,7 +148,7 @@ for {set pass 2} {1} {incr pass} {
     puts "ECO pass $pass starts from setup [format %.3f [expr {1e9 * $setup}]]\
         hold [format %.3f [expr {1e9 * $hold}]] ns, [llength $near] pins within\
         [expr {round(100 * $eco_electrical_margin)}] % of a slew or capacitance limit"
-    if {![llength $near] && $setup >= 0 && $hold >= 0} break
+    if {![llength $near] && 1e9 * $setup >= $eco_clean_setup && 1e9 * $hold >= $eco_clean_hold} break
     if {$pass > $eco_passes} {
         puts "ECO: $eco_passes passes made, the result is not clean"
         break
@@ -150,7 +159,7 @@ for {set pass 2} {1} {incr pass} {
     buffer_driver_of_pins $near $eco_drive_buffer
     repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal \
         -max_utilization [expr {100 * $flow(max_utilization)}]
-    repair_timing -hold -hold_margin $flow(hold_margin) \
+    repair_timing -hold -hold_margin $eco_hold_margin \
         -max_utilization [expr {100 * $flow(max_utilization)}]
     puts "after pass $pass (setup margin $margin ns):\n[slack_summary]"
     eco_reroute $snapshot

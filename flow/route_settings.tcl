@@ -26,6 +26,9 @@ set flow(cts_macro_cluster_diameter) 300.0
 # balanced against twice the wire delay that routing gave it.
 set flow(clock_layers)         {Metal4 Metal5}
 
+# A leaf buffer further than leaf_reach um from its sinks moves to them.
+set flow(leaf_reach)           80.0
+
 # Clock pins whose slew exceeds cts_sink_slew (slow corner, placement
 # estimate) get a buffer of their own. Sign-off allows 0.15 ns at typical.
 set flow(cts_sink_slew)        0.075
