@@ -27,14 +27,30 @@ flow-b0: $(B0_BUILD)/12_b0_gds.sha1
 # Synthesis of the B0 RTL
 # ============================================================================
 
-# The A0 synthesis recipe, pointed at the patched RTL and the B0 folder
-flow-b0-synth: $(B0_BUILD)/1_synth.sha1
-$(B0_BUILD)/1_synth.sha1: private FLOW_BUILD = $(B0_BUILD)
-$(B0_BUILD)/1_synth.sha1: private FLOW_RTL = $(sort $(wildcard $(B0_RTL)/*.v))
-$(B0_BUILD)/1_synth.sha1: b0-rtl FORCE
-	@mkdir -p $(B0_BUILD)/reports
+# The A0 synthesis recipe, pointed at the patched RTL and a folder of its own
+B0_RESYNTH ?= $(B0_BUILD)/resynth
+
+$(B0_RESYNTH)/1_synth.sha1: private FLOW_BUILD = $(B0_RESYNTH)
+$(B0_RESYNTH)/1_synth.sha1: private FLOW_RTL = $(sort $(wildcard $(B0_RTL)/*.v))
+$(B0_RESYNTH)/1_synth.sha1: b0-rtl FORCE
+	@mkdir -p $(B0_RESYNTH)/reports
 	@test -n "$(FLOW_RTL)" || { echo "no Verilog in $(B0_RTL)"; exit 1; }
-	$(call flow_stage,$@,$(FLOW_SYNTH),$(B0_KEY_SYNTH),$(B0_BUILD)/1_synth.odb)
+	$(call flow_stage,$@,$(FLOW_SYNTH),$(B0_KEY_SYNTH),$(B0_RESYNTH)/1_synth.odb)
+
+# The netlist for equivalence is A0's synthesis with the cones of the
+# registers that B0 changes taken from the B0 synthesis, because the final
+# B0 netlist keeps A0's gates everywhere else.
+B0_LIBERTY = $(FLOW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach macro,$(FLOW_MACROS),$(FLOW_SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
+
+B0_MERGE = python3 flow/b0_synth_merge.py --a0 $(FLOW_BUILD)/1_synth.v --b0 $(B0_RESYNTH)/1_synth.v \
+               --liberty $(B0_LIBERTY) --output $(B0_BUILD)/1_synth.v
+
+B0_KEY_MERGE = $(call flow_hash,flow/b0_synth_merge.py $(FLOW_BUILD)/1_synth.v $(B0_RESYNTH)/1_synth.v)
+
+flow-b0-synth: $(B0_BUILD)/1_synth.sha1
+$(B0_BUILD)/1_synth.sha1: $(FLOW_BUILD)/1_synth.sha1 $(B0_RESYNTH)/1_synth.sha1 FORCE
+	$(call flow_stage,$@,$(B0_MERGE),$(B0_KEY_MERGE),$(B0_BUILD)/1_synth.v)
 
 # ============================================================================
 # Spare-cell edit

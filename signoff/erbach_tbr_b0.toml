@@ -12,8 +12,9 @@ patience = 4
 a0 = "build/flow"
 b0 = "build/flow_b0"
 
-# The netlist that equivalence compares with is the B0 RTL of
-# build/b0/rtl synthesized by the A0 script.
+# The netlist that equivalence compares with is A0's synthesis with the
+# registers that B0 changes given their cones from the synthesis of the B0
+# RTL (flow/b0_synth_merge.py), so that unchanged logic keeps A0's structure.
 [files]
 synth = "$b0/1_synth.v"
 odb   = "$b0/12_b0.odb"
