@@ -262,3 +262,140 @@ runs/b0_spare_trial.rst (section 11). Its routed lengths of the touched
 nets and its SPEF, apart from the date line, equal those of the stage, so
 the edit and its route repeat at 4 threads. The stage itself was not run
 a second time.
+
+7 Netlist for equivalence
+=========================
+
+7.1 Cause
+---------
+
+The B0 sign-off of route-a4 (runs/fourth_route.rst, section 8.3) left 6
+of 12,102 next states undecided in ``equiv``:
+
+.. code-block:: text
+
+   undecided registers deseg0.crc_state[0]
+   undecided registers deseg0.crc_state[23]
+   undecided registers deseg1.crc_state[0]
+   undecided registers deseg1.crc_state[23]
+   undecided registers deseg1.crc_state[5]
+   undecided registers deseg1.s3_pass
+
+B0 does not change these CRC-24 cones. The final B0 netlist carries A0's
+gates for them, while ``files.synth`` was a separate flat synthesis of the
+B0 RTL. ABC gave the XOR trees of that synthesis another structure, and
+the prover left those pairs undecided.
+
+7.2 Fix
+-------
+
+``make flow-b0-synth`` now synthesizes the B0 RTL with the A0 recipe into
+``build/flow_b0/resynth/1_synth.v`` and then runs
+``flow/b0_synth_merge.py``, which writes ``build/flow_b0/1_synth.v``, the
+``files.synth`` of the B0 configuration. The script starts from A0's
+synthesized netlist and replaces the data cones (D, or the enable pins of
+a clock gate) of the registers that B0 changes with their cones from the
+B0 synthesis. Cone leaves (register and macro outputs, and inputs) are
+mapped to A0 by instance and pin name, tie cells by their value, and A0
+gates that are left without loads are removed. Both steps are keyed on content like the
+other stages.
+
+The list of changed registers is kept in the script. The script stops
+when a listed register or a cone leaf is missing from either netlist, and
+when the list differs from the registers whose B0 cone reads
+``arbiter.fetch_priority_q`` or ``dpcch.record_secondary_active`` and whose
+A0 cone does not. A0 keeps both registers for the B0 edit without using
+their outputs. The script also stops when an output or a macro pin reads
+them, since those are not merged. Two comparisons on 4,096 random vectors
+follow. No unlisted register may differ between A0 and B0, and every
+register of the merged netlist must match B0.
+
+The changed registers are listed below (80 bits).
+
+=================================== ===================================================== ====
+Block                               Registers                                             Bits
+=================================== ===================================================== ====
+``arbiter.u_bank0``, ``u_bank1``    ``comb_req_q``, ``comb_carrier_q``, ``fetch_req_q``,  2x30
+                                    ``rr_state_q``, ``carrier_turn_q``, ``sb_rd_en_q``,
+                                    ``sb_rd_addr_q`` (16), ``stage_fetch_q[0]``,
+                                    ``stage_rmw_q[0]``, and ``count_q`` (2) and
+                                    ``read_pointer_q`` of ``u_queue0`` and ``u_queue1``
+``arbiter.u_fetch``                 ``active_q``, ``offset_q`` (13), ``in_flight_q`` (4),  19
+                                    ``tag_valid_q[0]``
+``dpcch``                           ``dual_format``                                       1
+=================================== ===================================================== ====
+
+On route-a4's synthesized netlists the script copied 4,614 gates from the
+B0 synthesis and removed 4,078 of A0's in 16 s:
+
+.. code-block:: text
+
+   b0_synth_merge: 80 registers take their B0 cones (75 differ from A0 on 4096 random vectors), 4614 gates copied, 4078 A0 gates swept
+
+The five registers that did not differ on the random vectors are
+``arbiter.u_fetch.active_q`` and ``offset_q[9]`` to ``offset_q[12]``. Each
+reads ``fetch_priority_q`` in B0, but only through a 13-bit comparison or
+a long carry, which random leaves seldom reach. They stay in the list.
+
+7.3 Runs
+--------
+
+The checks ran in a build folder holding route-a4's A0 synthesis, A0 final
+database and B0 stage outputs, with the B0 RTL synthesis moved into
+``resynth`` (its key held, so it was not run again). The pending row of
+B0's ``equiv`` was removed, because sign-off fails a check whose pending
+row has no miss left to cover.
+The commands and their results were:
+
+.. code-block:: text
+
+   signoff run signoff/erbach_tbr_b0.toml --only equiv --out build/signoff/b0-equiv -j 4
+   PASS  equiv        6 of 6 items passed, 34 s
+
+   signoff run signoff/erbach_tbr_b0.toml --only rtl,gatesim --out build/signoff/b0-rtl -j 4
+   PASS  gatesim      24 of 24 items passed, 122 s
+   PASS  rtl          7 of 7 items passed, 229 s
+
+The table compares ``equiv`` before and after the fix.
+
+======================= ===================== ========================
+Item                    Separate synthesis    Merged netlist
+======================= ===================== ========================
+Registers' next states  12,096 proved,        12,102 proved
+                        6 undecided
+Outputs                 521 proved            521 proved
+Macro inputs            2,580 proved          2,580 proved
+Time                    260 s                 34 s
+======================= ===================== ========================
+
+A bad merge was made in a scratch copy by leaving ``dpcch.dual_format``
+out of the list and turning off the script's checks, so that the register
+kept A0's cone (D from ``axil.secondary_enable``). With that netlist as
+``files.synth``, ``equiv`` failed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 64 s
+           fail registers: 1 of 12102 registers' next states differ from the synthesised netlist: dpcch.dual_format
+
+With the checks on, the script stopped on the same list:
+
+.. code-block:: text
+
+   b0_synth_merge: the list differs from the registers that read arbiter.fetch_priority_q, dpcch.record_secondary_active in B0 alone: not listed ['dpcch.dual_format'], listed but not reading []
+
+It also stopped on a listed name that exists in neither netlist, on the
+random comparison when the list check was turned off, and on the final
+comparison when both were. The first merge wrote the bits of vector nets
+as escaped scalar names, and ``equiv`` found 73 registers different from
+it. The script now rejects any net that it reads back undeclared.
+
+7.4 Not checked
+---------------
+
+The runs used the netlists and databases of route-a4, not a ``make
+signoff`` from a clean checkout. Only ``equiv``, ``rtl`` and ``gatesim``
+ran on the merged netlist. ``flow/b0_eco.mk`` is part of the stream-out's
+key, so the next ``make flow-b0`` writes B0's GDS again. The completeness
+check rests on the two registers that only B0 reads, and the random
+comparison backs it up only where 4,096 vectors reach a difference.
