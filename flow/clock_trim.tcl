@@ -231,9 +231,12 @@ proc clock_trim::merged_fanout {inst} {
 # node falls on a macro, legalisation puts the buffer at the nearest free
 # row, which can be the macro's far side: the param0 read capture flops at
 # the macro's pins were clocked over 370 um of wire at 232 ps of slew. A
-# leaf buffer further than limit um from the sink nearest its sinks'
-# centroid is moved onto that sink, where legalisation finds a row beside it.
-proc clock_trim::relocate_leaves {limit} {
+# leaf buffer of the clock further than limit um from the sink nearest its
+# sinks' centroid is moved onto that sink, where legalisation finds a row
+# beside it. The s_axi_aclk registers are spread over the die, and moving
+# its leaves onto them gave the bus tree 1 mm branch wires and 0.69 ns of
+# port skew (route-a5).
+proc clock_trim::relocate_leaves {clock limit} {
     variable changes
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
@@ -244,6 +247,7 @@ proc clock_trim::relocate_leaves {limit} {
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
         if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[lindex [gates_above $inst] end] ne $clock} continue
         set sinks {}
         set leaf 1
         foreach iterm [$net getITerms] {
@@ -277,6 +281,43 @@ proc clock_trim::relocate_leaves {limit} {
     }
     puts "Moved $moved leaf buffers more than $limit um from their sinks."
     return $moved
+}
+
+# A sink of the clock further than limit um from its leaf buffer gets a
+# buffer of its own beside it. Such wires go round the macros: in route-a5
+# one param0 read capture flop 475 um from its leaf read 173 ps of slew at
+# sign-off, while the placement estimate read it within the sink slew.
+proc clock_trim::buffer_far_sinks {clock limit master} {
+    variable changes
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[lindex [gates_above $inst] end] ne $clock} continue
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            if {[string match clkload* [$load getName]] || [string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+            lassign [$iterm getAvgXY] ok x y
+            set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($scale)}]
+            if {$distance > $limit} { lappend far [list $iterm $x $y $distance] }
+        }
+    }
+    foreach sink $far {
+        lassign $sink iterm x y distance
+        set name clock_far_[incr ::clock_far_buffers]
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $master \
+            -location [list [um $x] [um $y]] -buffer_name $name -net_name $name
+        lappend changes [format "buffer %s %.0f um from its leaf" [[$iterm getInst] getName] $distance]
+    }
+    puts "Buffered [llength $far] $clock sinks more than $limit um from their leaf buffers."
 }
 
 # ============================================================================

@@ -48,8 +48,9 @@ proc port_clock_buffer {port name} {
 }
 port_clock_buffer clk clock_port
 
-clock_trim::relocate_leaves $flow(leaf_reach)
+clock_trim::relocate_leaves clk $flow(leaf_reach)
 detailed_placement
+clock_trim::buffer_far_sinks clk $flow(sink_reach) $flow(cts_sink_buffer)
 buffer_slow_clock_sinks $flow(cts_sink_slew) $flow(cts_sink_buffer)
 split_clock_nets $flow(cts_cluster_size)
 estimate_parasitics -placement

@@ -26,8 +26,11 @@ set flow(cts_macro_cluster_diameter) 300.0
 # balanced against twice the wire delay that routing gave it.
 set flow(clock_layers)         {Metal4 Metal5}
 
-# A leaf buffer further than leaf_reach um from its sinks moves to them.
+# A clk leaf buffer further than leaf_reach um from its sinks moves to
+# them, and a clk sink further than sink_reach um from its leaf gets a
+# buffer of its own.
 set flow(leaf_reach)           80.0
+set flow(sink_reach)           250.0
 
 # Clock pins whose slew exceeds cts_sink_slew (slow corner, placement
 # estimate) get a buffer of their own. Sign-off allows 0.15 ns at typical.
