@@ -193,10 +193,29 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 51.75 % utilization, 1,450,720 um2 of cells
+   * - route-a5
+     - P = 5, commit e35b73c
+     - GDS, A0 sign-off (make signoff at e35b73c, empty build, stopped after A0)
+     - +0.102 (sign-off)
+     - 0
+     - +0.089 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 51.75 % utilization, 1,462,245 um2 of cells
+   * - route-a6
+     - P = 5, commit da3db98
+     - GDS, A0 and B0 sign-off (make signoff at da3db98, empty build; release 1.0)
+     - @A6_WNS@ (sign-off)
+     - @A6_TNS@
+     - @A6_HOLD@ fast (sign-off)
+     - 0
+     - @A6_DRC@
+     - @A6_AREA@
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
-route-w4, route-a1, route-a2e, route-a3, route-a3e and route-a4 the sign-off figure on extracted parasitics.
+route-w4, route-a1, route-a2e, route-a3, route-a3e, route-a4, route-a5 and
+route-a6 the sign-off figure on extracted parasitics.
 
 2 Records
 =========
@@ -243,6 +262,9 @@ route-w4, route-a1, route-a2e, route-a3, route-a3e and route-a4 the sign-off fig
   estimates against its extraction, the rebuffer chains, its clock trees,
   the A0 sign-off and its three failures, the stopped B0 stage and the
   views.
+- ``fifth_route.rst``: trial route-a5 with the fixes of route-a4's
+  failures, and the release run route-a6 with A0's and B0's sign-off, the
+  ECO, the clock trees and the views.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run route-a4 for both configurations, as written by
+  wrote in run route-a6 for both configurations, as written by
   ``signoff run --record``.

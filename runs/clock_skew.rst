@@ -510,3 +510,61 @@ c60b08a. The trial scripts were scratch copies of the global-route stage
 and are not in the repository. The remaining bus gap on global routes is
 taken out by the ECO stage, which removes delay stages on the routed
 extraction (``eco.tcl``).
+
+9 Pin buffer, leaf relocation and far-sink buffers
+==================================================
+
+This is the third attempt at the 0.40 ns target. Route-a4 (section 8,
+``runs/fourth_route.rst`` section 4) had left the latest pins behind
+single sink buffers on gated branches whose leaf buffers stood far from
+their flip-flops, and the ``clk`` pin drove the 1 mm root wire itself.
+Three changes went into ``cts.tcl`` (commits e35b73c and 243b770):
+
+- A ``sg13g2_buf_16`` beside the ``clk`` pin drives the root wire, as one
+  already did for ``s_axi_aclk``.
+- Each ``clk`` leaf buffer further than 80 um from its sinks moves onto the
+  sink nearest their centroid before legalisation. The tree builder places
+  a leaf on its topology's node, and where that node falls on a macro,
+  legalisation had put it at the nearest free row, up to 1,060 um away.
+- Each ``clk`` sink further than 250 um from its leaf buffer gets a
+  buffer of its own.
+
+The trim of section 8 runs after them, unchanged apart from its fanout
+check. The figures are register skew in ns at slow, with the fast corner
+after the slash where it was read:
+
+=============================== =============== =============== ===============
+Stage                           route-a4        route-a5        route-a6
+=============================== =============== =============== ===============
+Tree stage, trimmed (estimate)  0.274           0.301           0.302
+Global route (estimate)         0.438 / 0.269   0.461 / 0.225   0.486 / 0.238
+Routed, before the ECO          0.570 / 0.252   0.744 / 0.265   0.739 / 0.330
+Final extraction                0.559 / 0.250   0.742 / 0.274   0.731 / 0.330
+=============================== =============== =============== ===============
+
+The target is missed a third time. The body of the distribution narrowed:
+1 % to 99 % of the routed pins lie within 0.301 ns in route-a6 (2.633 to
+2.934 ns), against 0.359 ns in route-a4, and the mean insertion delay fell
+from 3.287 to 2.739 ns. The spread of all pins grew instead, from 0.559 to
+0.731 ns, and it comes from about a dozen pins (routed arrivals of
+route-a6's final extraction, slow corner):
+
+- The latest are the read capture flops of ``param1`` and ``param0``
+  (3.04 to 3.35 ns). Their gated branches reach the leaves 0.8 to 0.9 ns
+  after their clock gates, against about 0.6 ns for the other gated
+  branches, because the capture flops of each branch stand on both sides
+  of the macros (most in the row along the north pin edge, a few in the
+  channel south of the ``blkbuf0`` macros) and the branch's wires go round
+  or over the macros.
+- Four of them (``param1.access_read_data[2]`` and ``[11]``,
+  ``param0.access_read_data[8]`` and ``[9]``) hang on far-sink buffers,
+  which mend their slew (section 4.1 of ``runs/fifth_route.rst``) and add
+  0.16 to 0.30 ns.
+- The earliest pins (2.618 ns) are spare flip-flops and ordinary registers
+  under the ungated ``clk_regs`` tree, 0.10 ns before the median.
+
+The row ``clk_tree_skew`` of ``signoff/pending`` therefore stays, with
+route-a6's figure. What would address the late group is placing each
+``param`` macro's capture flops on one side of it, so that its branch can
+be built as a compact cluster, or trimming after routing on the
+extraction, which was proposed in section 5.5 and not tried.
