@@ -6,8 +6,8 @@ Erbach-TBR is delivered to the chip as one hard block, ``erbach_tbr``, of
 2,659.20 x 2,044.98 um on IHP SG13G2. Its core runs at 115 MHz on ``clk``
 and its AXI4-Lite slave on ``s_axi_aclk``. One supply pair enters on its
 TopMetal1 stripes, and a 160 x 160 um corner is left to the chip's process
-and temperature monitor. The figures below come from run route-a4, the
-closing run of the present flow, and from ``make views`` on its final
+and temperature monitor. The figures below come from run route-a6, the
+last full run of the present flow, and from ``make views`` on its final
 database. Ports, registers and their behaviour are specified in the
 Erbach-TBR interface document.
 
@@ -77,8 +77,8 @@ block's own. Derates and clock uncertainty are removed. Each model holds the
 clock tree path of both clock pins, setup and hold arcs of the inputs and
 clock-to-output tables of the outputs. Scan shift has no model.
 
-Writing the views of route-a4 took 4 minutes on 2 threads, most of it in
-the three model sessions (about 45 s each).
+Writing the views of route-a6 took about 5 minutes on 2 threads, most of
+it in the three model sessions (about 50 s each).
 
 2 Pins
 ======
@@ -87,7 +87,7 @@ the three model sessions (about 45 s each).
 ----------------
 
 The 997 signal pins are listed below by side, as read from the abstract of
-route-a4. Positions along the north and south sides count from the west
+route-a6. Positions along the north and south sides count from the west
 edge, and along the east and west sides from the south edge. The range gives
 the centres of the first and last pin of each group. Pins are 0.20 x 0.72 um,
 on Metal2 on the north and south sides and on Metal3 on the east and west
@@ -157,14 +157,16 @@ these 150 ps to the uncertainty of every path between the two clocks, which
 gives 0.41 ns for setup and 0.20 ns for hold. Inside the block the
 ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` tree, and
 the mean arrivals of the two trees differ by at most 200 ps at every corner
-(finding R12 of the Erbach-TBR design review). Sign-off of route-a4 read
-the mean bus register 0.026 ns (slow) and 0.030 ns (fast) after the mean
-core register, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
+(finding R12 of the Erbach-TBR design review). Sign-off of route-a6 read
+the mean bus register 0.039 ns after the mean core register at slow and
+0.068 ns before it at fast, with an ``sg13g2_buf_2`` and 20 fF at each
+clock pin. Each clock pin drives one ``sg13g2_buf_16`` beside it, which
+drives the wire to its tree's root.
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays below were measured by ``make views`` on route-a4,
+The insertion delays below were measured by ``make views`` on route-a6,
 from the rising edge at the pin to the clock pins of the flip-flops and the
 SRAMs, without derate. Each figure is the mean over the sinks, with the
 earliest and latest sink in parentheses. The first column has a sharp edge
@@ -174,42 +176,34 @@ pin and no other load, close to the condition of sign-off.
 ============== ======== ======== ===================== ==================
 Clock          Sinks    Corner   Sharp edge (ns)       Behind buf_2 (ns)
 ============== ======== ======== ===================== ==================
-``clk``        12,405   slow     2.363 (2.203-2.762)   3.226
-               flops    typical  1.575 (1.469-1.812)   2.030
-                        fast     1.128 (1.058-1.308)   1.356
-``clk``        10       slow     2.435 (2.326-2.588)   3.297
-               SRAMs    typical  1.618 (1.545-1.730)   2.073
-                        fast     1.162 (1.110-1.248)   1.390
-``s_axi_aclk`` 124      slow     3.143 (2.872-3.604)   3.234
-               flops    typical  1.980 (1.763-2.321)   2.036
-                        fast     1.350 (1.165-1.614)   1.383
+``clk``        12,405   slow     2.578 (2.456-3.187)   2.661
+               flops    typical  1.717 (1.635-2.086)   1.768
+                        fast     1.225 (1.152-1.482)   1.256
+``clk``        10       slow     2.624 (2.529-2.731)   2.707
+               SRAMs    typical  1.740 (1.679-1.826)   1.791
+                        fast     1.243 (1.205-1.311)   1.274
+``s_axi_aclk`` 124      slow     2.608 (2.336-3.155)   2.699
+               flops    typical  1.670 (1.450-2.071)   1.726
+                        fast     1.154 (0.966-1.463)   1.187
 ============== ======== ======== ===================== ==================
 
-The ``clk`` pin loads its driver with 142 fF, since the tree's root cells
-hang on it directly, while ``s_axi_aclk`` drives a buffer beside its pin.
-The two trees are therefore balanced only behind a driver like the
-constraints' ``sg13g2_buf_2``: there the bus registers are clocked
-0.008 ns (slow) to 0.027 ns (fast) after the core flip-flops. With sharp
-edges they are clocked 0.780 ns (slow) to 0.222 ns (fast) after them, and
-the paths from ``s_axi_aclk`` to ``clk`` miss setup at slow. With sharp
-edges, the paths between the two clocks keep the slack listed below, with
-the sign-off derates, uncertainty and pin skew applied.
+Because both pins drive a buffer of the same size, the two trees stay
+matched with either edge at the pins. With sharp edges the bus registers
+are clocked 0.030 ns after the core flip-flops at slow and 0.071 ns before
+them at fast, and behind ``sg13g2_buf_2`` 0.038 ns after and 0.069 ns
+before. The paths between the two clocks keep the slack listed below, with
+sharp edges and the sign-off derates, uncertainty and pin skew applied.
 
 ============== ============== ========= ============ ===========
 Launch         Capture        Corner    Setup (ns)   Hold (ns)
 ============== ============== ========= ============ ===========
-``clk``        ``s_axi_aclk`` slow      1.110        0.417
-``clk``        ``s_axi_aclk`` typical   3.785        0.261
-``clk``        ``s_axi_aclk`` fast      5.310        0.112
-``s_axi_aclk`` ``clk``        slow      -0.516       1.413
-``s_axi_aclk`` ``clk``        typical   3.066        0.759
-``s_axi_aclk`` ``clk``        fast      4.991        0.397
+``clk``        ``s_axi_aclk`` slow      0.471        1.037
+``clk``        ``s_axi_aclk`` typical   3.442        0.570
+``clk``        ``s_axi_aclk`` fast      5.077        0.307
+``s_axi_aclk`` ``clk``        slow      0.419        0.911
+``s_axi_aclk`` ``clk``        typical   3.577        0.474
+``s_axi_aclk`` ``clk``        fast      5.343        0.205
 ============== ============== ========= ============ ===========
-
-Until ``clk`` gets a pin buffer like that of ``s_axi_aclk``, the chip must
-drive ``clk`` through a cell like ``sg13g2_buf_2`` beside the pin, or time
-the paths into and out of the block from its netlist and parasitics with
-its own drivers.
 
 The models take a sharp edge at the clock pins, and the insertion delay
 that they give does not grow with a slow edge at the pin. Either way the
@@ -267,7 +261,7 @@ domain's flip-flops directly, so a reset pin must stay high for the whole
 shift. No capture mode is constrained.
 
 Full scan is stitched into eight chains, listed below with their lengths in
-route-a4. Spare flip-flops are on the chains, and chain 7 holds the
+route-a6. Spare flip-flops are on the chains, and chain 7 holds the
 ``s_axi_aclk`` registers and no others.
 
 ====== ================ ================= =============== =========
@@ -284,7 +278,7 @@ Chain  Input            Output            Clock           Flops
 ====== ================ ================= =============== =========
 
 A shift simulation through every chain passed on the final netlist of
-route-a4 (``make scan-shift``). No test patterns are delivered with the
+route-a6 (``make scan-shift``). No test patterns are delivered with the
 block.
 
 6 Power
@@ -322,15 +316,15 @@ The block's drop below the feed points is listed below.
 ====== ========= ========== ==============================
 Rail   Drop      Limit      Run
 ====== ========= ========== ==============================
-VDD    0.147 %   2 %        route-a4 sign-off, 1.76 mV
-VSS    0.137 %   2 %        route-a4 sign-off, 1.64 mV
+VDD    0.148 %   2 %        route-a6 sign-off, 1.77 mV
+VSS    0.136 %   2 %        route-a6 sign-off, 1.63 mV
 ====== ========= ========== ==============================
 
 The drop was computed with the power of the testbench workload at the
-typical corner (92.9 mW, route-a4 sign-off). The drop of the chip's grid
+typical corner (92.7 mW, route-a6 sign-off). The drop of the chip's grid
 from its supply to the feed points adds to the block's. The chip's own
-limit must therefore cover its share and the block's, which is 0.147 % at
-most in route-a4 against the 2 % that the block is allowed.
+limit must therefore cover its share and the block's, which is 0.148 % at
+most in route-a6 against the 2 % that the block is allowed.
 
 7 Keep-out
 ==========
@@ -339,11 +333,11 @@ The monitor keep-out is the square from x = 2,499.20 to 2,659.20 um and
 y = 0 to 160 um. The block places no cell there and draws no Metal1 to
 Metal5 shape in it. Four of its TopMetal1 stripes cross it (VSS at
 x = 2,518.48 and 2,594.08 um, VDD at 2,556.28 and 2,631.88 um), covering
-5.1 % of its area. These figures come from the GDS of route-a4.
+5.1 % of its area. These figures come from the GDS of route-a6.
 
 The abstract obstructs TopMetal1 over the keep-out and no layer from Metal1
 to Metal5. The chip may place its monitor there and route it on Metal1 to
-Metal4, and it may run TopMetal2 over it. Metal5 is free in route-a4, but
+Metal4, and it may run TopMetal2 over it. Metal5 is free in route-a6, but
 the block's router is barred only from Metal1 to Metal4 there, so a later
 routing may use Metal5. The abstract's outline is the full rectangle, so the
 chip's placement must accept the monitor inside the block's outline.
@@ -352,7 +346,7 @@ chip's placement must accept the monitor inside the block's outline.
 =============
 
 Spare groups stand on a grid over every standard-cell region for later
-metal-only changes. Their figures in route-a4 are listed below.
+metal-only changes. Their figures in route-a6 are listed below.
 
 ============================== ===========================================
 Item                           Figure
@@ -360,7 +354,7 @@ Item                           Figure
 Groups                         427, inputs tied (424 on the grid, 3 at the B0 taps)
 Grid pitch                     110 um
 Largest distance to a group    105.8 um (limit 120 um)
-Share of standard-cell area    3.85 % (55,786 um2)
+Share of standard-cell area    3.82 % (55,786 um2)
 ============================== ===========================================
 
 Each group holds the cells below.

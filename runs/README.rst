@@ -204,13 +204,13 @@ is the placed standard-cell area without fill, spares included.
      - 51.75 % utilization, 1,462,245 um2 of cells
    * - route-a6
      - P = 5, commit da3db98
-     - GDS, A0 and B0 sign-off (make signoff at da3db98, empty build; release 1.0)
-     - @A6_WNS@ (sign-off)
-     - @A6_TNS@
-     - @A6_HOLD@ fast (sign-off)
+     - GDS, A0 and B0 sign-off (make signoff at da3db98, empty build)
+     - +0.303 (sign-off)
      - 0
-     - @A6_DRC@
-     - @A6_AREA@
+     - -0.057 fast, output hold (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 51.74 % utilization, 1,461,751 um2 of cells
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for

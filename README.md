@@ -12,9 +12,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Floorplan of run route-a4](doc/floorplan.png)
+![Floorplan of run route-a6](doc/floorplan.png)
 
-*Floorplan of run route-a4, drawn from its final DEF without fill by `make flow-floorplan-picture`.*
+*Floorplan of run route-a6, drawn from its final DEF without fill by `make flow-floorplan-picture`.*
 
 The eight 512x64 block-buffer macros stand in two columns against the west
 edge, with channel A (carrier 1) and channel B (carrier 0) between facing
@@ -27,94 +27,107 @@ and these take the instance of most of their neighbours on nets of up to
 
 ## Status
 
-Neither revision is signed off. The closing run of A0, route-a4, is
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-6378188 with an empty build folder
-([runs/fourth_route.rst](runs/fourth_route.rst)). Its stages took the RTL
-to the final database in 1 h 29 min, and the whole target ended 1 h 56 min
-after it started. It ran every `signoff` check of A0: 25 passed, drc, lvs, rtl,
-equiv, ir and power among them, and three failed:
+Neither revision is signed off, and release 1.0 has not been made. The
+last full run, route-a6, is `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit da3db98 with an empty build folder
+([runs/fifth_route.rst](runs/fifth_route.rst)). Its stages took the RTL to
+A0's final database in 1 h 56 min, and A0's and B0's sign-off had ended
+2 h 46 min after the start.
 
-- slack: setup -0.053 ns from `s_axi_aresetn` to its synchronizer, and
-  output hold -0.053 ns at fast on 27 `s_axi_rdata` ports;
-- clocks: 23 read capture clock pins of one parameter macro at up to
-  232 ps against 150 ps;
-- electrical: one clock-tree buffer with 17 loads against 8.
+A0 passed 26 sign-off checks, drc, lvs, rtl, equiv, electrical, ir and
+power among them, and failed two, both on the `s_axi_aclk` tree (six had
+nothing to judge in a clean checkout):
 
-Their causes are in the record's section 7 and in `signoff/pending`. All
-three come from the new clock-tree stage and the read capture placement,
-and none has been fixed yet.
+- slack: output hold -0.057 ns at fast on 27 `s_axi_rdata` ports, whose
+  flops hang on the earliest branch of the bus tree. Every register path
+  met setup (+0.303 ns at slow) and hold.
+- clocks: port skew of `s_axi_aclk` 0.546 ns against 0.522 ns at slow,
+  from one late bus register. Every clock pin met the slew limit, and the
+  `clk` port skew passed.
 
-What the closing work settled:
+B0 (`erbach_tbr_b0`), built from A0's final database inside the same run,
+passed 27 checks, frozen (no cell added, removed, resized or moved, 22 nets
+rerouted), equiv, rtl, drc and lvs among them, and failed the same two
+checks with A0's figures, since it keeps A0's layout. The A0 and B0 GDS
+are identical on all 51 base layers.
 
-- The RTL holds each state bit in one register, and the rtl check passes
-  on the final netlist (7 of 7 items), with no stand-in proof
-  ([runs/rtl_registers.rst](runs/rtl_registers.rst)).
-- The flow's wire RC is calibrated on a routed extraction
-  ([runs/rc_calibration.rst](runs/rc_calibration.rst)). In route-a4 the
-  global-route estimate read WNS -0.226 ns against -0.058 ns routed, and
-  the routed database before the ECO was within 0.06 ns of setup (route-a3:
-  -1.486 and -1.330 ns).
-- The `clk` tree is trimmed in the tree stage and routed on Metal4 and
-  Metal5: routed skew 0.559 ns at slow and 0.250 ns at fast, against
-  0.950 and 0.578 ns in route-a3e. The target of 0.40 ns is not met
-  ([runs/clock_skew.rst](runs/clock_skew.rst), section 8).
-- The SRAM read capture flip-flops stand at their macro pins: the largest
-  `A_DOUT` load is 6.8 fF against 59.6 fF before.
-- The B0 spare groups stand at their taps and the taps are kept
-  dont_touch ([runs/b0_readiness.rst](runs/b0_readiness.rst)).
-- The arbiter's unit testbench repeats all eleven Murphi counterexamples
-  and catches each planted fault, in CI
-  ([runs/arbiter_bench.rst](runs/arbiter_bench.rst)).
-- B0 is written as patches to A0's RTL and testbench (`eco/`), and its
-  bench, coverage and mutant runs pass on the patched RTL
-  ([runs/b0_function.rst](runs/b0_function.rst)). In route-a4 the B0 trial
-  and stage stopped at their own mapping check. With that check corrected
-  (commit dbaaf4f) and the B0 folder's name fixed (commit 9fd0393), they
-  ran on route-a4's A0 stages: the edit uses the spare groups at its taps,
-  every touched path meets setup (+0.750 ns or more) and hold (+0.151 ns
-  or more), no cell was added, removed, moved or resized, and the A0 and
-  B0 GDS are identical on all 51 base layers. B0's sign-off then passed
-  frozen, drc, lvs and rtl, and carries A0's three failures and 6
-  undecided CRC-24 bits in equiv (record section 8).
-- `make views` writes and checks the hand-off views; the 13 views of each
-  revision were built from route-a4. The integration notes are in
-  [doc/integration.rst](doc/integration.rst).
+The fix for both failures is a trim of the bus tree in the tree stage,
+which has not been made (record section 6). `signoff/pending` lists the
+two checks for each level.
 
-Release 1.0 has not been made.
+What this work settled since route-a4:
+
+- Three of route-a4's four A0 misses are gone: the reset-pin setup (now
+  +0.53 and +0.57 ns at the synchronizer inputs), the clock slew of the
+  `param0` read capture flops and the clock-tree fanout. The fourth, output
+  hold on `s_axi_rdata`, failed again (above). A buffer at the `clk` pin
+  lowered the mean `clk` insertion delay from 3.29 to 2.74 ns at slow,
+  and with sharp edges at both pins the two trees now arrive within 0.03
+  ns of each other (the `clock_pin_load` row is gone).
+- The flow's final slack equals sign-off's: setup +0.303 ns in both in
+  route-a6, and setup and hold to the picosecond in route-a5. The
+  exception is output hold on the bus ports, whose port budgets the flow
+  reads with one reference register for both corners (record section 6).
+- B0's equivalence check passes. Its netlist for equivalence is A0's
+  synthesis with the cones of the 80 register bits that B0 changes taken
+  from the synthesis of the B0 RTL ([runs/b0_eco.rst](runs/b0_eco.rst)
+  section 7).
+- The `clk` skew target of 0.40 ns was missed a third time (0.731 ns at
+  slow, 0.330 ns at fast). 98 % of the registers lie within 0.301 ns,
+  and the spread comes from about a dozen read capture flops of the two
+  parameter macros ([runs/clock_skew.rst](runs/clock_skew.rst) section 9).
+- The B0 trial, the B0 stage, the base-layer comparison (identical on all
+  51 base layers) and B0's sign-off ran inside one `make signoff` from an
+  empty folder for the first time.
+- The hand-off views of both levels were written and checked. A0's views
+  failed once within route-a6, because an analysis session outside the
+  run rewrote A0's corner SPEFs while the fast model read them, and passed
+  when `make views VIEWS_LEVEL=a0` was run again on the run's database
+  (record section 8).
+
+Earlier results that stand: the RTL holds each state bit in one register
+and rtl passes on the final netlist
+([runs/rtl_registers.rst](runs/rtl_registers.rst)); the wire RC is
+calibrated ([runs/rc_calibration.rst](runs/rc_calibration.rst)); the SRAM
+read capture flops and the B0 spare groups stand at their pins and taps
+([runs/b0_readiness.rst](runs/b0_readiness.rst)); the arbiter's unit
+testbench repeats the Murphi counterexamples in CI
+([runs/arbiter_bench.rst](runs/arbiter_bench.rst)); and B0's function is
+checked on the patched RTL ([runs/b0_function.rst](runs/b0_function.rst)).
+The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-The table lists each target with the figure of run route-a4 (commit
-6378188) unless another run is named.
+The table lists each target with the figures of run route-a6 (commit
+da3db98) for A0 and for B0. B0 keeps A0's layout apart from 22 rewired
+pins, so a layout figure that is the same for both is given once.
 
-| Target | Specification | Measured | Run | Commit |
+| Target | Specification | A0 | B0 | Source |
 |---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS -0.053 ns at 2 of 25,436 endpoints (reset synchronizer input), every `clk` path met | route-a4 sign-off | 6378188 |
-| Hold | no violation | -0.053 ns at fast on 27 `s_axi_rdata` output ports, every register path met | route-a4 sign-off | 6378188 |
-| Slew, capacitance, fan-out | Liberty limits | slew and capacitance met (worst SRAM output 6.76 fF against 64 fF); fan-out 17 against 8 on one clock buffer | route-a4 sign-off | 6378188 |
-| Clock slew | 150 ps at typical | 232 ps at 23 read capture pins | route-a4 sign-off | 6378188 |
-| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.026 ns late at slow, 0.030 ns late at fast | route-a4 final report | 6378188 |
-| `clk` skew | 0.40 ns at slow | 0.559 ns slow, 0.250 ns fast | route-a4 final report | 6378188 |
-| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | route-a4 bench | 6378188 |
-| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | route-a4 bench | 6378188 |
-| Positions per cycle | 4 to 12 | 5 | route-a4 bench | 6378188 |
-| Last decoded bit to feedback word | 8 cycles | 6 | route-a4 bench | 6378188 |
-| Logic cells | about 50,000 at P = 5 (32,000 before the first synthesis) | 49,634 | route-a4 synthesis | 6378188 |
-| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,003 um2), 51.75 % final | route-a4 check | 6378188 |
-| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | route-a4 check | 6378188 |
-| Spare cells | 3 % of cell area, groups 120 um apart | 3.85 %, 105.8 um | route-a4 check | 6378188 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | route-a4 check | 6378188 |
-| Static IR drop | 2 % per rail | 0.147 % VDD, 0.137 % VSS | route-a4 sign-off | 6378188 |
-| Power on the workload | none | 92.91 mW, of which the clock tree 47.93 mW | route-a4 sign-off | 6378188 |
-| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | route-a4 sign-off | 6378188 |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.303 ns, every path met (reset pins +0.53 and +0.57 ns) | +0.250 ns (a B0 path, `fetch_priority_q` to bank 1) | sign-off |
+| Hold | no violation | -0.057 ns at fast on 27 `s_axi_rdata` output ports; registers +0.055 ns at fast | as A0; registers +0.054 ns at fast | sign-off |
+| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM output 6.94 fF against 64 fF, fan-out 7 against 8) | as A0 | sign-off |
+| Clock slew | 150 ps at typical | 87 ps | as A0 | sign-off |
+| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner | `clk` 0.268 ns; `s_axi_aclk` 0.546 ns at slow (one register over) | as A0 | sign-off |
+| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.039 ns late at slow, 0.068 ns early at fast | as A0 | final report |
+| `clk` skew | 0.40 ns at slow | 0.731 ns slow, 0.330 ns fast | as A0 | final report |
+| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | 1,319 | bench |
+| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | 25,939 (ratio 1.0007) | bench |
+| Positions per cycle | 4 to 12 | 5 | 5 | bench |
+| Last decoded bit to feedback word | 8 cycles | 6 | 6 | bench |
+| Logic cells | about 50,000 at P = 5 (32,000 before the first synthesis) | 49,634 | 49,798 (A0 synthesis with the B0 cones) | synthesis |
+| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 51.74 % final | as A0 | check |
+| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | as A0 | check |
+| Spare cells | 3 % of cell area, groups 120 um apart | 3.82 %, 105.8 um | 5 cells used, 3 groups | check, B0 trial |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as A0 | check |
+| Base layers | B0 identical to A0 below Metal1 | | identical on 51 base layers | comparison |
+| Static IR drop | 2 % per rail | 0.148 % VDD, 0.136 % VSS | 0.148 % VDD, 0.136 % VSS | sign-off |
+| Power on the workload | none | 92.67 mW, of which the clock tree 47.58 mW | 92.66 mW | sign-off |
+| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | 0 DRC markers, LVS clean | sign-off |
 
-B0 keeps A0's layout, so its layout figures are A0's; its function rows
-are the same as A0's as well
-([runs/b0_function.rst](runs/b0_function.rst)). The run table and the
-records behind these figures are in [runs/](runs/README.rst). The open
-items, each with its figure and cause, are the rows of
-[signoff/pending](signoff/pending).
+The run table and the records behind these figures are in
+[runs/](runs/README.rst). The open items, each with its figure and cause,
+are the rows of [signoff/pending](signoff/pending).
 
 ## Tools
 
@@ -140,13 +153,13 @@ points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, runs
 `signoff --early` on the placed database, and runs the arbiter's unit
 testbench with its planted faults.
-It passed on a clean clone of commit 9a63cf2 with an empty home folder in
-14 minutes ("CI: 10 passed, 0 failed"); the later commit changes only this
-line. Other targets:
+It passed on a clean clone of commit 75388c7 with an empty home folder in
+15 minutes ("CI: 10 passed, 0 failed"); the later commits change only
+documents and run records. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The A0 flow from RTL to GDS, the project's checks on the final database and netlist, then A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, and last B0's sign-off (1 h 56 min in route-a4); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | The A0 flow from RTL to GDS, the project's checks on the final database and netlist, then A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, and last B0's sign-off (2 h 46 min in route-a6); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` trims the bus clock tree and repairs slew, capacitance, setup and hold on the extracted routed database, in up to four passes until its extraction is clean |
@@ -160,7 +173,7 @@ line. Other targets:
 | `make flow-clock-report` | Clock-tree cells of the final database, their area and their share of the sign-off run's power |
 | `make flow-calibrate-rc`, `make flow-rc-correlation` | Fits the wire and via RC to a routed extraction into `flow/wire_rc.tcl`, and compares estimated with routed slack (`CALIBRATE_SOURCE`) |
 | `make flow-clock-arrival-dump` | Every clk sink of a database with its arrivals and tree path, as tables, into `build/trials/clock_arrival/` (`DUMP_SOURCE`, `DUMP_PARASITICS`) |
-| `make views` | The hand-off views of one level from its final database into `build/views/LEVEL/` (`VIEWS_LEVEL=a0` by default, `b0` for the B0 database): GDS, LEF abstract, Liberty models at slow, typical and fast (one session each), netlists with and without power pins, SPEF of each corner and the SDC of both modes, then `make views-check` on them. About 4 minutes on 2 threads for route-a4 (`FLOW_BUILD` picks the build folder). The views are described in [doc/integration.rst](doc/integration.rst) |
+| `make views` | The hand-off views of one level from its final database into `build/views/LEVEL/` (`VIEWS_LEVEL=a0` by default, `b0` for the B0 database): GDS, LEF abstract, Liberty models at slow, typical and fast (one session each), netlists with and without power pins, SPEF of each corner and the SDC of both modes, then `make views-check` on them. About 5 minutes on 2 threads for route-a6 (`FLOW_BUILD` picks the build folder). The views are described in [doc/integration.rst](doc/integration.rst) |
 | `make bench` | `signoff` on the lock, design and testbench |
 | `make scan-shift` | Shifts patterns through every scan chain of a netlist (`DFT_ODB` picks the database) |
 | `make reset-x`, `make reset-x-netlist` | Four-state reset simulation of the RTL or of a netlist |
