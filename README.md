@@ -153,9 +153,9 @@ points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, runs
 `signoff --early` on the placed database, and runs the arbiter's unit
 testbench with its planted faults.
-It passed on a clean clone of commit 75388c7 with an empty home folder in
-15 minutes ("CI: 10 passed, 0 failed"); the later commits change only
-documents and run records. Other targets:
+It passed on a clean clone of commit e161ddc with an empty home folder in
+15 minutes ("CI: 10 passed, 0 failed"); the later commit changes only this
+line. Other targets:
 
 | Target | What it does |
 |---|---|
