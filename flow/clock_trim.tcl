@@ -39,11 +39,11 @@ proc clock_trim::percentile {values fraction} {
     return [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
 }
 
-# {iterm ns} for every clk sink at the slow corner, by the flow's own
-# measure (midpoint of early and late arrival)
-proc clock_trim::arrivals {} {
+# {iterm ns} for every sink of a clock at the slow corner, by the flow's
+# own measure (midpoint of early and late arrival)
+proc clock_trim::arrivals {{clock clk}} {
     set found {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    dict for {pin corners} [dict get [::clock_arrival::latencies] $clock] {
         lappend found [list [sta::sta_to_db_pin $pin] [expr {1e9 * [dict get $corners slow]}]]
     }
     return $found
@@ -77,12 +77,12 @@ proc clock_trim::gates_above {inst} {
     return $gates
 }
 
-proc clock_trim::summary {label} {
-    set times [lmap sink [arrivals] {lindex $sink 1}]
+proc clock_trim::summary {label {clock clk}} {
+    set times [lmap sink [arrivals $clock] {lindex $sink 1}]
     set low  [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    set line [format "%-22s sinks %5d mean %.3f min %.3f max %.3f skew %.3f p1 %.3f p99 %.3f" $label [llength $times] \
+    set line [format "%-10s %-22s sinks %5d mean %.3f min %.3f max %.3f skew %.3f p1 %.3f p99 %.3f" $clock $label [llength $times] \
         $mean $low $high [expr {$high - $low}] [percentile $times 0.01] [percentile $times 0.99]]
     puts $line
     return $line
@@ -223,6 +223,22 @@ proc clock_trim::merged_fanout {inst} {
     return [expr {$loads - 1}]
 }
 
+# {net driver inst} of every clock net that a buffer of the clock's tree
+# drives
+proc clock_trim::buffer_nets {clock} {
+    set found {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [driver $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        if {[lindex [gates_above $inst] end] ne $clock} continue
+        lappend found [list $net $driver $inst]
+    }
+    return $found
+}
+
 # ============================================================================
 # Leaf buffers beside their sinks
 # ============================================================================
@@ -241,13 +257,8 @@ proc clock_trim::relocate_leaves {clock limit} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
     set moved 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [driver $net]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        if {[lindex [gates_above $inst] end] ne $clock} continue
+    foreach found [buffer_nets $clock] {
+        lassign $found net driver inst
         set sinks {}
         set leaf 1
         foreach iterm [$net getITerms] {
@@ -292,13 +303,8 @@ proc clock_trim::buffer_far_sinks {clock limit master} {
     set block [ord::get_db_block]
     set scale [$block getDbUnitsPerMicron]
     set far {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        set driver [driver $net]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-        if {[lindex [gates_above $inst] end] ne $clock} continue
+    foreach found [buffer_nets $clock] {
+        lassign $found net driver inst
         lassign [$driver getAvgXY] ok driver_x driver_y
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
@@ -324,21 +330,22 @@ proc clock_trim::buffer_far_sinks {clock limit master} {
 # Balancing round
 # ============================================================================
 
-# Root first, a delay buffer whose whole subtree stands late by half a step
-# is removed, and a cell whose whole subtree stands early by half a step
-# gets one pad cell on its output. No sink may leave the low or high
-# quantile, and a path takes one change per round. Early sinks that share a
-# net with later ones then get one pad for the group. A removal that would
-# leave its input net over max_fanout loads is skipped: on route-a4 one
-# left delaybuf_98_clk driving 17.
-proc clock_trim::balance {step pad_cell max_fanout {low_fraction 0.005} {high_fraction 0.995}} {
+# Root first over the tree of one clock, a delay buffer whose whole subtree
+# stands late by half a step is removed, and a cell whose whole subtree
+# stands early by half a step gets one pad cell on its output. No sink may
+# leave the low or high quantile, and a path takes one change per round.
+# Early sinks that share a net with later ones then get one pad for the
+# group. A removal that would leave its input net over max_fanout loads is
+# skipped: on route-a4 one left delaybuf_98_clk driving 17.
+proc clock_trim::balance {clock step pad_cell max_fanout {parasitics {estimate_parasitics -placement}}
+                           {low_fraction 0.005} {high_fraction 0.995}} {
     variable subtree
     variable parent
     variable direct
     variable changes
     variable pads
-    estimate_parasitics -placement
-    set sinks [arrivals]
+    uplevel #0 $parasitics
+    set sinks [arrivals $clock]
     set times [lmap sink $sinks {lindex $sink 1}]
     set middle [percentile $times 0.5]
     set upper  [percentile $times $high_fraction]
@@ -407,7 +414,7 @@ proc clock_trim::balance {step pad_cell max_fanout {low_fraction 0.005} {high_fr
         lappend changes "pad [llength $pins] pins of [$inst getName]"
     }
 
-    puts [format "trim round: middle %.3f lower %.3f upper %.3f removed %d padded %d pin groups %d" \
+    puts [format "$clock trim round: middle %.3f lower %.3f upper %.3f removed %d padded %d pin groups %d" \
         $middle $lower $upper $removed $padded $groups]
     return [expr {$removed + $padded + $groups}]
 }

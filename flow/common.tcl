@@ -62,16 +62,53 @@ proc set_flow_routing_layers {} {
     }
 }
 
-# An extracted SPEF goes to each corner with sign-off's capacitance scale
+# An extracted SPEF goes to each corner with sign-off's capacitance scale.
+# The scaled copy is written under a name of this process and then renamed
+# over the corner's file, so that a session that is reading the same copy
+# keeps whole content: a session that rewrote the copies in place stopped
+# route-a6's timing views at the fast model.
 proc read_extraction {spef} {
     global flow
     dict for {corner scale} $flow(capacitance_scale) {
         set scaled [file rootname $spef]_$corner.spef
-        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $scaled
-        if {[lindex [exec grep -m1 {^\*C_UNIT} $scaled] 1] != $scale} {
+        set partial $scaled.[pid]
+        exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef > $partial
+        if {[lindex [exec grep -m1 {^\*C_UNIT} $partial] 1] != $scale} {
+            file delete $partial
             error "cannot scale the capacitance unit of $spef"
         }
-        read_spef -corner $corner $scaled
+        file rename -force $partial $scaled
+    }
+    read_scaled_extraction $spef
+    reselect_port_references [list read_scaled_extraction $spef]
+}
+
+proc read_scaled_extraction {spef} {
+    global flow
+    foreach corner [dict keys $flow(capacitance_scale)] {
+        read_spef -corner $corner [file rootname $spef]_$corner.spef
+    }
+}
+
+# The port budgets count from a reference register that at_mean_arrival
+# picks when the constraints are read, from the parasitics of that moment.
+# A stage that opened its database read them with none, and the ECO of
+# route-a6 then timed the s_axi_rdata ports against one of their own flops,
+# 0.21 ns earlier than the register that sign-off picks on the extraction:
+# it read their output hold at +0.151 ns at fast, and sign-off at -0.057.
+# Once a stage's parasitics are in place, the constraints are read again,
+# and the parasitics once more, since a load that the constraints set after
+# them is timed wrongly until they are read again.
+proc reselect_port_references {parasitics} {
+    global flow
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} return
+    array unset ::clock_arrival::chosen
+    uplevel #0 [list source $flow(sdc)]
+    uplevel #0 $parasitics
+    foreach clock {clk s_axi_aclk} {
+        foreach {key pin} [array get ::clock_arrival::chosen $clock,*] {
+            puts "port budgets of $clock count from [lindex [split $key ,] 1]"
+        }
     }
 }
 

@@ -75,7 +75,7 @@ estimate_parasitics -placement
 lappend trim_summary [clock_trim::summary "after reassignment"]
 
 for {set round 1} {$round <= $flow(trim_rounds)} {incr round} {
-    set changed [clock_trim::balance $flow(trim_step) $flow(trim_pad) $flow(cts_cluster_size)]
+    set changed [clock_trim::balance clk $flow(trim_step) $flow(trim_pad) $flow(cts_cluster_size)]
     detailed_placement
     estimate_parasitics -placement
     lappend trim_summary [clock_trim::summary "after round $round"]

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] clock_trim.tcl]
 
 set ::clock_tree_built 1
 open_stage 8_cts
@@ -25,10 +26,47 @@ global_route -allow_congestion -verbose \
     -congestion_report_file [report_file congestion_grt.rpt]
 
 estimate_parasitics -global_routing
+reselect_port_references {estimate_parasitics -global_routing}
 report_stage_timing [report_file grt_timing_before_repair.txt]
 
 # Fewer rip-up passes for the reroutes that each repair move triggers
 grt::set_congestion_iterations $flow(repair_congestion_iterations)
+
+# ============================================================================
+# Bus clock trim
+# ============================================================================
+
+# The s_axi_aclk tree is trimmed as the clk tree is at the tree stage, but
+# on global routes. Its 124 registers stand wherever their fields are used.
+# On placement estimates they spread over 0.29 ns at slow, with the 32
+# s_axi_rdata flops behind axil.read_gate near the median, and no branch
+# stood early enough to pad. Routed (route-a6), those flops arrived 0.27 ns
+# before the tree's mean and 16 write_data flops 900 um north up to 0.55 ns
+# after it: sign-off failed the tree's port skew (0.546 ns against 0.5217)
+# and the output hold of 27 s_axi_rdata ports at fast. The global-route
+# estimate of route-a6's trial read the same spread (0.73 ns). Padding the
+# early branches brings them to the middle, and the mean nearer to the late
+# registers. Each round's pads are legalised and routed before the next
+# round reads the arrivals. The placer is set up on the legal placement
+# first: insert_buffer legalises each pad, and without it crashed in
+# dpl::Opendp::pointOffMacro.
+detailed_placement
+set bus_trim [list [clock_trim::summary "global route" s_axi_aclk]]
+for {set round 1} {$round <= $flow(trim_rounds)} {incr round} {
+    global_route -start_incremental
+    set changed [clock_trim::balance s_axi_aclk $flow(trim_step) $flow(trim_pad) $flow(cts_cluster_size) \
+        {estimate_parasitics -global_routing}]
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    lappend bus_trim [clock_trim::summary "after round $round" s_axi_aclk]
+    if {!$changed} break
+}
+set channel [open [report_file bus_clock_trim.txt] w]
+puts $channel [join $bus_trim \n]
+puts $channel [join $clock_trim::changes \n]
+close $channel
+reselect_port_references {estimate_parasitics -global_routing}
 
 # ============================================================================
 # Repair on global-route parasitics
