@@ -265,6 +265,10 @@ route-a6 the sign-off figure on extracted parasitics.
 - ``fifth_route.rst``: trial route-a5 with the fixes of route-a4's
   failures, and the release run route-a6 with A0's and B0's sign-off, the
   ECO, the clock trees and the views.
+- ``sixth_route.rst``: release run route-a7 of commit a30445f from an
+  empty build folder, the bus tree trim on global routes, port budgets on
+  each stage's parasitics, A0's and B0's SIGNOFF PASS, the ECO, the clock
+  trees and the B0 trial.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run route-a6 for both configurations, as written by
+  wrote in run route-a7 for both configurations, as written by
   ``signoff run --record``.

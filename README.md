@@ -12,9 +12,9 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Floorplan of run route-a6](doc/floorplan.png)
+![Floorplan of run route-a7](doc/floorplan.png)
 
-*Floorplan of run route-a6, drawn from its final DEF without fill by `make flow-floorplan-picture`.*
+*Floorplan of run route-a7, drawn from its final DEF without fill by `make flow-floorplan-picture`.*
 
 The eight 512x64 block-buffer macros stand in two columns against the west
 edge, with channel A (carrier 1) and channel B (carrier 0) between facing
@@ -27,33 +27,34 @@ and these take the instance of most of their neighbours on nets of up to
 
 ## Status
 
-Neither revision is signed off, and release 1.0 has not been made. The
-last full run, route-a6, is `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit da3db98 with an empty build folder
-([runs/fifth_route.rst](runs/fifth_route.rst)). Its stages took the RTL to
-A0's final database in 1 h 56 min, and A0's and B0's sign-off had ended
-2 h 46 min after the start.
+Release 1.0 is commit a30445f. Run route-a7 is `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of that commit with an empty
+build folder ([runs/sixth_route.rst](runs/sixth_route.rst)). Its stages
+took the RTL to A0's final database in 1 h 44 min, and A0's and B0's
+sign-off had ended 2 h 29 min after the start, with exit status 0:
 
-A0 passed 26 sign-off checks, drc, lvs, rtl, equiv, electrical, ir and
-power among them, and failed two, both on the `s_axi_aclk` tree (six had
-nothing to judge in a clean checkout):
+    SIGNOFF PASS erbach_tbr: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS erbach_tbr_b0: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-- slack: output hold -0.057 ns at fast on 27 `s_axi_rdata` ports, whose
-  flops hang on the earliest branch of the bus tree. Every register path
-  met setup (+0.303 ns at slow) and hold.
-- clocks: port skew of `s_axi_aclk` 0.546 ns against 0.522 ns at slow,
-  from one late bus register. Every clock pin met the slew limit, and the
-  `clk` port skew passed.
+Closed in route-a7: output hold on `s_axi_rdata` (+0.114 ns at fast on
+the worst output port, route-a6 -0.057 ns) and the `s_axi_aclk` port
+skew (0.417 ns against 0.522 ns, route-a6 0.546 ns), by a trim of the
+bus tree on global routes and port budgets read on each stage's
+parasitics. The B0 trial closed on the final A0 database, B0's layout
+kept A0's on all 51 base layers, and the views of both levels passed
+their check.
 
-B0 (`erbach_tbr_b0`), built from A0's final database inside the same run,
-passed 27 checks, frozen (no cell added, removed, resized or moved, 22 nets
-rerouted), equiv, rtl, drc and lvs among them, and failed the same two
-checks with A0's figures, since it keeps A0's layout. The A0 and B0 GDS
-are identical on all 51 base layers.
+Open: the `clk` skew target of 0.40 ns at slow is missed (0.700 ns in
+route-a7) after three recorded attempts; it is the one row of
+[signoff/pending](signoff/pending), which is the project's own and not a
+sign-off check. The integration notes still give route-a6's insertion
+delays and crossing figures (route-a7's are in its record, section 3.2).
+The figures of the picture and of the table below come from route-a7
+unless a row names route-a6.
 
-The fix for both failures is a trim of the bus tree in the tree stage,
-which has not been made (record section 6). `signoff/pending` lists the
-two checks for each level.
+Earlier history (route-a6, commit da3db98): A0 and B0 passed 26 and 27
+checks and failed slack and clocks on the `s_axi_aclk` tree
+([runs/fifth_route.rst](runs/fifth_route.rst)).
 
 What this work settled since route-a4:
 
@@ -98,31 +99,31 @@ The integration notes are in [doc/integration.rst](doc/integration.rst).
 
 ## Targets
 
-The table lists each target with the figures of run route-a6 (commit
-da3db98) for A0 and for B0. B0 keeps A0's layout apart from 22 rewired
+The table lists each target with the figures of run route-a7 (commit
+a30445f) for A0 and for B0. B0 keeps A0's layout apart from 22 rewired
 pins, so a layout figure that is the same for both is given once.
 
 | Target | Specification | A0 | B0 | Source |
 |---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.303 ns, every path met (reset pins +0.53 and +0.57 ns) | +0.250 ns (a B0 path, `fetch_priority_q` to bank 1) | sign-off |
-| Hold | no violation | -0.057 ns at fast on 27 `s_axi_rdata` output ports; registers +0.055 ns at fast | as A0; registers +0.054 ns at fast | sign-off |
-| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM output 6.94 fF against 64 fF, fan-out 7 against 8) | as A0 | sign-off |
-| Clock slew | 150 ps at typical | 87 ps | as A0 | sign-off |
-| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner | `clk` 0.268 ns; `s_axi_aclk` 0.546 ns at slow (one register over) | as A0 | sign-off |
-| Clock trees (design review R12) | bus tree within 200 ps of `clk` | 0.039 ns late at slow, 0.068 ns early at fast | as A0 | final report |
-| `clk` skew | 0.40 ns at slow | 0.731 ns slow, 0.330 ns fast | as A0 | final report |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.191 ns, every path met (reset recovery +0.672 ns) | +0.191 ns | sign-off |
+| Hold | no violation | registers +0.081 ns at fast; output ports +0.114 ns at fast (`fetch_data[72]`) | registers +0.084 ns; outputs as A0 | sign-off |
+| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM output 6.56 fF against 64 fF, fan-out 7 against 8) | as A0 | sign-off |
+| Clock slew | 150 ps at typical | 93 ps | as A0 | sign-off |
+| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner | `clk` 0.276 ns; `s_axi_aclk` 0.417 ns at slow | as A0 | sign-off |
+| Clock trees (design review R12) | bus tree within 200 ps of `clk` | register means 2.708 (`clk`) and 2.683 ns (`s_axi_aclk`) at slow, 1.260 and 1.186 ns at fast | as A0 | final report |
+| `clk` skew | 0.40 ns at slow | 0.700 ns slow, 0.321 ns fast (missed) | as A0 | final report |
 | Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | 1,319 | bench |
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | 25,939 (ratio 1.0007) | bench |
 | Positions per cycle | 4 to 12 | 5 | 5 | bench |
 | Last decoded bit to feedback word | 8 cycles | 6 | 6 | bench |
-| Logic cells | about 50,000 at P = 5 (32,000 before the first synthesis) | 49,634 | 49,798 (A0 synthesis with the B0 cones) | synthesis |
-| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 51.74 % final | as A0 | check |
+| Logic cells | about 50,000 at P = 5 (32,000 before the first synthesis) | 49,634 (route-a6; same RTL and synthesis) | 49,798 (A0 synthesis with the B0 cones) | synthesis |
+| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2); utilization 51.74 % final in route-a6 | as A0 | check |
 | Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 wire segments | as A0 | check |
-| Spare cells | 3 % of cell area, groups 120 um apart | 3.82 %, 105.8 um | 5 cells used, 3 groups | check, B0 trial |
+| Spare cells | 3 % of cell area, groups 120 um apart | 3.82 %, 105.8 um (route-a6) | 5 cells used, 3 groups (route-a7 trial) | check, B0 trial |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as A0 | check |
-| Base layers | B0 identical to A0 below Metal1 | | identical on 51 base layers | comparison |
-| Static IR drop | 2 % per rail | 0.148 % VDD, 0.136 % VSS | 0.148 % VDD, 0.136 % VSS | sign-off |
-| Power on the workload | none | 92.67 mW, of which the clock tree 47.58 mW | 92.66 mW | sign-off |
+| Base layers | B0 identical to A0 below Metal1 | | identical on 51 base layers (route-a7) | comparison |
+| Static IR drop | 2 % per rail | 0.148 % VDD, 0.134 % VSS | 0.148 % VDD, 0.134 % VSS | sign-off |
+| Power on the workload | none | 92.73 mW, of which the clock tree 47.63 mW | 92.72 mW | sign-off |
 | DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | 0 DRC markers, LVS clean | sign-off |
 
 The run table and the records behind these figures are in
@@ -159,7 +160,7 @@ line. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The A0 flow from RTL to GDS, the project's checks on the final database and netlist, then A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, and last B0's sign-off (2 h 46 min in route-a6); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | The A0 flow from RTL to GDS, the project's checks on the final database and netlist, then A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, and last B0's sign-off (2 h 29 min in route-a7); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make cases` | Regenerates `tests/cases/` from the reference model |
 | `make model` | Runs both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` trims the bus clock tree and repairs slew, capacitance, setup and hold on the extracted routed database, in up to four passes until its extraction is clean |
