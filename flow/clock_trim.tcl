@@ -637,12 +637,13 @@ proc clock_trim::size_buffers {clock masters slew levels share} {
 
 # On the parasitics in place, each tree buffer of the clock that drives
 # registers takes a larger size where their mean arrival stands more than
-# half a step after the median of all sinks, and a smaller one where it
-# stands more than half a step before it, within masters and as long as its
-# loads keep at most slew ns. Every estimate before routing read the clk
+# window ns after the median of all sinks, and a smaller one where it
+# stands more than window ns before it, within masters and as long as its
+# loads keep at most slew ns. A driver more than window plus two steps
+# late takes the largest size. Every estimate before routing read the clk
 # skew 0.25 to 0.28 ns better than the route, so this runs on the routed
 # extraction, where pads would need room and new wires.
-proc clock_trim::size_for_skew {clock masters step slew} {
+proc clock_trim::size_for_skew {clock masters step window slew} {
     variable direct
     variable changes
     set sinks [arrivals $clock]
@@ -656,9 +657,9 @@ proc clock_trim::size_for_skew {clock masters step slew} {
         if {$index < 0 || ![string match sg13g2_buf_* $master]} continue
         set times [lmap pair $direct($inst) {lindex $pair 1}]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        if {$mean > $middle + $step / 2 && $index + 1 < [llength $masters]} {
-            set target [lindex $masters [expr {$mean > $middle + 2 * $step ? [llength $masters] - 1 : $index + 1}]]
-        } elseif {$mean < $middle - $step / 2 && $index > 0} {
+        if {$mean > $middle + $window && $index + 1 < [llength $masters]} {
+            set target [lindex $masters [expr {$mean > $middle + $window + 2 * $step ? [llength $masters] - 1 : $index + 1}]]
+        } elseif {$mean < $middle - $window && $index > 0} {
             set target [lindex $masters [expr {$index - 1}]]
         } else {
             continue

@@ -114,10 +114,11 @@ foreach inst $trimmed {
 
 # Every estimate before routing read the clk skew 0.25 ns better than the
 # route, so the leaf buffers are sized for skew here, on the extraction,
-# once. Repair and the reroute below then treat the resized leaves as any
-# other resized cell.
+# once, and only where a driver's registers stand more than skew_window
+# from the median. Repair and the reroute below then treat the resized
+# leaves as any other resized cell.
 set skew_lines [list [clock_trim::summary "routed" clk]]
-clock_trim::size_for_skew clk $flow(tree_buffer_sizes) $flow(skew_step) $flow(tree_slew)
+clock_trim::size_for_skew clk $flow(tree_buffer_sizes) $flow(skew_step) $flow(skew_window) $flow(tree_slew)
 lappend skew_lines {*}$clock_trim::changes
 write_report eco_clock_sizes.txt $skew_lines
 

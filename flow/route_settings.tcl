@@ -82,9 +82,15 @@ set flow(trim_step)            0.12
 set flow(trim_pad)             sg13g2_buf_16
 
 # On the routed extraction, a clk buffer that drives registers takes the
-# next size up or down where their mean arrival stands more than half of
-# skew_step from the median.
+# next size up or down where their mean arrival stands more than
+# skew_window ns from the median: half of the 0.40 ns skew target, so that
+# only the drivers that keep the skew above it are touched. On t11's
+# extraction half of skew_step as the window resized 1,840 leaves, and the
+# ECO's incremental global route of the 8,381 nets that it and the repair
+# touched ran over an hour; a window of 0.20 ns selects 354 of them. A
+# driver more than twice skew_step late takes the largest size.
 set flow(skew_step)            0.06
+set flow(skew_window)          0.20
 
 # ============================================================================
 # Timing repair
