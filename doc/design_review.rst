@@ -6,7 +6,8 @@ The plan was reviewed before design work from the requirements and the plan
 alone. Each finding below (R1 to R14) came with a worked failing case, and
 the plan was corrected for every one. The cases S1 to S5 were found later by
 reading the plan and the requirements, and each of them held for the plan.
-D1 was found while the descrambler was designed.
+D1 was found while the descrambler was designed, and C1 while the clock
+tree of release 1.1 was designed.
 The specification and the interface specification carry every fix.
 
 Testbench runs are named by their ``+test=`` argument of
@@ -186,3 +187,16 @@ that covers it.
        0x8016 is the first 16 bits of the section's sequence.
      - ``crc``, whose blocks the independent vector script scrambles from
        the section's start with ``SEED`` left at its reset value
+   * - C1
+     - The tree stage copies a clock gate for each group of its registers.
+       A copy wired to another enable, or with its test enable left open,
+       stops or frees part of a register bank in the layout only, where the
+       bench on the RTL cannot see it; and a copy placed far from its
+       enable's driver can miss the gate's setup.
+     - Serious
+     - Each copy takes the original's clock, enable and test enable nets
+       and is named after it (``flow/clock_trim.tcl``, ``place_gates``);
+       the enables are timed and repaired as any other path.
+     - Sign-off's equivalence, gate-level simulation, structure, crossings
+       and timing checks on the final netlist and database of the release
+       1.1 run, and the scan shift simulation of that netlist

@@ -205,7 +205,14 @@ proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
         incr touched
     }
     puts "ECO: [llength [$block getInsts]] instances, $touched nets to route again"
-    global_route -end_incremental
+    # global_route sets its congestion iterations on every call (50 unless
+    # given), and without -allow_congestion it goes on rerouting while
+    # overflow is left. On trial t11's routed database this reroute of 6,709
+    # nets stood for over an hour in the maze router under
+    # GlobalRouter::updateDirtyRoutes. The detailed router then takes what
+    # overflow is left, as after the flow's other incremental routes.
+    global_route -end_incremental -allow_congestion \
+        -congestion_iterations $flow(repair_congestion_iterations)
 
     filler_placement $flow(fill_cells)
     detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]
