@@ -218,7 +218,13 @@ proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
     detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]
     for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
         remove_fillers
-        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+        # repair_antennas clears the router's -allow_congestion unless given
+        # it; the diodes' nets are then rerouted with the 3 iterations above
+        # and the nets through congested cells added 30 times, after which
+        # it stops (GRT-0232), as the release run's first ECO did after 17
+        # diodes
+        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin) \
+            -allow_congestion
         filler_placement $flow(fill_cells)
         check_placement -verbose
         detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]

@@ -186,15 +186,34 @@ then spent over an hour in the incremental global route of the 8,381 nets
 that the repair and the 1,840 leaf resizes had touched. It was stopped
 there, so the routed skew after the leaf sizing was not read.
 
+Two more trials of the ECO on t11's routed database followed, both on 4
+threads with the ECO's own 8 for repair and routing, beside the release
+run:
+
+- t11f (commit 13bfd7f) sized only the drivers whose registers stand more
+  than 0.20 ns from the median: 277 up and 77 down, 354 in all. With the
+  same electrical repair, 6,709 nets were to be routed again, and the
+  incremental global route stood for 55 minutes in the maze router
+  (``GlobalRouter::updateDirtyRoutes``, read from the running process)
+  before it was stopped. ``global_route -end_incremental`` had been given
+  neither ``-allow_congestion`` nor ``-congestion_iterations``, so it
+  routed with 50 rip-up iterations (global_route sets them on every call)
+  and went on while overflow was left.
+- t11g (commit 9056c45) routes the ECO's changes with
+  ``-allow_congestion`` and the repair's 3 iterations, as the flow's other
+  incremental routes do. The same 6,709 nets were globally routed with
+  congestion left (GRT-0115), and the detailed route had reached 60 % of
+  its first iteration 20 minutes after the repair's last report. It was
+  stopped there to leave the cores to the release run, so its routed
+  result was not read.
+
 6 Not done
 ==========
 
 - The tree of release 1.1 has no workload power yet: that needs a final
   database and its sign-off run.
-- The leaf sizing for skew in the ECO has not been read after a reroute,
-  and the recovery stage has not run on a routed database of the new
-  tree. The number of nets that the leaf sizing touches (about 3,700 for
-  1,840 leaves) may make the ECO's reroute long in the release run.
+- The leaf sizing for skew in the ECO was not read after a reroute in
+  these trials; the release run reads it.
 - Trial t12 (t11 with the lone-register step) was stopped at the tree
   stage, since t13 carries the same step; its tree as built read as
   t11's.
