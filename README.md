@@ -100,18 +100,27 @@ figures below is signed off. What has landed:
   B0 grant registers with 0.5 ns of extra setup uncertainty, so that the
   edit keeps setup margin.
 - On the routed extraction, the ECO sizes `clk` leaf buffers up or down
-  where their registers stand more than 0.03 ns from the median (1,840 of
-  them on trial t11's extraction; the trial ECO was stopped in its reroute,
-  so their effect was not read), and a power-recovery stage
-  (`10_recover`) follows the ECO. The recovery stage
-  broke timing in its two trials on global routes and fell back to the
-  ECO's database both times, as it is written to do.
+  where their registers stand more than 0.20 ns from the median (half
+  of the 0.40 ns target; 354 of them on trial t11's extraction, against
+  1,840 with a window of 0.03 ns, whose reroute ran over an hour), and a
+  power-recovery stage (`10_recover`) follows the ECO. The recovery
+  stage broke timing in its two trials on global routes and fell back to
+  the ECO's database both times, as it is written to do.
+- The ECO's incremental global route and its antenna repair allow
+  congestion and keep the repair's 3 rip-up iterations (commits 9056c45
+  and 32fd799): without that, trial t11f's reroute stood for 55 minutes,
+  and the release run's first ECO stopped in its antenna repair
+  (GRT-0232) ([runs/release_1_1.rst](runs/release_1_1.rst) section 2).
 
-Open for release 1.1: the release run itself, and with it the routed
-`clk` skew, the workload power of the new tree, the ECO's pass count, the
-recovery on a routed database and the B0 edit paths at sign-off. The
-integration notes ([doc/integration.rst](doc/integration.rst)) still give
-route-a6's insertion delays and crossings.
+Release run rel11 (commit 32fd799, [runs/release_1_1.rst](runs/release_1_1.rst))
+is in progress at this commit. Its figures so far, from the flow's own
+reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
+trial t13), routed `clk` skew before the ECO 0.970 ns at slow and 0.440 ns
+at fast (mean 2.616 ns at slow), 4 data nets over 1.0 ns on the routed
+extraction before the ECO's repair and none after it, and ECO input setup
++0.088 ns and hold -0.025 ns at fast. None of these is a sign-off figure.
+The integration notes ([doc/integration.rst](doc/integration.rst)) still
+give route-a6's insertion delays and crossings.
 
 Detailed route does not repeat exactly between runs of one commit, even
 with the router pinned at 8 threads. Two runs of the release 1.0 flow,
