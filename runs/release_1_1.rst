@@ -36,7 +36,8 @@ Start (UTC)  Commit      What happened
 ============ =========== ==================================================
 
 Commits 9056c45 and 32fd799 change only ``flow/eco_procs.tcl``, which no
-stage before the ECO reads: the stage keys of synthesis to detailed route
+stage before the ECO reads, and two documents (the design-review row C1
+and the trial record of t11f and t11g, not named in their messages): the stage keys of synthesis to detailed route
 are the same in all three commits, so the second and third starts found
 those stages up to date and did not run them again. Release 1.1 is
 therefore commit 32fd799 and run rel11. A clean run of 32fd799 on this
