@@ -110,6 +110,35 @@ Each entry is mean insertion delay / skew. The global routes read the
 ``clk`` mean 0.23 ns later than the route, and its skew 0.15 ns better;
 the routed skew before the ECO is 0.27 ns worse than route-a7's 0.700 ns.
 
+Where the routed spread comes from (``make flow-clock-arrival-dump`` on
+``10_route.odb`` with the ECO's input extraction, slow corner, mean of
+rise and fall at each clock pin; median 2.618 ns, 1 % to 99 % 2.349 to
+2.985 ns):
+
+- Late: 48 registers more than 0.45 ns after the median, all ungated and
+  all below two trunk buffers (``clkbuf_4_0_0_clk_regs``, 40, and
+  ``clkbuf_4_1_0_clk_regs``, 8): ``blkbuf1.macro_address`` and
+  ``macro_write`` registers and spare flip-flops, the latest
+  ``spare_90_flop`` at 3.268 ns behind a far-sink buffer. The subtrees of
+  that part of the trunk read late as a whole: the means under
+  ``clkbuf_6_0_0``, ``6_1_0`` and ``6_2_0`` are 3.168, 3.059 and 3.002
+  ns, against 2.444 to 2.480 ns under ``clkbuf_6_42_0`` to ``6_46_0``.
+  The spread is between trunk branches of the ``buf_8`` tree, 0.7 ns from
+  the earliest to the latest level-6 subtree, not inside the leaves.
+- Early: 525 registers more than 0.2 ns before the median, nearly all
+  behind clock gates or their copies, whose branches have fewer levels:
+  ``deseg0.u_gate_crc`` (64), ``derm1.u_job_gate`` copy 4 (54),
+  ``deseg0.u_gate_window`` copy 1 (48), ``derm1`` stage-2 gate copy 2
+  (45), the ``tail`` gates of both desegmenters and the ``param1``
+  ``job_gate`` copies 2 and 3 (32 each), the earliest at 2.298 ns.
+
+The ECO's leaf sizing changes each leaf by one size (the largest for a
+driver more than 0.32 ns late), which moves its registers by a fraction
+of the 0.5 to 0.7 ns between trunk branches: the cause lies in the trunk that
+the tree builder made with ``buf_8`` cells 300 um apart, and a fix must
+balance those branches (or give gated branches the levels they lack)
+in the tree stage.
+
 3.3 Global-route estimate against the route
 -------------------------------------------
 
