@@ -218,13 +218,17 @@ proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
     detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]
     for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
         remove_fillers
-        # repair_antennas clears the router's -allow_congestion unless given
-        # it; the diodes' nets are then rerouted with the 3 iterations above
-        # and the nets through congested cells added 30 times, after which
-        # it stops (GRT-0232), as the release run's first ECO did after 17
-        # diodes
-        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin) \
-            -allow_congestion
+        # The diodes' nets are routed as in release 1.0: repair_antennas
+        # builds the router's grid again from the detailed wires, and with
+        # the 3 iterations of the reroute above it stopped on GRT-0232 after
+        # 17 diodes (second start of run rel11); with -allow_congestion the
+        # detailed router ended 10 and then 20 violations short of clean
+        # (shorts) after the two antenna rounds of the third start, where
+        # the overflow that the flag leaves is the likely cause. global_route
+        # had set 50 iterations in release 1.0.
+        grt::set_congestion_iterations 50
+        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+        grt::set_congestion_iterations $flow(repair_congestion_iterations)
         filler_placement $flow(fill_cells)
         check_placement -verbose
         detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]
