@@ -17,8 +17,7 @@ tree (``runs/tree_trials.rst``), data slew target and ECO, runs the B0
 trial, builds B0 from A0's final database, compares the two GDS files on
 their base layers, writes both levels' views and signs off both levels.
 
-The run was started three times in one build folder on this machine, and
-the third start carried it through:
+The run was started four times in one build folder on this machine:
 
 ============ =========== ==================================================
 Start (UTC)  Commit      What happened
@@ -31,16 +30,22 @@ Start (UTC)  Commit      What happened
 04:38        9056c45     Stages 1 to 10 up to date. The ECO routed its
                          2,407 touched nets, then stopped in its antenna
                          repair on GRT-0232 (section 2)
-05:32        32fd799     Stages 1 to 10 up to date; the ECO and every
-                         later step ran to the end
+05:32        32fd799     Stages 1 to 10 up to date. The ECO's detailed
+                         routes ended 10, then 20 violations short of
+                         clean after its antenna rounds, 30 after the
+                         second pass's reroute, and stood at 104 in the
+                         next; it was stopped at 07:56 (section 2)
+07:56        5adc1ca     Stages 1 to 10 up to date; the ECO and the later
+                         steps run from the route
 ============ =========== ==================================================
 
-Commits 9056c45 and 32fd799 change only ``flow/eco_procs.tcl``, which no
-stage before the ECO reads, and two documents (the design-review row C1
-and the trial record of t11f and t11g, not named in their messages): the stage keys of synthesis to detailed route
-are the same in all three commits, so the second and third starts found
-those stages up to date and did not run them again. Release 1.1 is
-therefore commit 32fd799 and run rel11. A clean run of 32fd799 on this
+Commits 9056c45, 32fd799 and 5adc1ca change only ``flow/eco_procs.tcl``,
+which no stage before the ECO reads, and documents (9056c45 and 32fd799
+carry the design-review row C1 and the trial record of t11f and t11g, not
+named in their messages): the stage keys of synthesis to detailed route
+are the same in all four commits, so the later starts found those stages
+up to date and did not run them again. The release candidate is
+therefore commit 5adc1ca in run rel11. A clean run of 5adc1ca on this
 machine would run the same stages from the same inputs; the tree stage
 and global route of rel11 repeated those of trial t13 (same scripts up to
 global route) to the picosecond, and the route stage repeats byte for
@@ -63,12 +68,20 @@ were still running at the commit of this record.
   them again. Trial t11f stood for 55 minutes there; t11g, with the
   change, had globally routed the same 6,709 nets and was in its
   detailed route within 20 minutes of its repair.
-- ``repair_antennas`` in ``eco_reroute`` takes ``-allow_congestion`` too
-  (commit 32fd799). The command clears the router's flag unless it is
-  given, so the diodes' nets were rerouted with 3 iterations and the nets
+- ``repair_antennas`` in ``eco_reroute`` took ``-allow_congestion`` in
+  commit 32fd799. The command clears the router's flag unless it is
+  given, and rebuilds the router's grid from the detailed wires; with the
+  3 iterations of the reroute the diodes' nets were rerouted and the nets
   through congested cells added 30 times, after which it stopped with
-  GRT-0232 (second start, after 17 diodes). Release 1.0's ECO routed with
-  50 iterations and no flag, and did not meet this.
+  GRT-0232 (second start, after 17 diodes). With the flag (third start),
+  the detailed route after each antenna round ended with violations: 10
+  after the first (17 diodes), 20 after the second (8 diodes), 30 after
+  the second pass's reroute of 83 nets, 104 in the route after its 3
+  diodes, nearly all shorts on Metal4 and Metal5. The overflow that the
+  flag leaves is the likely cause; it was not read from a congestion
+  map. Commit 5adc1ca routes the antenna repair as release 1.0 did, with
+  50 iterations and without the flag, and keeps the flag and 3 iterations
+  for the ECO's own reroute, whose first detailed route had ended clean.
 
 3 Results so far
 ================
@@ -82,16 +95,15 @@ stage             setup     hold
 tree              -0.183    +0.050
 global route      -0.235    +0.047
 ECO input         +0.088    -0.025
-ECO pass 2 input  +0.007    +0.025
 ================  ========  ========
 
-The ECO's first pass removed 3 bus clock delay stages, resized 361
-``clk`` leaf drivers for skew (235 up, 126 down, median 2.618 ns), found 4
+The ECO's first pass (third start; the fourth repeats it up to the
+antenna repair) removed 3 bus clock delay stages, resized 361 ``clk`` leaf
+drivers for skew (235 up, 126 down, about a median of 2.618 ns), found 4
 data nets over the 1.0 ns target on the routed extraction (worst 1.084 ns
-at ``ANTENNA_22/A``) and left none, inserted 773 hold buffers, routed
-2,407 nets again and repaired antennas twice (17 and 8 diodes). The pass
-2 input missed the clean rule on hold (+0.025 against 0.04 ns), so a
-second pass followed.
+at ``ANTENNA_22/A``) and left none, inserted 773 hold buffers (961
+endpoints under the 0.10 ns hold margin) and routed 2,407 nets again,
+clean in the first detailed route.
 
 3.2 Clock trees before the ECO (``reports/clock_trees_*.txt``, ns)
 ------------------------------------------------------------------

@@ -106,19 +106,28 @@ figures below is signed off. What has landed:
   power-recovery stage (`10_recover`) follows the ECO. The recovery
   stage broke timing in its two trials on global routes and fell back to
   the ECO's database both times, as it is written to do.
-- The ECO's incremental global route and its antenna repair allow
-  congestion and keep the repair's 3 rip-up iterations (commits 9056c45
-  and 32fd799): without that, trial t11f's reroute stood for 55 minutes,
-  and the release run's first ECO stopped in its antenna repair
-  (GRT-0232) ([runs/release_1_1.rst](runs/release_1_1.rst) section 2).
+- The ECO's incremental global route allows congestion and keeps the
+  repair's 3 rip-up iterations (commit 9056c45): without that, trial
+  t11f's reroute stood for 55 minutes. Its antenna repair routes as
+  release 1.0's did, with 50 iterations and no congestion allowed
+  (commit 5adc1ca), after the release run's ECO had first stopped there
+  on GRT-0232 and then, with congestion allowed, ended its detailed
+  routes with shorts ([runs/release_1_1.rst](runs/release_1_1.rst)
+  section 2).
 
-Release run rel11 (commit 32fd799, [runs/release_1_1.rst](runs/release_1_1.rst))
-is in progress at this commit. Its figures so far, from the flow's own
+Release run rel11 (commit 5adc1ca, [runs/release_1_1.rst](runs/release_1_1.rst))
+is in progress at this commit: its ECO was started for the fourth time at
+07:56 UTC, and sign-off has not begun. Its figures so far, from the flow's own
 reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
 trial t13), routed `clk` skew before the ECO 0.970 ns at slow and 0.440 ns
 at fast (mean 2.616 ns at slow), 4 data nets over 1.0 ns on the routed
 extraction before the ECO's repair and none after it, and ECO input setup
-+0.088 ns and hold -0.025 ns at fast. None of these is a sign-off figure.
++0.088 ns at slow and hold -0.025 ns at fast. None of these is a sign-off
+figure. The routed skew misses the 0.40 ns target a fourth time, worse
+than release 1.0's 0.700 ns: the late registers sit under two branches of
+the `buf_8` trunk whose subtrees read 0.5 to 0.7 ns after others, and
+the early ones behind short gated branches, which leaf sizing cannot
+balance ([runs/release_1_1.rst](runs/release_1_1.rst) section 3.2).
 The integration notes ([doc/integration.rst](doc/integration.rst)) still
 give route-a6's insertion delays and crossings.
 
