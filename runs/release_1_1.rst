@@ -151,6 +151,14 @@ the tree builder made with ``buf_8`` cells 300 um apart, and a fix must
 balance those branches (or give gated branches the levels they lack)
 in the tree stage.
 
+Clock slew by level of the ``clk`` tree as built (``reports/clock_trim.txt``,
+placement estimate, slow corner): leaves (level 0, 2,509 buffers, 2,498
+of them ``buf_4``) 0.164 ns; trunk levels 1, 2, 4 to 8 and 16 read
+0.206 to 0.368 ns. Only the leaves are sized for slew, so the trunk does
+not keep the block's clock slew rule of 0.16 ns at slow (specification
+section 3.7). Sign-off checks slew at the registers' clock pins only;
+this rule is the project's own and is missed above the leaves.
+
 3.3 Global-route estimate against the route
 -------------------------------------------
 
