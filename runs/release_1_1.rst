@@ -153,8 +153,8 @@ in the tree stage.
 
 Clock slew by level of the ``clk`` tree as built (``reports/clock_trim.txt``,
 placement estimate, slow corner): leaves (level 0, 2,509 buffers, 2,498
-of them ``buf_4``) 0.164 ns; trunk levels 1, 2, 4 to 8 and 16 read
-0.206 to 0.368 ns. Only the leaves are sized for slew, so the trunk does
+of them ``buf_4``) 0.164 ns; trunk levels 1, 2, 4 to 8, 11 and 16 read
+0.172 to 0.368 ns. Only the leaves are sized for slew, so the trunk does
 not keep the block's clock slew rule of 0.16 ns at slow (specification
 section 3.7). Sign-off checks slew at the registers' clock pins only;
 this rule is the project's own and is missed above the leaves.

@@ -128,7 +128,7 @@ than release 1.0's 0.700 ns: the late registers sit under two branches of
 the `buf_8` trunk whose subtrees read 0.5 to 0.7 ns after others, and
 the early ones behind short gated branches, which leaf sizing cannot
 balance ([runs/release_1_1.rst](runs/release_1_1.rst) section 3.2).
-The trunk levels of the new tree read 0.21 to 0.37 ns of clock slew at
+The trunk levels of the new tree read up to 0.37 ns of clock slew at
 slow on placement estimates, over the block's own rule of 0.16 ns
 (specification section 3.7), since only the leaves are sized for slew.
 The ECO does not yet fail or report when its detailed routes end with
