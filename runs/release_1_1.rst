@@ -153,11 +153,12 @@ in the tree stage.
 
 Clock slew by level of the ``clk`` tree as built (``reports/clock_trim.txt``,
 placement estimate, slow corner): leaves (level 0, 2,509 buffers, 2,498
-of them ``buf_4``) 0.164 ns; trunk levels 1, 2, 4 to 8, 11 and 16 read
-0.172 to 0.368 ns. Only the leaves are sized for slew, so the trunk does
-not keep the block's clock slew rule of 0.16 ns at slow (specification
-section 3.7). Sign-off checks slew at the registers' clock pins only;
-this rule is the project's own and is missed above the leaves.
+of them ``buf_4``) worst 0.164 ns, just over; trunk levels 1, 2, 4 to 8,
+11 and 16 read 0.172 to 0.368 ns. Only the leaves are sized for slew,
+and to a share of 90 % of them, so the tree does not keep the block's
+clock slew rule of 0.16 ns at slow (specification section 3.7), least
+of all in the trunk. Sign-off checks slew at the registers' clock pins
+only, against 150 ps at typical; the 0.16 ns rule is the project's own.
 
 3.3 Global-route estimate against the route
 -------------------------------------------
