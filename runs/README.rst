@@ -238,6 +238,15 @@ is the placed standard-cell area without fill, spares included.
      - not recorded
      - not run
      - 50 % utilization at global route
+   * - rel11
+     - P = 5, commits 13bfd7f to 5adc1ca (release 1.1 candidate)
+     - ECO (fourth start), sign-off not reached in this record
+     - -0.235 (global route); ECO input +0.088 routed
+     - -0.235
+     - +0.047 fast (global route); ECO input -0.025 fast
+     - not recorded
+     - first ECO route clean; later ECO routes of the third start 10 to 104 violations
+     - routed ``clk`` skew 0.970 ns slow before the ECO
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -299,6 +308,10 @@ route-a6 the sign-off figure on extracted parasitics.
   database, identical byte for byte to the first.
 - ``tree_trials.rst``: the clock-tree trials of release 1.1 at the tree
   stage and on global routes, against base-a7's tree.
+- ``release_1_1.rst``: release run rel11 of release 1.1, its four
+  starts, the ECO's reroute fixes, the clock trees before the ECO and
+  where their spread comes from, and the global-route estimate against
+  the route.
 - ``sixth_route.rst``: release run route-a7 of commit a30445f from an
   empty build folder, the bus tree trim on global routes, port budgets on
   each stage's parasitics, A0's and B0's SIGNOFF PASS, the ECO, the clock
