@@ -105,6 +105,15 @@ at ``ANTENNA_22/A``) and left none, inserted 773 hold buffers (961
 endpoints under the 0.10 ns hold margin) and routed 2,407 nets again,
 clean in the first detailed route.
 
+In the fourth start the antenna repair, routed as in release 1.0, placed
+17 diodes in each of two rounds, and both detailed routes after them
+ended with 0 violations (the third start's first round ended with 10).
+The second pass then started from setup +0.004 ns at slow and hold
++0.025 ns at fast, with 2 data nets over 1.0 ns (worst 1.072 ns at
+``_156252_/A``), and rerouted 81 nets. The ECO's clean rule reads setup,
+hold and the Liberty limits, not the data slew target, so a data net over
+the target does not by itself start another pass.
+
 3.2 Clock trees before the ECO (``reports/clock_trees_*.txt``, ns)
 ------------------------------------------------------------------
 
