@@ -54,8 +54,10 @@ not made.
 
 Stage times in seconds from the ``*.seconds`` files: synthesis 107,
 floorplan to spares 114, placement 475, clock tree 782, global route
-1,096, detailed route 4,247 (first start). The ECO and the later steps
-were still running at the commit of this record.
+1,096, detailed route 4,247 (first start), ECO 5,247 (fourth start, two
+repair passes). The recovery stage started at 09:34 UTC and was running
+at the commit of this record; final database, GDS, sign-off, the B0 trial
+and stage and the views had not run.
 
 2 Changes made during the run
 =============================
@@ -95,7 +97,15 @@ stage             setup     hold
 tree              -0.183    +0.050
 global route      -0.235    +0.047
 ECO input         +0.088    -0.025
+ECO pass 2 input  +0.004    +0.025
+ECO output        +0.207    +0.100
 ================  ========  ========
+
+The ECO output is its pass 3 extraction (``reports/eco_timing_pass3.txt``),
+clean by its rule after two repair passes (``reports/eco_summary.txt``),
+with 0 pins within 5 % of a slew or capacitance limit. The worst data
+slew there is 1.004 ns at ``blkbuf0.read_data[26]`` (1 net over the
+1.0 ns target).
 
 The ECO's first pass (third start; the fourth repeats it up to the
 antenna repair) removed 3 bus clock delay stages, resized 361 ``clk`` leaf
@@ -110,7 +120,8 @@ In the fourth start the antenna repair, routed as in release 1.0, placed
 ended with 0 violations (the third start's first round ended with 10).
 The second pass then started from setup +0.004 ns at slow and hold
 +0.025 ns at fast, with 2 data nets over 1.0 ns (worst 1.072 ns at
-``_156252_/A``), and rerouted 81 nets. The ECO's clean rule reads setup,
+``_156252_/A``), and rerouted 81 nets, and its antenna repair and detailed routes ended clean
+as well. The ECO's clean rule reads setup,
 hold and the Liberty limits, not the data slew target, so a data net over
 the target does not by itself start another pass.
 

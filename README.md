@@ -116,9 +116,12 @@ figures below is signed off. What has landed:
   section 2).
 
 Release run rel11 (commit 5adc1ca, [runs/release_1_1.rst](runs/release_1_1.rst))
-is in progress at this commit: its ECO was started for the fourth time at
-07:56 UTC, and sign-off has not begun. Its figures so far, from the flow's own
-reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
+is in progress at this commit: its ECO, started for the fourth time at
+07:56 UTC, ended clean by its rule after two repair passes (5,247 s; setup
++0.207 ns at slow, hold +0.100 ns at fast, worst data slew 1.004 ns on
+its last extraction), with every detailed route clean; the recovery stage
+was running, and sign-off has not begun. Its figures so far, from the
+flow's own reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
 trial t13), routed `clk` skew before the ECO 0.970 ns at slow and 0.440 ns
 at fast (mean 2.616 ns at slow), 4 data nets over 1.0 ns on the routed
 extraction before the ECO's repair and none after it, and ECO input setup
@@ -132,7 +135,7 @@ The trunk levels of the new tree read up to 0.37 ns of clock slew at
 slow on placement estimates, over the block's own rule of 0.16 ns
 (specification section 3.7), since only the leaves are sized for slew.
 The ECO does not yet fail or report when its detailed routes end with
-violations; the third start showed that it can.
+violations; its third start showed that they can.
 The integration notes ([doc/integration.rst](doc/integration.rst)) still
 give route-a6's insertion delays and crossings.
 
