@@ -55,9 +55,10 @@ not made.
 Stage times in seconds from the ``*.seconds`` files: synthesis 107,
 floorplan to spares 114, placement 475, clock tree 782, global route
 1,096, detailed route 4,247 (first start), ECO 5,247 (fourth start, two
-repair passes). The recovery stage started at 09:34 UTC and was running
-at the commit of this record; final database, GDS, sign-off, the B0 trial
-and stage and the views had not run.
+repair passes). The recovery stage started at 09:34 UTC and stopped with
+an error ten minutes later (section 3.4), which ended ``make signoff``
+with exit status 2: the final database, GDS, sign-off, the B0 trial and
+stage and the views did not run in this session.
 
 2 Changes made during the run
 =============================
@@ -180,7 +181,55 @@ clock slew rule of 0.16 ns at slow (specification section 3.7), least
 of all in the trunk. Sign-off checks slew at the registers' clock pins
 only, against 150 ps at typical; the 0.16 ns rule is the project's own.
 
-3.3 Global-route estimate against the route
+3.3 Clock trees after the ECO
+-----------------------------
+
+``make flow-clock-arrival-dump`` on ``10_eco.odb`` with the ECO's last
+extraction (``10_eco_pass3.spef``), mean insertion delay / skew in ns:
+
+===========  ======  =========  ==============
+clock        corner  sinks      after the ECO
+===========  ======  =========  ==============
+clk          slow    registers  2.602 / 1.032
+clk          fast    registers  1.136 / 0.483
+clk          slow    macros     2.822 / 0.500
+s_axi_aclk   slow    registers  2.585 / 0.433
+s_axi_aclk   fast    registers  1.058 / 0.207
+===========  ======  =========  ==============
+
+The leaf sizing and the rest of the ECO left the ``clk`` skew at slow
+0.06 ns worse than before it (0.970 ns; the earliest register moved from
+2.298 to 2.265 ns, the latest from 3.268 to 3.296 ns). The bus tree's
+mean register stands 0.017 ns before ``clk``'s at slow and 0.078 ns
+before it at fast, within design review R12's 200 ps. This is not the
+final report's figure: the final database was not built.
+
+3.4 Recovery stage
+------------------
+
+From the ECO's clean result (setup +0.207 ns, hold +0.100 ns, 167.498 mW
+on the slow corner's default activity, ``reports/recover_power_before.txt``),
+``repair_timing -recover_power`` resized 2,595 cells (area -0.5 %, setup
+down to +0.104 ns) and 300 repair buffers were removed. The electrical
+repair that follows then stopped the stage:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   '_147562_/Y' and net '_066070_' at grid (1666800, 1515600): found route
+   to 1 pins, expected 2
+
+Net ``_066070_`` (``_147562_`` ``sg13g2_nand2_2`` to a NAND3 and an
+inverter) is routed in the ECO's database and is not a net of a removed
+buffer. The likely cause, not confirmed: the incremental global router
+holds no global routes for nets that carry detailed wires, and the
+resizer asks it for one when it repairs a net whose driver was resized.
+The stage had run only on global routes before (``runs/tree_trials.rst``).
+It has to be made to work on the routed database, or to fall back to the
+ECO's database with the error in its summary, before the release run can
+go on.
+
+3.5 Global-route estimate against the route
 -------------------------------------------
 
 ``make flow-rc-correlation`` on rel11's global-route and routed databases
@@ -192,3 +241,20 @@ routed. Release 1.0's record read the calibrated estimate about 0.19 ns
 optimistic with 0.35 ns of spread (``runs/rc_calibration.rst`` section
 4), so the offset changed sign with the new tree, and one run does not
 show it stable: the global-route setup margin stays.
+
+4 Not done
+==========
+
+- The recovery stage fails on the routed database (section 3.4), so the
+  release run has no final database, GDS, sign-off, B0 trial, B0 stage,
+  base-layer comparison or views. None of release 1.1's targets is
+  signed off, and the README keeps release 1.0 as the signed-off release.
+- The clock-tree power on the workload, the breakdown of section 1 of
+  the job on the new tree, the before-and-after table against route-a7
+  and the integration notes' figures need that sign-off run.
+- The ``clk`` skew after the ECO reads 1.032 ns at slow on the ECO's
+  extraction, against the 0.40 ns target and route-a7's 0.700 ns; the
+  fourth attempt misses the target, and the cause lies in the trunk
+  (section 3.2).
+- The ECO does not report or fail on detailed-route violations.
+- The run is not one clean start (section 1).

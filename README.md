@@ -119,11 +119,14 @@ Release run rel11 (commit 5adc1ca, [runs/release_1_1.rst](runs/release_1_1.rst))
 is in progress at this commit: its ECO, started for the fourth time at
 07:56 UTC, ended clean by its rule after two repair passes (5,247 s; setup
 +0.207 ns at slow, hold +0.100 ns at fast, worst data slew 1.004 ns on
-its last extraction), with every detailed route clean; the recovery stage
-was running, and sign-off has not begun. Its figures so far, from the
+its last extraction), with every detailed route clean. The recovery stage that follows then
+stopped on an error of the resizer (RSZ-0074) on the routed database,
+which ended the run before the final database and sign-off
+([runs/release_1_1.rst](runs/release_1_1.rst) section 3.4). Its figures so far, from the
 flow's own reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
 trial t13), routed `clk` skew before the ECO 0.970 ns at slow and 0.440 ns
-at fast (mean 2.616 ns at slow), 4 data nets over 1.0 ns on the routed
+at fast (mean 2.616 ns at slow) and after it 1.032 and 0.483 ns on the
+ECO's last extraction, 4 data nets over 1.0 ns on the routed
 extraction before the ECO's repair and none after it, and ECO input setup
 +0.088 ns at slow and hold -0.025 ns at fast. None of these is a sign-off
 figure. The routed skew misses the 0.40 ns target a fourth time, worse
