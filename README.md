@@ -64,7 +64,7 @@ come from route-a7 unless a row names route-a6.
 Release 1.1 recovers the clock tree's power without a change of function
 (RTL, testbench, cases, models and `eco/` are release 1.0's), aims again at
 the `clk` skew, bounds the data slew and makes the B0 trial time the edit
-as sign-off does. Its release run has not been made, so none of its
+as sign-off does. Its release run has not reached sign-off, so none of its
 figures below is signed off. What has landed:
 
 - The breakdown of release 1.0's clock power on the sign-off workload
@@ -116,7 +116,7 @@ figures below is signed off. What has landed:
   section 2).
 
 Release run rel11 (commit 5adc1ca, [runs/release_1_1.rst](runs/release_1_1.rst))
-is in progress at this commit: its ECO, started for the fourth time at
+was started at 02:28 UTC and stopped before sign-off: its ECO, started for the fourth time at
 07:56 UTC, ended clean by its rule after two repair passes (5,247 s; setup
 +0.207 ns at slow, hold +0.100 ns at fast, worst data slew 1.004 ns on
 its last extraction), with every detailed route clean. The recovery stage that follows then
@@ -127,7 +127,8 @@ flow's own reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
 trial t13), routed `clk` skew before the ECO 0.970 ns at slow and 0.440 ns
 at fast (mean 2.616 ns at slow) and after it 1.032 and 0.483 ns on the
 ECO's last extraction, 4 data nets over 1.0 ns on the routed
-extraction before the ECO's repair and none after it, and ECO input setup
+extraction before the ECO's repair, none after it on estimates and one
+(1.004 ns) on its last extraction, and ECO input setup
 +0.088 ns at slow and hold -0.025 ns at fast. None of these is a sign-off
 figure. The routed skew misses the 0.40 ns target a fourth time, worse
 than release 1.0's 0.700 ns: the late registers sit under two branches of
