@@ -182,6 +182,10 @@ note "removed [llength $removed] repair buffers"
 # Electrical repair to the data slew target, then hold with the ECO's
 # margin. Sign-off's limits decide the result, so the target is lifted
 # before the check.
+# The parasitics source is set again here: on rel11's routed database the
+# repair stopped on RSZ-0074 (no global route for a resized driver's net)
+# without it, and trial r1 with it went on past the repair.
+est::set_parasitics_src placement
 write_report recover_electrical_repair.txt [repair_electrical]
 lift_data_slew_target
 repair_timing -hold -hold_margin $recover_hold_margin \

@@ -225,9 +225,20 @@ buffer. The likely cause, not confirmed: the incremental global router
 holds no global routes for nets that carry detailed wires, and the
 resizer asks it for one when it repairs a net whose driver was resized.
 The stage had run only on global routes before (``runs/tree_trials.rst``).
-It has to be made to work on the routed database, or to fall back to the
-ECO's database with the error in its summary, before the release run can
-go on.
+
+Trial r1 ran the stage on rel11's ECO database with
+``est::set_parasitics_src placement`` given again just before the
+electrical repair (now in ``flow/recover.tcl``): it went past the repair
+without the error, which points at the parasitics source having been
+changed by the steps before it, not at the routed nets themselves. Its
+figures on estimates: the downsizing and the buffer removal left 471 data
+nets over the 1.0 ns target (worst 3.348 ns), the repair resized 588
+cells and left none, and setup stood at -0.054 ns at slow with hold
++0.060 ns at fast before the reroute. That is short of the ECO's clean
+rule, so unless the reroute's extraction reads better the stage will keep
+the ECO's database, as it is written to; its end was not read in this
+session. A recovery that keeps the ECO's setup needs a margin on the
+downsizing or fewer paths than all of them.
 
 3.5 Global-route estimate against the route
 -------------------------------------------
