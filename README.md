@@ -122,7 +122,10 @@ was started at 02:28 UTC and stopped before sign-off: its ECO, started for the f
 its last extraction), with every detailed route clean. The recovery stage that follows then
 stopped on an error of the resizer (RSZ-0074) on the routed database,
 which ended the run before the final database and sign-off
-([runs/release_1_1.rst](runs/release_1_1.rst) section 3.4). Its figures so far, from the
+([runs/release_1_1.rst](runs/release_1_1.rst) section 3.4). With the
+parasitics source set again before that repair (commit 09a62d7), trial r1
+went past it, but read setup -0.054 ns on estimates after the repair, so
+the stage is likely to keep the ECO's database; its end was not read. Its figures so far, from the
 flow's own reports: global-route setup -0.235 ns and hold +0.047 ns at fast (as
 trial t13), routed `clk` skew before the ECO 0.970 ns at slow and 0.440 ns
 at fast (mean 2.616 ns at slow) and after it 1.032 and 0.483 ns on the
