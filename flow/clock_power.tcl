@@ -125,21 +125,23 @@ proc activity {iterm} {
 # Walk of the clock trees
 # ============================================================================
 
-# Every cell below a clock port, with the nearest gate above it. A load that
+# Every cell below a clock port, with the nearest gate above it and its
+# level: the number of tree cells from the port down to it and itself, so
+# that the pin buffer is level 1 and a gate counts as a level. A load that
 # is neither a buffer, an inverter, a gate, a dummy load, a register, a
 # macro nor an antenna diode stops the walk.
 set queue {}
 foreach port $::env(CLOCK_PORTS) {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "no clock port $port" }
-    lappend queue [list [$bterm getNet] $port ""]
+    lappend queue [list [$bterm getNet] $port "" 0]
 }
 set tree {}
 set sinks {}
 set nets {}
 while {[llength $queue]} {
     set queue [lassign $queue entry]
-    lassign $entry net clock gate
+    lassign $entry net clock gate level
     dict set nets [$net getName] [list $net $clock $gate]
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -168,10 +170,10 @@ while {[llength $queue]} {
         } else {
             error "clock net [$net getName] reaches $name/$pin ($master)"
         }
-        dict set tree $name [list $inst $clock $gate $output]
+        dict set tree $name [list $inst $clock $gate $output [expr {$level + 1}]]
         if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
             set below [expr {$output eq "GCLK" ? $name : $gate}]
-            lappend queue [list [[$inst findITerm $output] getNet] $clock $below]
+            lappend queue [list [[$inst findITerm $output] getNet] $clock $below [expr {$level + 1}]]
         }
     }
 }
@@ -422,10 +424,12 @@ dict for {net_name entry} $by_net {
 }
 
 set by_part {}
+set level_slew {}
 set cells [open $::env(CLOCK_CELLS) w]
-puts $cells "instance\tcell\tkind\tclock\tgate\tarea_um2\tinternal_w\tswitching_w\ttotal_w"
+puts $cells "instance\tcell\tkind\tclock\tlevel\tgate\tarea_um2\tinternal_w\tswitching_w\ttotal_w\tslew_ns"
+set by_level {}
 dict for {name entry} $tree {
-    lassign $entry inst clock gate output
+    lassign $entry inst clock gate output level
     set master [$inst getMaster]
     set leaf 0
     if {[dict exists $by_net_of $name]} {
@@ -442,8 +446,20 @@ dict for {name entry} $tree {
         error "$name books [format %.4g $switching] W of switching on no clock net"
     }
     add by_kind $kind [list 1 $area $internal {*}$split $leakage $total]
-    puts $cells [join [list [string map {\\ {}} $name] [$master getName] $kind $clock [string map {\\ {}} $gate] \
-        [format %.2f $area] $internal $switching $total] \t]
+
+    # Worst of rise and fall at the cell's output at the power corner, on
+    # sign-off's extraction. A dummy load has no output.
+    set slew 0.0
+    if {$output ne ""} {
+        set slew [get_property [sta_pin [$inst findITerm $output]] slew_max]
+        if {![string is double -strict $slew]} { error "no slew at $name/$output: $slew" }
+    }
+    add by_level [list $clock $level] [list 1 $area $internal {*}$split $leakage $total]
+    if {![dict exists $level_slew $clock $level] || $slew > [lindex [dict get $level_slew $clock $level] 0]} {
+        dict set level_slew $clock $level [list $slew $name]
+    }
+    puts $cells [join [list [string map {\\ {}} $name] [$master getName] $kind $clock $level [string map {\\ {}} $gate] \
+        [format %.2f $area] $internal $switching $total [format %.4f $slew]] \t]
     add by_part [expr {$gate eq "" ? "ungated" : "gated"}] [list 1 $internal {*}$split $leakage $total]
 }
 close $cells
@@ -503,6 +519,27 @@ foreach kind $kinds {
 lassign $all count area
 puts $out [format $columns all [expr {int($count)}] [format %.1f $area] \
     {*}[lmap value [lrange $all 2 end] {format %.3f [expr {$mw * $value}]}]]
+puts $out ""
+
+puts $out "Tree cells by level (mW; level 1 is the pin buffer, a gate counts as a level;\
+    slew is the worst of rise and fall at a cell's output at $corner, in ns)"
+set columns "%-12s %5s %6s %10s %9s %9s %9s %9s %9s %9s %9s %9s %9s %7s  %s"
+puts $out [format $columns clock level cells area_um2 internal wire tree_pins dummy_pins diode_pins reg_pins macro_pins \
+    leakage total slew worst_slew_cell]
+set checked [lrepeat 11 0.0]
+foreach key [lsort -index 0 [lsort -index 1 -integer [dict keys $by_level]]] {
+    lassign $key clock level
+    set values [dict get $by_level $key]
+    set checked [lmap sum $checked value $values {expr {$sum + $value}}]
+    lassign $values count area
+    lassign [dict get $level_slew $clock $level] slew worst
+    puts $out [format $columns $clock $level [expr {int($count)}] [format %.1f $area] \
+        {*}[lmap value [lrange $values 2 end] {format %.3f [expr {$mw * $value}]}] [format %.3f $slew] \
+        [string map {\\ {}} $worst]]
+}
+if {abs([lindex $checked end] - [lindex $all end]) > 1e-9 + 1e-6 * abs([lindex $all end])} {
+    error "power by level ([lindex $checked end] W) differs from power by kind ([lindex $all end] W)"
+}
 puts $out ""
 
 set idle 0.0
