@@ -6,8 +6,8 @@ Erbach-TBR is delivered to the chip as one hard block, ``erbach_tbr``, of
 2,659.20 x 2,044.98 um on IHP SG13G2. Its core runs at 115 MHz on ``clk``
 and its AXI4-Lite slave on ``s_axi_aclk``. One supply pair enters on its
 TopMetal1 stripes, and a 160 x 160 um corner is left to the chip's process
-and temperature monitor. The figures below come from run rel11c, the
-release 1.1 candidate (commit 7cf05c3), from its sign-off and from
+and temperature monitor. The figures below come from run rel11d, the
+release run of release 1.1 (commit 7cf05c3), from its sign-off and from
 ``make views`` on its final database, unless a figure names another run. Ports, registers and their behaviour are specified in the
 Erbach-TBR interface document.
 
@@ -77,9 +77,9 @@ block's own. Derates and clock uncertainty are removed. Each model holds the
 clock tree path of both clock pins, setup and hold arcs of the inputs and
 clock-to-output tables of the outputs. Scan shift has no model.
 
-Writing the views of rel11c took about 9 minutes on 2 threads, most of
-it in the three model sessions (107 to 122 s each) and the two SDC
-sessions (72 s each).
+Writing the views of A0 in rel11d took 4 min 23 s on 2 threads, most of
+it in the three model sessions (45 to 58 s each) and the two SDC
+sessions (33 and 35 s).
 
 2 Pins
 ======
@@ -88,7 +88,7 @@ sessions (72 s each).
 ----------------
 
 The 997 signal pins are listed below by side, as read from the abstract of
-rel11c (the same as in release 1.0). Positions along the north and south sides count from the west
+rel11d (the same as in release 1.0). Positions along the north and south sides count from the west
 edge, and along the east and west sides from the south edge. The range gives
 the centres of the first and last pin of each group. Pins are 0.20 x 0.72 um,
 on Metal2 on the north and south sides and on Metal3 on the east and west
@@ -129,7 +129,7 @@ occupies.
 The port budgets of section 3.3 of the specification assume an
 ``sg13g2_buf_2`` driving every input and a load of 20 fF on every output.
 
-The capacitances of the clock and reset pins, as the models of rel11c give
+The capacitances of the clock and reset pins, as the models of rel11d give
 them, are listed below. Each clock pin drives one buffer beside it, so
 the two clock pins load their drivers alike.
 
@@ -158,9 +158,9 @@ these 150 ps to the uncertainty of every path between the two clocks, which
 gives 0.41 ns for setup and 0.20 ns for hold. Inside the block the
 ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` tree, and
 the mean arrivals of the two trees differ by at most 200 ps at every corner
-(finding R12 of the Erbach-TBR design review). Sign-off of rel11c read
-the mean bus register 0.015 ns before the mean core register at slow
-(2.601 against 2.616 ns), 0.070 ns before it at typical and 0.084 ns
+(finding R12 of the Erbach-TBR design review). Sign-off of rel11d read
+the mean bus register 0.016 ns before the mean core register at slow
+(2.585 against 2.601 ns), 0.066 ns before it at typical and 0.078 ns
 before it at fast, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
 Each clock pin drives one ``sg13g2_buf_16`` beside it, which
 drives the wire to its tree's root.
@@ -168,8 +168,8 @@ drives the wire to its tree's root.
 3.2 Insertion delay
 -------------------
 
-The insertion delays below were measured by ``make views`` on run rel11c
-(release 1.1 candidate, commit 7cf05c3), from the rising edge at the pin to
+The insertion delays below were measured by ``make views`` on run rel11d
+(release 1.1, commit 7cf05c3), from the rising edge at the pin to
 the clock pins of the flip-flops and the SRAMs, without derate. This is the
 measure of insertion delay throughout these notes. Each figure is the mean
 over the sinks, with the earliest and latest sink in parentheses. The first
@@ -180,22 +180,22 @@ sign-off.
 ============== ======== ======== ===================== ==================
 Clock          Sinks    Corner   Sharp edge (ns)       Behind buf_2 (ns)
 ============== ======== ======== ===================== ==================
-``clk``        12,405   slow     2.455 (2.115-3.211)   2.538
-               flops    typical  1.580 (1.374-2.098)   1.631
-                        fast     1.083 (0.949-1.468)   1.114
-``clk``        10       slow     2.670 (2.388-2.905)   2.753
-               SRAMs    typical  1.709 (1.541-1.846)   1.760
-                        fast     1.169 (1.063-1.252)   1.200
-``s_axi_aclk`` 124      slow     2.436 (2.321-2.760)   2.522
-               flops    typical  1.508 (1.430-1.723)   1.561
-                        fast     0.998 (0.944-1.151)   1.031
+``clk``        12,405   slow     2.440 (2.103-3.135)   2.523
+               flops    typical  1.568 (1.365-2.064)   1.619
+                        fast     1.075 (0.942-1.472)   1.106
+``clk``        10       slow     2.661 (2.391-2.890)   2.744
+               SRAMs    typical  1.702 (1.543-1.836)   1.753
+                        fast     1.164 (1.064-1.245)   1.195
+``s_axi_aclk`` 124      slow     2.419 (2.308-2.741)   2.506
+               flops    typical  1.500 (1.424-1.717)   1.553
+                        fast     0.996 (0.943-1.150)   1.028
 ============== ======== ======== ===================== ==================
 
 Because both pins drive a buffer of the same size, the two trees stay
 matched with either edge at the pins. With sharp edges the bus registers
-are clocked 0.019 ns before the core flip-flops at slow and 0.085 ns before
-them at fast, and behind ``sg13g2_buf_2`` 0.016 ns and 0.083 ns before.
-The ``clk`` flops spread over 1.10 ns at slow (0.52 ns at fast): release
+are clocked 0.021 ns before the core flip-flops at slow and 0.079 ns before
+them at fast, and behind ``sg13g2_buf_2`` 0.017 ns and 0.078 ns before.
+The ``clk`` flops spread over 1.03 ns at slow (0.53 ns at fast): release
 1.1 misses the block's skew target of 0.40 ns, and the chip should read
 the earliest and latest figures above, not only the mean. The paths
 between the two clocks keep the slack listed below, with sharp edges and
@@ -204,12 +204,12 @@ the sign-off derates, uncertainty and pin skew applied.
 ============== ============== ========= ============ ===========
 Launch         Capture        Corner    Setup (ns)   Hold (ns)
 ============== ============== ========= ============ ===========
-``clk``        ``s_axi_aclk`` slow      0.194        1.342
-``clk``        ``s_axi_aclk`` typical   3.128        0.769
-``clk``        ``s_axi_aclk`` fast      4.760        0.444
-``s_axi_aclk`` ``clk``        slow      0.817        0.880
-``s_axi_aclk`` ``clk``        typical   3.763        0.426
-``s_axi_aclk`` ``clk``        fast      5.420        0.182
+``clk``        ``s_axi_aclk`` slow      0.230        1.353
+``clk``        ``s_axi_aclk`` typical   3.151        0.771
+``clk``        ``s_axi_aclk`` fast      4.781        0.444
+``s_axi_aclk`` ``clk``        slow      0.827        0.854
+``s_axi_aclk`` ``clk``        typical   3.777        0.402
+``s_axi_aclk`` ``clk``        fast      5.429        0.164
 ============== ============== ========= ============ ===========
 
 The models take a sharp edge at the clock pins, and the insertion delay
@@ -268,7 +268,7 @@ domain's flip-flops directly, so a reset pin must stay high for the whole
 shift. No capture mode is constrained.
 
 Full scan is stitched into eight chains, listed below with their lengths in
-rel11c (the project's floorplan check of its final database). Spare flip-flops are on the chains, and chain 7 holds the
+rel11d (the project's floorplan check of its final database). Spare flip-flops are on the chains, and chain 7 holds the
 ``s_axi_aclk`` registers and no others.
 
 ====== ================ ================= =============== =========
@@ -285,7 +285,7 @@ Chain  Input            Output            Clock           Flops
 ====== ================ ================= =============== =========
 
 A shift simulation through every chain passed on the final netlist of
-rel11c (``make scan-shift``). No test patterns are delivered with the
+rel11d (``make scan-shift``). No test patterns are delivered with the
 block.
 
 6 Power
@@ -323,15 +323,15 @@ The block's drop below the feed points is listed below.
 ====== ========= ========== ==============================
 Rail   Drop      Limit      Run
 ====== ========= ========== ==============================
-VDD    0.113 %   2 %        rel11c sign-off, 1.35 mV
-VSS    0.111 %   2 %        rel11c sign-off, 1.34 mV
+VDD    0.113 %   2 %        rel11d sign-off, 1.35 mV
+VSS    0.108 %   2 %        rel11d sign-off, 1.29 mV
 ====== ========= ========== ==============================
 
 The drop was computed with the power of the testbench workload at the
-typical corner (69.4 mW, rel11c sign-off). The drop of the chip's grid
+typical corner (69.3 mW, rel11d sign-off). The drop of the chip's grid
 from its supply to the feed points adds to the block's. The chip's own
 limit must therefore cover its share and the block's, which is 0.113 % at
-most in rel11c against the 2 % that the block is allowed.
+most in rel11d against the 2 % that the block is allowed.
 
 7 Keep-out
 ==========
@@ -340,11 +340,11 @@ The monitor keep-out is the square from x = 2,499.20 to 2,659.20 um and
 y = 0 to 160 um. The block places no cell there and draws no Metal1 to
 Metal5 shape in it. Four of its TopMetal1 stripes cross it (VSS at
 x = 2,518.48 and 2,594.08 um, VDD at 2,556.28 and 2,631.88 um), covering
-5.1 % of its area. These figures come from the GDS of rel11c.
+5.1 % of its area. These figures come from the GDS of rel11d.
 
 The abstract obstructs TopMetal1 over the keep-out and no layer from Metal1
 to Metal5. The chip may place its monitor there and route it on Metal1 to
-Metal4, and it may run TopMetal2 over it. Metal5 is free in rel11c, but
+Metal4, and it may run TopMetal2 over it. Metal5 is free in rel11d, but
 the block's router is barred only from Metal1 to Metal4 there, so a later
 routing may use Metal5. The abstract's outline is the full rectangle, so the
 chip's placement must accept the monitor inside the block's outline.
@@ -353,7 +353,7 @@ chip's placement must accept the monitor inside the block's outline.
 =============
 
 Spare groups stand on a grid over every standard-cell region for later
-metal-only changes. Their figures in rel11c are listed below.
+metal-only changes. Their figures in rel11d are listed below.
 
 ============================== ===========================================
 Item                           Figure

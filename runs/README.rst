@@ -247,7 +247,7 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 50.69 % utilization, 1,405,472 um2 of cells; 69.33 mW, clock tree 23.69 mW
-   * - rel11c (release 1.1)
+   * - rel11c (earlier release run of 7cf05c3)
      - P = 5, commit 12d6149 from an empty build to the recovery, then 7cf05c3
      - GDS, A0 and B0 sign-off: SIGNOFF PASS both (29 and 30 passed)
      - +0.181 (sign-off)
@@ -256,6 +256,15 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 50.69 % utilization, 1,405,612 um2 of cells; 69.38 mW, clock tree 23.72 mW
+   * - rel11d (release 1.1)
+     - P = 5, commit 7cf05c3, one start from an empty build folder
+     - GDS, A0 and B0 sign-off: SIGNOFF PASS both (29 and 30 passed)
+     - +0.217 (sign-off)
+     - 0
+     - +0.083 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 50.69 % utilization, 1,405,516 um2 of cells; 69.34 mW, clock tree 23.70 mW
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -314,17 +323,19 @@ route-a6 the sign-off figure on extracted parasitics.
   sign-off workload, by kind of cell, into internal power, wire and pin
   switching, gated and ungated, with each gate's activity (run base-a7).
 - ``route_repeat.rst``: a second detailed route of base-a7's global-route
-  database, identical byte for byte to the first.
+  database, identical byte for byte to the first, and a second route of
+  rel11d's beside rel11d's own, identical as well.
 - ``tree_trials.rst``: the clock-tree trials of release 1.1 at the tree
   stage and on global routes, against base-a7's tree.
-- ``release_1_1.rst``: release runs rel11 and rel11c of release 1.1, rel11's seven
-  starts, the ECO's reroute fixes, the clock trees before the ECO and
-  where their spread comes from, and the global-route estimate against
-  the route.
+- ``release_1_1.rst``: runs rel11, rel11c and the release run rel11d of
+  release 1.1, rel11's seven starts, the ECO's reroute fixes, the clock
+  trees before the ECO and where their spread comes from, the
+  global-route estimate against the route, the clock-tree power by kind
+  and by tree level, and rel11d's figures against rel11 and rel11c.
 - ``sixth_route.rst``: release run route-a7 of commit a30445f from an
   empty build folder, the bus tree trim on global routes, port budgets on
   each stage's parasitics, A0's and B0's SIGNOFF PASS, the ECO, the clock
   trees and the B0 trial.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run route-a7 for both configurations, as written by
+  wrote in run rel11d for both configurations, as written by
   ``signoff run --record``.

@@ -411,7 +411,12 @@ global-route database identical byte for byte. rel11c's route ran while
 rel11's sign-off loaded the machine; whether rel11's first start ran
 beside other jobs is not recorded, so load (and with it the order in
 which the router's threads finish) is a candidate cause, not shown. The spread above, 0.04 ns of final setup and 0.06 ns of
-skew, is the size to read each routed figure with.
+skew, is the size to read each routed figure with. Later finding (run
+rel11d, section 5, and ``runs/route_repeat.rst`` section 4): two routes of
+one database side by side on one machine came out identical, so load is
+not the cause; rel11's first start and rel11c ran in different sessions,
+which need not have had the same machine, and "on this machine" above is
+not established for rel11's first start.
 
 Commit 7cf05c3 changes only the final stage's key, so rel11c's second
 start (15:27 UTC) takes its stages up to the recovery and runs the final
@@ -514,28 +519,175 @@ read on rel11c's database, not broken down by tree level.
 4 Not done
 ==========
 
-- Rel11's seventh start failed sign-off's port skew on ``spare_0_flop``
-  by 0.056 ns (section 3.6). Rel11c's second start, with the fix, passed
-  both sign-offs (section 3.8).
-- The ``clk`` skew reads 1.032 ns at slow in the seventh start's sign-off
-  (fast 0.483 ns on the flow's report), against the 0.40 ns target and
-  route-a7's 0.700 ns; the fourth attempt misses the target, and the
-  cause lies in the trunk (section 3.2).
+Items as they stand after run rel11d (section 5):
+
+- The ``clk`` skew reads 1.032 ns at slow in rel11d's sign-off (0.529 ns
+  fast on the flow's final report), against the 0.40 ns target and
+  route-a7's 0.700 ns. This job made one attempt at it (the fourth
+  overall, section 3.2); the issue's three attempts within the job were
+  not made, and the ``clk_tree_skew`` row stays pending with the cause
+  that section 3.2 reads: late trunk branches towards the south-west
+  corner, early short gated branches.
+- The port-register step of the final stage left ``spare_0_flop`` at
+  0.494 ns from the mean in rel11d's sign-off, 6 ps inside the 0.50 ns
+  limit; the step's estimate on the unchanged wires read 0.390 ns, so its
+  routed result is 0.10 ns worse than it aims (0.06 ns in rel11c). The
+  step aims at 0.40 ns and does not check its routed result against a
+  margin.
 - The data-path recovery takes back nothing (section 3.4).
-- The worst data slew is 1.004 ns (rel11) and 1.023 ns (rel11c) on the
-  flow's extraction, one net just over the 1.0 ns target.
-- The clock-power breakdown on the new tree (section 3.9) is by kind of
-  cell and gated against ungated, not by tree level.
-- The integration notes and the README's target table still give release
-  1.0's figures; the picture is route-a7's.
+- The worst data slew is 1.004 ns on the flow's extraction (rel11 and
+  rel11d; 1.023 ns in rel11c), one net just over the 1.0 ns target.
+- The trunk's clock slew at slow reaches 0.37 ns on placement estimates,
+  over the block's own 0.16 ns rule; at the power corner (typical) on
+  sign-off's extraction the worst tree-cell output is 0.148 ns in the
+  ``clk`` tree and 0.244 ns at the bus tree's first delay stage
+  (section 5.3). Sign-off's clock slew at the register pins is 94.6 ps.
 - The ECO does not report or fail on detailed-route violations.
-- Rel11 is not one clean start (section 1); rel11c, the release run, is
-  one clean start on 12d6149 up to the recovery and a second start on
-  7cf05c3 from the final stage. No single start of 7cf05c3 from an empty
-  folder was made.
 - Repeated code left in place: the routing set-up at the start of
   ``port_clock::run`` repeats that of ``flow/recover.tcl`` and
   ``flow/eco.tcl`` (a shared procedure belongs in ``flow/eco_procs.tcl``,
   whose change would redo the ECO stage of the release run), and the
   forward and backward traces of ``port_clock::registers`` share their
   shape.
+- Why rel11c's detailed route differed from rel11's and rel11d's is not
+  shown; load is ruled out (``runs/route_repeat.rst`` section 4) and a
+  different machine is the remaining candidate.
+
+Closed since the first version of this list: rel11's port-skew failure
+(fixed in 7cf05c3, passed in rel11c and rel11d), the single start of
+7cf05c3 from an empty folder (rel11d), the clock-power breakdown by tree
+level (section 5.3), and the integration notes, README and picture from
+the release run (rel11d).
+
+5 Release run rel11d
+====================
+
+5.1 Run
+-------
+
+Run rel11d is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
+commit 7cf05c3 beside the lock, with ``build/`` linked to an empty folder
+under ``/var/cache``, started once at 19:03 UTC on 2026-12-23 on a machine
+that reports an AMD EPYC (family 25, model 1, 15 cores under KVM). It ended
+with exit status 0 at 21:46 UTC, after 9,821 s (2 h 44 min), in that one
+start. Stage seconds: synthesis 68, floorplan to spares 56, placement 292,
+tree 412, global route 553, detailed route 2,304, ECO 2,268 (two repair
+passes, three extractions), recovery 269, final 696, B0 stage 828.
+The detailed route ran beside a second route of the same global-route
+database (``runs/route_repeat.rst`` section 4).
+
+.. code-block:: text
+
+   SIGNOFF PASS erbach_tbr: 29 passed; not applicable: frozen, rebuilt,
+       levels, faults, record
+   SIGNOFF PASS erbach_tbr_b0: 30 passed; not applicable: rebuilt, levels,
+       faults, record
+
+``lock`` passed on both levels (0 of 5 locked files missing or changed,
+0 pending rows off the locked list).
+
+5.2 Figures against rel11 and rel11c
+------------------------------------
+
+Rel11d repeats rel11 through the ECO and the recovery to the picosecond
+in every flow report read (global route -0.235/+0.047 ns, routed wire
+5,275,418 um, ECO input +0.088/-0.025 ns, pass 2 +0.004/+0.025 ns, final
+of the ECO +0.207/+0.100 ns, recovery estimate 0.093 mW, not kept), and
+not rel11c, whose route differed (section 3.7). The final stage's
+port-register step then sized the same two trunk buffers as in rel11c
+(``clkbuf_8_1__f_clk_regs`` and ``clkbuf_6_0_0_clk_regs`` to
+``buf_16``; ``reports/port_clock.txt``).
+
+==================================  =============  =============  =============
+Figure (sign-off unless named)      rel11 start 7  rel11c         rel11d
+==================================  =============  =============  =============
+Verdict A0 / B0                     FAIL / FAIL    PASS / PASS    PASS / PASS
+Setup at slow / hold at fast        +0.207/+0.100  +0.181/+0.086  +0.217/+0.083
+Output hold at fast                 not read       +0.107         +0.107
+Port skew ``clk`` / ``s_axi_aclk``  0.556 / n.r.   0.453 / 0.324  0.494 / 0.322
+``clk`` skew at slow                1.032          1.096          1.032
+Mean ``clk`` / bus at slow          2.602 / 2.585  2.616 / 2.601  2.601 / 2.585
+Clock slew at typical               94.6 ps        97.8 ps        94.6 ps
+Power / clock tree (workload)       69.33 / 23.69  69.38 / 23.72  69.34 / 23.70
+IR drop VDD / VSS                   0.123 %        0.113/0.111 %  0.113/0.108 %
+Placed cells / cell area (um2)      n.r.           72,364 /       72,345 /
+                                                   1,405,612      1,405,516
+Worst data slew (flow, slow)        1.004          1.023          1.004
+B0 edit path, trial / sign-off      +0.936/+0.9365 +0.916/+0.9157 +0.936/+0.9365
+Base layers A0 against B0           identical, 51  identical, 51  identical, 51
+==================================  =============  =============  =============
+
+Rel11d's port skew of 0.494 ns passes the 0.50 ns limit by 6 ps:
+``port_skew/func/slow_1p08V_125C/clk pass 0.49432 ns (at most 0.5),
+spare_0_flop/CLK at 3.096, mean 2.601``. The step read 0.556 ns before
+its sizing, 0.390 ns on the unchanged wires after it, and 0.494 ns on the
+final extraction (``reports/port_clock_final.txt``).
+
+Other A0 figures of rel11d (``report.json``): hold +0.083 ns at fast,
+setup +1.905 ns typical and +2.585 ns fast, sequential 35.44 mW,
+combinational 10.09 mW, macros 0.11 mW, 0 router violations, routed wire
+5,291,042 um with 569,741 vias, 50.69 % of the core, 0 DRC markers, LVS
+clean. The clock-tree report (``make flow-clock-report``): 3,641 tree
+buffers 22.42 mW, 507 clock gates 1.28 mW, 80,986 um2, 34.18 % of the
+design's 69.34 mW. B0's sign-off read setup +0.217 ns, hold +0.083 ns,
+69.34 mW and 0.113 % of IR drop; its edit path
+``arbiter.fetch_priority_q`` to ``arbiter.u_bank0.fetch_req_q/D`` read
++0.9365 ns at slow against +0.936 ns in the B0 trial
+(``flow/b0/b0_trial.txt``). The base-layer comparison read ``IDENTICAL:
+56 layers (51 base, 5 other)``.
+
+The views of both levels were written and checked in the run
+(``views/a0/times.txt``: 4 min 23 s for A0, 3 min 46 s for B0). Insertion delay at slow,
+sharp edge at the pin: ``clk`` registers mean 2.440 ns (2.103 to 3.135),
+macros 2.661 ns, ``s_axi_aclk`` 2.419 ns; behind ``sg13g2_buf_2``: 2.523,
+2.744 and 2.506 ns. Crossings at slow: ``clk`` to ``s_axi_aclk`` setup
++0.23 ns, hold +1.353 ns; back, setup +0.827 ns, hold +0.854 ns; at fast
+the worst hold is +0.164 ns (``s_axi_aclk`` to ``clk``).
+
+5.3 Clock-tree power by level
+-----------------------------
+
+``make flow-clock-power`` with ``flow/clock_power.tcl`` of commit d53bf30
+(which adds the table by level) on rel11d's final database and a copy of
+its A0 sign-off folder (workload ``test=workload``, typical corner,
+1.2 V; ``reports/clock_power.txt``). The table by kind matches section
+3.9 to within 0.03 mW in every row (all 23.703 mW). By level, counted from
+the clock pin (the pin buffer is level 1, a clock gate counts as a level),
+mW, with the worst output slew of a tree cell at that level at typical on
+sign-off's extraction:
+
+.. code-block:: text
+
+   clock       level cells  internal   wire  tree_pins reg_pins  total  slew_ns
+   clk          1-10   212     1.281  1.176     0.511    0.000  2.967  0.132
+   clk            11   375     1.244  0.821     0.677    0.004  2.747  0.148
+   clk            12   826     3.200  1.713     0.857    0.116  5.887  0.123
+   clk            13  1525     5.027  1.900     0.110    2.511  9.549  0.088
+   clk            14   846     0.669  0.310     0.049    0.229  1.258  0.089
+   clk         15-17   255     0.390  0.191     0.020    0.113  0.721  0.086
+   s_axi_aclk   1-16   109     0.288  0.207     0.048    0.024  0.572  0.244
+
+(rows 1 to 10, 15 to 17 and the bus tree summed here from the report's
+single levels). Level 13 drives most of the register clock pins (2.511 of
+the 2.997 mW of register-pin switching) and takes 9.55 mW, 40 % of the
+tree's power; levels 14 to 17 take 1.98 mW together. The worst
+output slew in the ``clk`` tree at typical is 0.148 ns
+(``clkbuf_6_1_0_clk_regs``, level 11); in the bus tree it is 0.244 ns
+at ``bus_clock_delay_1``, the last of the seven delay stages, which
+drives the wire to the bus tree's root. Neither is a sign-off figure:
+sign-off checks slew at the register and macro clock pins (94.6 ps at
+typical). The script fails when the levels do not add up to the kinds;
+it was seen to fail on a copy with level 13 of ``clk`` removed:
+
+.. code-block:: text
+
+   Error: clock_power_bad_tmp.tcl, 543 power by level (0.01415436329499345 W)
+       differs from power by kind (0.02370331067998538 W)
+
+5.4 Not done
+------------
+
+- No ``make flow-rc-correlation`` was run on rel11d.
+- The clock slew by level at slow on the routed extraction was not
+  tabled; the slow figures by level are the tree stage's placement
+  estimates (``reports/clock_trim.txt``, section 3.2).

@@ -45,3 +45,35 @@ was pinned.
 
 The extraction that the ECO reads first was not repeated, and no run on a
 second machine was made.
+
+4 Second repeat, under load (run rel11d)
+========================================
+
+Run rel11d, a single ``make signoff`` start of commit 7cf05c3 from an
+empty build folder (``runs/release_1_1.rst`` section 5), wrote its
+global-route database ``9_grt.odb`` at 19:26 UTC. A copy of it (same
+SHA-1, ``733487e3...``) was routed again at once by ``flow/route.tcl`` of
+the same commit, in a folder of its own, while rel11d's own route stage
+ran: two routers of 8 threads each on the 15 cores of the machine, so
+both ran oversubscribed. The machine reported itself as an AMD EPYC,
+family 25, model 1, 15 cores under KVM, with AVX2 and without AVX-512
+(``lscpu``).
+
+Result: both logs show the same violation counts in every iteration
+(37,807, 14,821, 14,017, 534, 2, 1, 1, 0, then 3,832, 370, 268, 1, 0
+after the antenna repair), both wrote ``Total wire length = 5275418 um``,
+and the two ``10_route.odb`` files are identical byte for byte (SHA-1
+``586292f2...``), as are the DEFs written from ``10_route_unrepaired.odb``
+(146,178,077 bytes) and from ``10_route.odb`` (143,739,887 bytes),
+compared with ``cmp``. The stage took 2,304 s in rel11d and 2,298 s in
+the copy.
+
+So the router repeats exactly at a fixed thread count on one machine with
+the machine loaded, and load is not the cause of the spread between runs
+of one commit. Rel11d's routed wire length equals rel11's
+(5,275,418 um) and not rel11c's (5,275,770 um). Rel11's first start and
+rel11c ran in different sessions, and a session may be given another
+machine of the same kind; which processor each ran on was not recorded.
+A different machine is therefore the remaining candidate for the spread,
+not shown, and nothing in the flow's reach pins it. From run rel11d on,
+the run records name the processor that ``lscpu`` reports.
