@@ -684,7 +684,39 @@ it was seen to fail on a copy with level 13 of ``clk`` removed:
    Error: clock_power_bad_tmp.tcl, 543 power by level (0.01415436329499345 W)
        differs from power by kind (0.02370331067998538 W)
 
-5.4 Not done
+5.4 Where rel11d's ``clk`` skew comes from
+------------------------------------------
+
+``make flow-clock-arrival-dump`` on a copy of rel11d's final database
+with its final extraction (``11_final.spef``, scaled for slow as the flow
+does), mean of rise and fall at each register clock pin, slow corner:
+12,405 registers, median 2.607 ns, mean 2.601 ns, earliest 2.265 ns,
+latest 3.297 ns (1.032 ns, as in sign-off), 1 % to 99 % 2.321 to
+2.922 ns (0.601 ns). 88.7 % of the registers lie within 0.20 ns of the
+median, 95.7 % within 0.25 ns and 98.2 % within 0.30 ns.
+
+- Late: 55 registers more than 0.40 ns after the median, all ungated and
+  all below the trunk buffers ``clkbuf_4_0_0_clk_regs`` (40) and
+  ``clkbuf_4_1_0_clk_regs`` (15); 26 of them are spare flip-flops.
+- Early: 219 registers more than 0.25 ns before the median, all but one
+  behind five gates or gate copies: ``deseg0.u_gate_crc`` (64),
+  ``derm1.u_job_gate`` copy 4 (54), ``deseg0.u_gate_window`` copy 1 (36)
+  and ``param1.job_gate`` copies 2 and 3 (32 each).
+
+This is the same picture as rel11's before its ECO (section 3.2). Since
+the 1 % to 99 % range alone is 0.60 ns, trimming the two tails would not
+by itself reach 0.40 ns: the trunk's branches must be balanced in the
+tree stage. On rel11d's tree stage (placement estimate, ``8_cts.odb``)
+the level-8 trunk buffers of the south-west corner
+(``clkbuf_8_0__f``, ``8_1__f`` and ``8_2__f``, four sinks each, at
+x = 208 to 318 um, y = 127 to 198 um) already reach their outputs at
+2.790 to 2.837 ns, the three latest of the 256 level-8 buffers, against a
+median of 2.555 ns (0.23 to 0.28 ns later), fed from
+``clkbuf_6_0_0_clk_regs`` at (467, 989) um, about 1,000 um away across
+the block-buffer macro columns. No further attempt at the skew was made
+in this session: the machine served the release run.
+
+5.5 Not done
 ------------
 
 - No ``make flow-rc-correlation`` was run on rel11d.
