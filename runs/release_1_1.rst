@@ -523,9 +523,9 @@ Items as they stand after run rel11d (section 5):
 
 - The ``clk`` skew reads 1.032 ns at slow in rel11d's sign-off (0.529 ns
   fast on the flow's final report), against the 0.40 ns target and
-  route-a7's 0.700 ns. This job made one attempt at it (the fourth
-  overall, section 3.2); the issue's three attempts within the job were
-  not made, and the ``clk_tree_skew`` row stays pending with the cause
+  route-a7's 0.700 ns. Release 1.1 made one attempt at it (the fourth
+  overall, section 3.2), not the three attempts within one release after
+  which a missed target may stand, and the ``clk_tree_skew`` row stays pending with the cause
   that section 3.2 reads: late trunk branches towards the south-west
   corner, early short gated branches.
 - The port-register step of the final stage left ``spare_0_flop`` at
