@@ -265,6 +265,15 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 50.69 % utilization, 1,405,516 um2 of cells; 69.34 mW, clock tree 23.70 mW
+   * - t14
+     - P = 5, rel11d's tree stage (copy of ``8_cts.odb``), trunk nodes moved between driver and loads
+     - global route of the copy, no repair
+     - -2.135 (global route, unrepaired; -1.531 with no move)
+     - -100.05
+     - -0.131 fast (unrepaired)
+     - not recorded
+     - not run
+     - ``clk`` skew 1.155 ns against 0.822 ns with no move: worse
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -326,7 +335,8 @@ route-a6 the sign-off figure on extracted parasitics.
   database, identical byte for byte to the first, and a second route of
   rel11d's beside rel11d's own, identical as well.
 - ``tree_trials.rst``: the clock-tree trials of release 1.1 at the tree
-  stage and on global routes, against base-a7's tree.
+  stage and on global routes, against base-a7's tree, and trial t14 on
+  rel11d's tree.
 - ``release_1_1.rst``: runs rel11, rel11c and the release run rel11d of
   release 1.1, rel11's seven starts, the ECO's reroute fixes, the clock
   trees before the ECO and where their spread comes from, the

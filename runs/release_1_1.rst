@@ -713,8 +713,11 @@ x = 208 to 318 um, y = 127 to 198 um) already reach their outputs at
 2.790 to 2.837 ns, the three latest of the 256 level-8 buffers, against a
 median of 2.555 ns (0.23 to 0.28 ns later), fed from
 ``clkbuf_6_0_0_clk_regs`` at (467, 989) um, about 1,000 um away across
-the block-buffer macro columns. No further attempt at the skew was made
-in this session: the machine served the release run.
+the block-buffer macro columns. Trial t14 (``runs/tree_trials.rst``
+section 6) moved such trunk nodes between their driver and their loads on
+a copy of rel11d's tree stage and made the global-route skew worse
+(0.822 to 1.155 ns): the long wire went to the shared parent net. It is
+a trial on estimates, not an attempt that reached a routed tree.
 
 5.5 Not done
 ------------

@@ -207,7 +207,51 @@ run:
   stopped there to leave the cores to the release run, so its routed
   result was not read.
 
-6 Not done
+6 Trial t14: trunk nodes between their driver and their loads
+=============================================================
+
+On release 1.1's tree (rel11d, commit 7cf05c3) the four level-8 trunk
+nodes of the south-west corner are the latest of their level, fed from
+``clkbuf_6_0_0_clk_regs`` in the column gap at (467, 989) um, 925 to
+1,049 um from each of them (``runs/release_1_1.rst`` section 5.4; the
+median distance from a level-6 node to its level-8 loads is 153 um).
+Trial t14 (``flow/trials/trunk_median.tcl``) takes a copy of rel11d's
+``8_cts.odb`` and moves each trunk node ``clkbuf_<level>_<i>_<n>_clk_regs``
+to the median in x and in y of its driver and its loads, the place of
+least Manhattan wire to all of them, where the move is at least 100 um
+and saves at least 30 % of that wire, root first; it then legalises,
+reads the tree on placement estimates and on a global route of the copy
+(``global_route -allow_congestion`` with the flow's layer adjustments and
+no repair). A run of the same script with no move gives the reference on
+the same basis. Four threads, on the machine of run rel11d.
+
+It moved 20 of 100 trunk nodes, among them ``clkbuf_6_0_0_clk_regs`` to
+(318, 198) um, which cut the Manhattan wire to its driver and loads from
+4,144 to 1,625 um (``move_moves.txt``). ``clk`` registers at slow, mean /
+earliest / latest / skew in ns:
+
+============================  ==============================  ==============================
+Reading                       no move                         t14
+============================  ==============================  ==============================
+Placement estimate            2.720 / 2.449 / 3.041 / 0.592   2.729 / 2.449 / 3.085 / 0.636
+Global route, no repair       2.848 / 2.557 / 3.379 / 0.822   2.862 / 2.553 / 3.708 / 1.155
+============================  ==============================  ==============================
+
+The moves made the skew worse. ``make flow-clock-arrival-dump`` of both
+copies on the global route shows why: the 60 latest registers of t14 are
+all below ``clkbuf_4_0_0_clk_regs``, whose output net now carries the
+1,100 um wire down to the moved node. That wire loads the node's three
+siblings as well: the output of ``clkbuf_6_1_0_clk_regs`` moved from
+2.623 to 2.861 ns and its latest register from 3.289 to 3.708 ns
+(``spare_182_flop``), while ``spare_0_flop`` in the south-west corner
+gained only 0.08 ns (3.274 to 3.196 ns). The long wire must stay on a net
+of its own: moving the node only hands it to the shared parent net. A
+next attempt on this cause would drive the south-west branch through its
+own repeater from ``clkbuf_4_0_0`` (or from an earlier trunk net with its
+delay matched), so that no sibling shares the wire; it was not tried.
+The trial ran on estimates only and is not a tree that the flow uses.
+
+7 Not done
 ==========
 
 - The tree of release 1.1 has no workload power yet: that needs a final
