@@ -248,8 +248,31 @@ gained only 0.08 ns (3.274 to 3.196 ns). The long wire must stay on a net
 of its own: moving the node only hands it to the shared parent net. A
 next attempt on this cause would drive the south-west branch through its
 own repeater from ``clkbuf_4_0_0`` (or from an earlier trunk net with its
-delay matched), so that no sibling shares the wire; it was not tried.
-The trial ran on estimates only and is not a tree that the flow uses.
+delay matched), so that no sibling shares the wire.
+
+Trial t14b tried the first of these: only ``clkbuf_6_0_0_clk_regs`` moved
+(moves of at least 500 um), with a repeater beside ``clkbuf_4_0_0`` on its
+input (``TRIAL_REPEATER``), ``sg13g2_buf_8`` or ``sg13g2_buf_16``:
+
+============================  ==============================  ==============================
+Reading                       t14b, ``buf_8`` repeater        t14b, ``buf_16`` repeater
+============================  ==============================  ==============================
+Placement estimate            2.721 / 2.449 / 3.167 / 0.718   2.721 / 2.449 / 3.086 / 0.637
+Global route, no repair       2.837 / 2.549 / 3.458 / 0.909   2.837 / 2.549 / 3.468 / 0.918
+============================  ==============================  ==============================
+
+Both are worse than no move (0.592 and 0.822 ns). On the global route of
+the ``buf_16`` copy the latest register under ``clkbuf_6_0_0`` gained only
+0.05 ns (3.379 to 3.328 ns), since the repeater adds a stage where the
+wire saved, while the latest registers are now under its sibling
+``clkbuf_6_1_0`` (up from 3.365 to 3.468 ns, ``spare_182_flop`` behind
+the far-sink buffer ``clock_far_2116569``, whose routed wire read
+0.19 ns slower than in the reference). The west side of the trunk holds
+more than one long branch (``clkbuf_6_1_0`` to ``clkbuf_8_4__f`` is
+709 um, and far-sink buffers hang on both), so moving one node does not
+balance it: the branches that cross the macro columns need a tree built
+round the macros, not a post-build move. The trials ran on estimates only
+and are not a tree that the flow uses.
 
 7 Not done
 ==========

@@ -17,7 +17,10 @@
 #
 # TRIAL_SOURCE is the tree-stage database (8_cts.odb), TRIAL_OUT the base
 # name of the reports. TRIAL_MIN_MOVE (um) and TRIAL_MIN_GAIN (share of
-# wire saved) bound the moves.
+# wire saved) bound the moves. With TRIAL_REPEATER set to a buffer cell, a
+# moved node gets that buffer on its input beside its driver, so that the
+# long wire to the node's new place is a net of its own and does not load
+# the node's siblings (the first run of t14 showed that it does).
 
 set flow_dir [file join [file dirname [info script]] ..]
 source $flow_dir/common.tcl
@@ -32,6 +35,7 @@ foreach name {TRIAL_SOURCE TRIAL_OUT} {
 set output   $::env(TRIAL_OUT)
 set min_move [expr {[info exists ::env(TRIAL_MIN_MOVE)] ? $::env(TRIAL_MIN_MOVE) : 100.0}]
 set min_gain [expr {[info exists ::env(TRIAL_MIN_GAIN)] ? $::env(TRIAL_MIN_GAIN) : 0.3}]
+set repeater [expr {[info exists ::env(TRIAL_REPEATER)] ? $::env(TRIAL_REPEATER) : ""}]
 
 read_libraries
 read_db $::env(TRIAL_SOURCE)
@@ -110,6 +114,14 @@ foreach entry [lsort -integer -index 0 $nodes] {
     $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
     $inst setPlacementStatus PLACED
     incr moved
+    if {$repeater ne ""} {
+        lassign [clock_trim::centre [$driver getInst]] dx dy
+        set name trunk_repeater_$moved
+        set pin [sta::find_pin "[$inst getName]/[[$input getMTerm] getName]"]
+        insert_buffer -net [[$input getNet] getName] -load_pins [list $pin] -buffer_cell $repeater \
+            -location [list [expr {$dx / double($scale)}] [expr {$dy / double($scale)}]] -buffer_name $name -net_name $name
+        note "repeater $name ($repeater) beside [[$driver getInst] getName] on the input of [$inst getName]"
+    }
     note [format "move %s (level %d, %d loads) from (%.1f, %.1f) to (%.1f, %.1f) um: %.0f um; wire to driver and loads %.0f to %.0f um" \
         [$inst getName] $level [llength $loads] [expr {$cx / double($scale)}] [expr {$cy / double($scale)}] \
         [expr {$x / double($scale)}] [expr {$y / double($scale)}] $distance \
