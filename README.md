@@ -161,8 +161,10 @@ unless it gains at least 0.5 mW without either.
 Still open in release 1.1: the `clk` skew, whose late registers sit
 under two branches of the `buf_8` trunk 0.5 to 0.7 ns after others and
 whose early ones sit behind short gated branches
-([runs/release_1_1.rst](runs/release_1_1.rst) section 3.2; one attempt in
-this release, the fourth in all); the port-register step's routed result,
+([runs/release_1_1.rst](runs/release_1_1.rst) sections 3.2 and 5.4; one
+attempt in this release, the fourth in all, and trials t14 and t14b on
+estimates, which moved trunk nodes of the west side and read the skew
+worse, [runs/tree_trials.rst](runs/tree_trials.rst) section 6); the port-register step's routed result,
 0.10 ns worse than its estimate and 6 ps inside the port-skew limit; trunk
 clock slew of up to 0.37 ns at slow on placement estimates, over the
 block's own 0.16 ns rule (specification section 3.7); the ECO does not
