@@ -312,10 +312,11 @@ points match the power grid, runs the scan shift simulation and the
 four-state reset simulation on the placed netlist and the RTL, runs
 `signoff --early` on the placed database, and runs the arbiter's unit
 testbench with its planted faults.
-It passed on a clean clone of commit 5136c24 with an empty home folder
-("CI: 10 passed, 0 failed") in 16 minutes (968 s), with no other run on
-the machine; it had passed on commit 243ddcf in 35 minutes on the machine
-of an earlier session. The later commits change only documents. Other targets:
+It passed on a clean clone of commit 0fb9696 with an empty home folder
+("CI: 10 passed, 0 failed") in 15 minutes (877 s), beside no other run,
+and before that on 5136c24 (968 s) and, on the machine of an earlier
+session, on 243ddcf (35 minutes). The later commits change only
+documents. Other targets:
 
 | Target | What it does |
 |---|---|
