@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] b0_margin.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
 
 open_stage 7_place
 set_flow_routing_layers
@@ -18,31 +19,10 @@ set_flow_routing_layers
 clock_trim::place_gates clk $flow(gate_span)
 detailed_placement
 
-# Non-default rules are left off, because repair_timing after a tree with
-# them has stopped on ODB-0445 with this kit. Left to choose, the builder
-# made almost every tree buffer a buf_16 and balanced with dummy loads, and
-# the tree then took half of the block's power (route-a7).
-configure_cts_characterization -max_slew $flow(cts_max_slew)
-clock_tree_synthesis \
-    -buf_list                     $flow(cts_buffers) \
-    -root_buf                     $flow(cts_root_buffer) \
-    -dont_use_dummy_load \
-    -sink_clustering_enable \
-    -sink_clustering_size         $flow(cts_cluster_size) \
-    -sink_clustering_max_diameter $flow(cts_cluster_diameter) \
-    -distance_between_buffers     $flow(cts_buffer_distance) \
-    -macro_clustering_size        $flow(cts_macro_cluster_size) \
-    -macro_clustering_max_diameter $flow(cts_macro_cluster_diameter) \
-    -apply_ndr none \
-    -repair_clock_nets
-
-set_propagated_clock [all_clocks]
-
 # Clock pin buffers
-# Each clock pin drives a buffer beside it, which drives the wire of about
-# 1 mm to its tree's root. The clk pin drove that wire itself, and loaded
-# the chip's driver with 142 fF: with a sharp edge at the pin, clk then
-# arrived 0.78 ns earlier than s_axi_aclk.
+# Each clock pin drives a buffer beside it. The clk pin drove the wire to
+# its tree itself, and loaded the chip's driver with 142 fF: with a sharp
+# edge at the pin, clk then arrived 0.78 ns earlier than s_axi_aclk.
 proc port_clock_buffer {port name} {
     global flow
     set block [ord::get_db_block]
@@ -56,7 +36,62 @@ proc port_clock_buffer {port name} {
     }
     return $buffer
 }
-port_clock_buffer clk clock_port
+
+# Non-default rules are left off, because repair_timing after a tree with
+# them has stopped on ODB-0445 with this kit. Left to choose, the builder
+# made almost every tree buffer a buf_16 and balanced with dummy loads, and
+# the tree then took half of the block's power (route-a7).
+configure_cts_characterization -max_slew $flow(cts_max_slew)
+set cts_arguments [list \
+    -buf_list                      $flow(cts_buffers) \
+    -root_buf                      $flow(cts_root_buffer) \
+    -dont_use_dummy_load \
+    -sink_clustering_enable \
+    -sink_clustering_size          $flow(cts_cluster_size) \
+    -sink_clustering_max_diameter  $flow(cts_cluster_diameter) \
+    -distance_between_buffers      $flow(cts_buffer_distance) \
+    -macro_clustering_size         $flow(cts_macro_cluster_size) \
+    -macro_clustering_max_diameter $flow(cts_macro_cluster_diameter) \
+    -apply_ndr none \
+    -repair_clock_nets]
+
+if {$flow(clock_distribution) eq "regions"} {
+    set clock_port [port_clock_buffer clk clock_port]
+
+    # The macro columns cut an H-tree over the whole core, so the clk sinks
+    # are grouped by the floorplan's bands, east column and channels, each
+    # region gets a tap at its sinks' centroid, and a designed trunk of
+    # repeated lines runs from the pin buffer up the column gap to a hub
+    # level with the space between the channels and from there to every tap.
+    set block [ord::get_db_block]
+    set port_net [[$clock_port findITerm X] getNet]
+    set plan [clock_regions::plan $port_net $flow(region_channel) $flow(region_span)]
+    set hub_y [clock_regions::mean [lmap channel [lindex $plan 5] {expr {([lindex $channel 1] + [lindex $channel 2]) / 2.0}}]]
+    set tap_nets [clock_regions::build_trunk $port_net $plan $hub_y $flow(trunk_segment) $flow(trunk_buffer)]
+    detailed_placement
+
+    # The builder builds only inside the regions, from each tap, and below
+    # each clock gate, with gates and SRAM clock pins as sinks of their
+    # region's tree like the registers. Given nets, it clones the driver of
+    # a net whose sinks spread far apart, so the taps are locked while it runs.
+    set clock_nets $tap_nets
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated ne "NULL"} { lappend clock_nets $gated }
+    }
+    lappend clock_nets [[$block findBTerm s_axi_aclk] getNet]
+    set taps [lmap net $tap_nets {[clock_trim::driver $net] getInst}]
+    foreach tap $taps { $tap setPlacementStatus LOCKED }
+    clock_tree_synthesis {*}$cts_arguments -no_insertion_delay \
+        -clk_nets [join [lmap net $clock_nets {$net getName}] " "]
+    foreach tap $taps { $tap setPlacementStatus PLACED }
+    set_propagated_clock [all_clocks]
+} else {
+    clock_tree_synthesis {*}$cts_arguments
+    set_propagated_clock [all_clocks]
+    port_clock_buffer clk clock_port
+}
 
 clock_trim::attach_lone_sinks clk $flow(lone_reach) $flow(cts_cluster_size)
 clock_trim::relocate_leaves clk $flow(leaf_reach)
@@ -68,6 +103,26 @@ detailed_placement
 clock_trim::size_buffers clk $flow(tree_buffer_sizes) $flow(tree_slew) $flow(tree_size_levels) $flow(tree_size_share)
 estimate_parasitics -placement
 report_clock_trees [report_file clock_trees_built.txt]
+
+# ============================================================================
+# Region matching
+# ============================================================================
+
+if {$flow(clock_distribution) eq "regions"} {
+    set ::clock_tree_built 1
+    uplevel #0 [list source $flow(sdc)]
+    estimate_parasitics -placement
+    set region_report [clock_regions::table "as built" [clock_regions::arrivals]]
+    clock_regions::level_gated_nets $flow(gate_level_buffer)
+    detailed_placement
+    clock_regions::match $flow(delay_stages) $flow(cts_buffer_distance) $flow(region_match) $flow(region_rounds)
+    detailed_placement
+    estimate_parasitics -placement
+    lappend region_report {} {*}[clock_regions::table "matched" [clock_regions::arrivals]]
+    lappend region_report {} {*}$clock_regions::changes
+    write_report clock_regions.txt $region_report
+    puts [join $region_report \n]
+}
 
 # ============================================================================
 # Tree as built

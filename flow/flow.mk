@@ -35,7 +35,7 @@ FLOW_KEY_6 := $(call flow_hash,$(FLOW_COMMON) flow/scan_chains.tcl flow/spares.t
 FLOW_KEY_7 := $(call flow_hash,$(FLOW_COMMON) flow/place.tcl) $(FLOW_KEY_6)
 
 FLOW_LATE    = $(FLOW_COMMON) flow/route_settings.tcl flow/reports.tcl
-FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_7)
+FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/b0_margin.tcl) $(FLOW_KEY_7)
 FLOW_KEY_9  := $(call flow_hash,$(FLOW_LATE) flow/grt.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_8)
 FLOW_KEY_10 := $(call flow_hash,$(FLOW_LATE) flow/route.tcl) $(FLOW_KEY_9)
 FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_10)

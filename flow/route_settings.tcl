@@ -32,6 +32,30 @@ set flow(cts_buffers)          {sg13g2_buf_8}
 set flow(cts_root_buffer)      sg13g2_buf_8
 set flow(cts_max_slew)         0.15e-9
 
+# The clk tree: "htree" is the builder's tree over the whole core of
+# release 1.1, "regions" the distribution designed round the macros. The
+# regions' first routed trial (t15c) read 1.006 ns of clk skew before the
+# ECO against 0.970 ns for release 1.1's tree, since the tree stage matched
+# the regions on placement estimates that read their means 0.09 to 0.67 ns
+# later than the route, the more the longer the region's trunk line.
+# Release 1.2 keeps release 1.1's tree.
+set flow(clock_distribution)   htree
+
+# clk regions: a channel is a space of at least region_channel um between
+# macro rows, and a band or the east column splits where its sinks spread
+# over region_span um. Trunk lines of trunk_buffer cells are repeated every
+# trunk_segment um at most (a buf_16 keeps 0.16 ns of slew over 1.0 to
+# 1.45 mm of Metal4 and Metal5 by the kit's figures). Region means are
+# matched to region_match ns in region_rounds rounds. A clock gate that
+# drives its registers directly gets a gate_level_buffer beneath it.
+set flow(region_channel)       50.0
+set flow(region_span)          900.0
+set flow(trunk_segment)        900.0
+set flow(trunk_buffer)         sg13g2_buf_16
+set flow(region_match)         0.04
+set flow(region_rounds)        5
+set flow(gate_level_buffer)    sg13g2_buf_4
+
 # Clock gates stand at the centroid of their registers, with one copy of
 # the gate for each group of them that spans more than gate_span um.
 set flow(gate_span)            300.0

@@ -1,0 +1,184 @@
+..
+   ----------------------------------------------------------------------------
+   clock_distribution.rst  clk distribution round the macros, release 1.2
+   ----------------------------------------------------------------------------
+
+=========================================
+clk distribution round the macros
+=========================================
+
+1 Design
+========
+
+The tree stage (``flow/cts.tcl`` with ``flow/clock_regions.tcl``) no
+longer lets the builder build one H-tree over the core. It groups the
+``clk`` sinks by the floorplan and builds only inside each group:
+
+- **Regions.** The placed block-buffer macros give the south band (below
+  row 1), the north band (above row 4), the east column (east of the
+  macros) and the channels between facing rows (``channel_a`` and
+  ``channel_b``, any space of at least 50 um). Each sink goes to the
+  region that holds it, and a sink in the column gap or beside a macro row
+  goes to the nearest channel. A band or the east column splits at the
+  median of its longer side until no part spreads over 900 um
+  (``region_span``), which gives four parts of the north band, two of the
+  east column and five of the south band. Every spare flip-flop falls in
+  the region that holds it.
+- **Taps.** Each region has a tap (``clock_tap_<region>``, ``buf_16``) at
+  the centroid of its registers and SRAM clock pins, a channel's in the
+  column gap level with it. The region's clock gates hang on a second tap
+  beside it (``clock_tap_<region>_gates``), so that the gated registers,
+  a gate and a small tree further down, are matched as a region of their
+  own.
+- **Trunk.** The ``clk`` pin buffer drives a root line up the column gap
+  to a hub level with the space between the two channels, and the hub
+  drives one line to each region: up or down the gap, then along the band
+  or channel, and for the east column along the nearest channel and then
+  up or down the column. The lines are ``buf_16`` repeaters at most 900 um
+  apart (``trunk_segment``), placed by the script outside the macros, and
+  are routed on Metal4 and Metal5 as every clock net.
+- **Region trees.** The builder runs with ``-clk_nets`` on the tap nets,
+  the gated nets and ``s_axi_aclk``, and with ``-no_insertion_delay``, so
+  that gates and SRAM clock pins are sinks of their region's tree like the
+  registers. The taps are locked while it runs: given nets, it clones a
+  driver whose sinks spread far apart.
+- **Gated branches.** A gate that drives its registers directly gets one
+  ``buf_4`` level beneath it, the level that the builder gives a larger
+  gated branch.
+- **Matching.** The mean register arrival of each region is matched to the
+  latest region's as built, at slow and at fast, by delay stages above the
+  early region's tap: long stages (``buf_16`` driving 300 um of wire) and
+  short ones (``buf_4`` driving the next cell), in the mix that leaves the
+  smallest gap at the worse corner. Two thirds of each plan go in the first
+  round, and the stage delays are scaled by what each round's stages did.
+
+The tree stage writes the region means and spreads at both corners as
+built and as matched to ``reports/clock_regions.txt``.
+
+2 Trials
+========
+
+Each trial runs the tree stage on 4 threads on a copy of the flow's
+``7_place`` database, which the release 1.2 flow leaves as release 1.1's
+(run rel11d, commit 7cf05c3). Figures are placement estimates of the tree
+stage over the 12,415 ``clk`` register clock pins, in ns.
+
+- **t15a**: regions and trunk, gates on the registers' taps with a step
+  that moved late gates one tree level up, and matching that chases the
+  latest region round by round.
+- **t15b**: gates on taps of their own.
+- **t15c**: the matching target held at the tree as built (routed, section
+  3).
+- **t16**: t15c with the buffer level under gates that drove their
+  registers directly.
+- **t17**: t16 with a region more than the tolerance past the target
+  losing its last stage. It came out as t16, since no region was past it
+  at both corners.
+
+========  ===========  ===========  ===========  ===========  =============
+Trial     Mean, slow   Skew, slow   p1 to p99    Skew, fast   Region means
+========  ===========  ===========  ===========  ===========  =============
+t15a      2.981        1.028        0.858        0.412        0.243 / 0.089
+t15b      3.203        0.767        0.431        0.287        0.360 / 0.120
+t15c      2.753        0.709        0.242        0.289        0.128 / 0.078
+t16, t17  2.751        0.599        0.308        0.236        0.243 / 0.089
+========  ===========  ===========  ===========  ===========  =============
+
+Region means gives the spread of the region means at slow and at fast
+after matching. As built, before any stage, the region means of t15c
+spread over 1.29 ns at slow (1.485 ns in ``south_2``, which holds 99
+registers 744 um from the hub, to 2.775 ns in ``north_4_gates``, 2,620
+gated registers at the end of the 2,454 um line to the north-east).
+
+In t15a the gated registers stood 0.4 to 0.6 ns after their ungated
+neighbours, a gate and a small tree below the region's leaves. A step
+that moved each such gate one tree level up made the spread worse, since
+the upper nets lie far from the gates, and was dropped for the gate taps
+of t15b. With the gates on taps of their own, every region's registers
+spread over less than 0.25 ns from 1 % to 99 % at slow. The 13 registers
+further than 0.2 ns from their region's mean in t15c were all early, each
+behind a gate that drove it directly; t16 gives those gates a buffer
+level.
+
+In t15b the matching chased its own overshoot: a region padded past the
+latest one became the target of the next round, and the mean rose to
+3.20 ns. t15c holds the target. In t16 and t17 ``channel_a`` ended
+0.16 ns past the target at slow but not at fast, since its stages scale
+by more from fast to slow than its tree, and no mix of the two kinds can
+take delay out: this is the 0.243 ns of region means at slow.
+
+3 Routed trial t15c
+===================
+
+Trial t15c ran on through the flow's global-route and route stages (4 and
+8 threads) in its own build folder, and ``flow/trials/routed_tree.tcl``
+read its routed database ``10_route`` on a fresh OpenRCX extraction with
+sign-off's capacitance scales. The same script read run rel11d's
+``10_route.odb`` (release 1.1, before its ECO) as the reference. Clock
+network power is OpenROAD's ``report_power`` at slow with every clock net
+toggling at its rate, the gating not counted, so it compares trees only.
+
+=====================================  ================  ================
+Routed extraction, before the ECO      rel11d            t15c
+=====================================  ================  ================
+``clk`` mean, slow / fast (ns)         2.616 / 1.144     2.286 / 0.967
+``clk`` skew, slow / fast (ns)         0.970 / 0.440     1.006 / 0.407
+``clk`` 1 % to 99 %, slow (ns)         0.636             0.730
+Region means, slow / fast (ns apart)   not built         0.597 / 0.237
+``s_axi_aclk`` mean, slow (ns)         3.187             3.427
+Port skew ``clk``, slow / fast (ns)    0.534 / 0.265     0.384 / 0.150
+Port skew ``s_axi_aclk``, slow (ns)    0.334             0.135
+Worst tree-level slew, slow (ns)       0.584 (level 2)   0.205 (level 2)
+Setup at slow, hold at fast (ns)       +0.088 / -0.025   -0.150 / -0.059
+Clock network power (mW)               20.50             17.40
+=====================================  ================  ================
+
+The trial is not better than release 1.1's tree in skew (1.006 against
+0.970 ns), so release 1.2 keeps that tree and the distribution stays
+behind the setting ``clock_distribution`` (``regions``) of
+``flow/route_settings.tcl``. It is better in port skew, in the slew of
+its tree levels and in clock network power.
+
+The cause is the matching's basis. Matched on the tree stage's estimates,
+the region means spread over 0.128 ns at slow; routed, over 0.597 ns. The
+estimate read every region later than the route, by 0.09 ns for
+``channel_a`` (a 273 um line from the hub) up to 0.67 ns for
+``north_4_gates`` (2,454 um), the more the longer the region's line:
+
+.. code-block:: text
+
+   channel_a        region mean est 2.749 routed 2.622 diff -0.127
+   channel_b        region mean est 2.759 routed 2.512 diff -0.246
+   east_2           region mean est 2.735 routed 2.178 diff -0.556
+   south_2          region mean est 2.822 routed 2.430 diff -0.393
+   north_4_gates    region mean est 2.766 routed 2.094 diff -0.672
+
+A probe on the same database with the estimate's clock wire resistance
+scaled by 0.25 to 1.0 (and capacitance by 0.85) left the range of those
+differences between 0.48 and 0.59 ns at slow, so the clock wire RC of the
+estimate does not explain it; the cause lies in how the long ``buf_16``
+lines and wire-driving pad stages are timed on estimates, and was not
+found in this job. The global route read the ``clk`` mean at 2.827 ns and
+the skew at 0.699 ns, so it does not correlate either. A next attempt
+would match the regions on a routed extraction, which the plan's
+acceptance before the ECO does not allow as the tree stage stands, or
+find the estimate's error on the lines first.
+
+The bus tree, matched to the ``clk`` estimate at the tree stage and padded
+again at global route, stood 1.14 ns after ``clk`` on the route; the ECO's
+bus trim, which takes it back in release 1.1, was not run on the trial.
+Setup and hold are those before the ECO.
+
+Trial t17 (t16's tree) was also routed; see section 3.1.
+
+4 Not done
+==========
+
+- The tree stage's estimate of the bus tree is 0.62 ns below its global
+  route (as in rel11d), so the global-route stage pads ``s_axi_aclk``
+  back up; the bus tree was not matched again for the regions.
+- No trial ran the ECO, the final stage or sign-off, so no trial has a
+  workload power figure; the clock network power of section 3 is
+  OpenROAD's ``report_power`` with every clock net toggling at its rate.
+- The region trees' own skew (0.2 to 0.5 ns at slow in the gated regions,
+  max to min) was not worked on beyond the gate level.
