@@ -24,8 +24,8 @@ set fixed_cells [unfix_cells]
 # Setup margin of each repair pass, in ns, and the number of passes
 set eco_setup_margins {0.05 0.10 0.15 0.20}
 set eco_passes [llength $eco_setup_margins]
-# A pin within this share of its slew or capacitance limit on the flow's
-# extraction counts as over it
+# A pin within this share of its slew or capacitance limit, or of the data
+# slew target, on the flow's extraction counts as over it
 set eco_electrical_margin 0.05
 
 # Hold margin of each repair, and the least setup and hold at which the
@@ -45,19 +45,7 @@ extract 10_eco_input
 report_stage_timing [report_file eco_timing_before.txt]
 report_clock_trees  [report_file clock_trees_routed.txt]
 
-set_flow_routing_layers
-foreach {layer adjustment} $flow(route_layer_adjust) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-set ::eco_route_arguments [list -droute_end_iter $flow(route_end_iteration) -verbose 1]
-
-# The parasitics stay those of the extraction until repair changes a net;
-# a changed net is then estimated from its placement, as at the tree stage.
-# With no source set, repair of route-a1 could not buffer (RSZ-0075) and
-# its new nets had no wire. Global routes of the routed nets, as the router
-# rebuilds them from the wires, reached only some pins (RSZ-0074).
-grt::set_congestion_iterations $flow(repair_congestion_iterations)
-est::set_parasitics_src placement
+set_eco_routing
 
 # ============================================================================
 # Bus clock trim
@@ -71,8 +59,8 @@ est::set_parasitics_src placement
 # (remove_buffers merged nets and stopped the incremental router,
 # GRT-0703), and the empty output nets go only after detailed routing.
 lassign [worst_slacks] setup hold
-set eco_summary [list [format "ECO from setup %.3f hold %.3f ns, %d pins within %d %% of a slew or capacitance limit" \
-    [expr {1e9 * $setup}] [expr {1e9 * $hold}] [llength [electrical_near_violators $eco_electrical_margin]] \
+set eco_summary [list [format "ECO from setup %.3f hold %.3f ns, %d pins within %d %% of a slew or capacitance limit or the data slew target" \
+    [expr {1e9 * $setup}] [expr {1e9 * $hold}] [llength [eco_near_violators $eco_electrical_margin]] \
     [expr {round(100 * $eco_electrical_margin)}]]]
 puts [lindex $eco_summary end]
 set gap [tree_gap]
@@ -132,11 +120,11 @@ write_report eco_clock_sizes.txt $skew_lines
 # electrical repair whose new nets had no estimate split the reset fan-out
 # with buf_1 cells that drove 0.5 pF once routed, when new nets had no
 # wire at all; here they are estimated from their placement. The data slew
-# target binds this repair only: the pins near a limit, and whether the
-# result is clean, are read against Liberty's limits as sign-off reads them.
+# target binds this repair, and the pins near a limit are read against
+# Liberty's limits, as sign-off reads them, and against the target.
 write_report eco_electrical_repair.txt [repair_electrical]
 lift_data_slew_target
-buffer_driver_of_pins [electrical_near_violators $eco_electrical_margin] $eco_drive_buffer
+buffer_driver_of_pins [eco_near_violators $eco_electrical_margin] $eco_drive_buffer
 apply_b0_margin $flow(b0_margin)
 repair_timing -setup -setup_margin [lindex $eco_setup_margins 0] -repair_tns 100 -skip_buffer_removal \
     -max_utilization [expr {100 * $flow(max_utilization)}]
@@ -146,7 +134,7 @@ repair_timing -hold -hold_margin $eco_hold_margin \
 puts "after repair:\n[slack_summary]"
 puts "tree gap after repair: [tree_gap]"
 
-eco_reroute $snapshot
+set route_violations [eco_reroute $snapshot]
 
 # ============================================================================
 # Later passes
@@ -159,17 +147,18 @@ eco_reroute $snapshot
 # read one SRAM output 1.5 % over its capacitance limit that the flow's
 # extraction read within it. So the routed result is extracted again after
 # each pass, and a further pass runs while a slack is missed or a pin is
-# within eco_electrical_margin of its limit. Each pass repairs setup with a
-# larger margin, since each has shown the routed nets slower than their
-# estimates.
+# within eco_electrical_margin of its limit or of the data slew target.
+# Each pass repairs setup with a larger margin, since each has shown the
+# routed nets slower than their estimates.
 for {set pass 2} {1} {incr pass} {
     extract 10_eco_pass$pass
     report_stage_timing [report_file eco_timing_pass$pass.txt]
     lassign [worst_slacks] setup hold
-    set near [electrical_near_violators $eco_electrical_margin]
+    set near [eco_near_violators $eco_electrical_margin]
     lappend eco_summary "ECO pass $pass starts from setup [format %.3f [expr {1e9 * $setup}]]\
         hold [format %.3f [expr {1e9 * $hold}]] ns, [llength $near] pins within\
-        [expr {round(100 * $eco_electrical_margin)}] % of a slew or capacitance limit"
+        [expr {round(100 * $eco_electrical_margin)}] % of a slew or capacitance limit or the data slew target,\
+        $route_violations routing violations"
     puts [lindex $eco_summary end]
     if {![llength $near] && 1e9 * $setup >= $eco_clean_setup && 1e9 * $hold >= $eco_clean_hold} {
         lappend eco_summary "ECO: clean after [expr {$pass - 1}] repair passes"
@@ -190,14 +179,18 @@ for {set pass 2} {1} {incr pass} {
     repair_timing -hold -hold_margin $eco_hold_margin \
         -max_utilization [expr {100 * $flow(max_utilization)}]
     puts "after pass $pass (setup margin $margin ns):\n[slack_summary]"
-    eco_reroute $snapshot
+    set route_violations [eco_reroute $snapshot]
 }
 
 foreach net $empty_nets {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
-puts [lindex $eco_summary end]
+lappend eco_summary "ECO: the last detailed route left $route_violations violations"
+puts [join [lrange $eco_summary end-1 end] \n]
 write_report eco_summary.txt $eco_summary
+if {$route_violations} {
+    error "the ECO's last detailed route left $route_violations violations (reports/eco_drc.rpt)"
+}
 
 check_antennas -report_file [report_file antennas_eco.txt]
 if {![design_is_routed]} {

@@ -2,9 +2,8 @@
 # eco_procs.tcl  Procedures of the ECO stage
 # ----------------------------------------------------------------------------
 
-# Sourced by eco.tcl after common.tcl, route_settings.tcl and reports.tcl.
-# ::eco_threads is the thread count of the extraction sessions, and
-# ::eco_route_arguments the detailed router's arguments.
+# Sourced after common.tcl, route_settings.tcl and reports.tcl.
+# ::eco_threads is the thread count of the extraction sessions.
 
 set ::flow_dir [file dirname [info script]]
 
@@ -126,6 +125,30 @@ proc electrical_near_violators {margin {report eco_electrical_near.txt}} {
     return [lsort -unique $pins]
 }
 
+# Data pins within the given share of the data slew target, the block's
+# own rule below Liberty's limits. Repair meets the target on placement
+# estimates of the nets it changes, and the routed wires can come out
+# longer: in run rel11d a nand2_2 drove 460 um of routed wire to the read
+# capture flop blkbuf0.read_data[26] at 1.004 ns, which no pass read
+# against the target. Clock pins and clock nets are the tree's.
+proc data_slew_near_violators {margin} {
+    global flow
+    set limit [expr {(1.0 - $margin) * $flow(data_slew)}]
+    set pins {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin slew_max] <= $limit || [get_property $pin is_clock]} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        lappend pins [get_full_name $pin]
+    }
+    return $pins
+}
+
+# Pins near a Liberty limit or the data slew target
+proc eco_near_violators {margin} {
+    return [lsort -unique [concat [electrical_near_violators $margin] [data_slew_near_violators $margin]]]
+}
+
 # repair_design of route-a1's routed database left single-load nets such as
 # the 476 um wire from an o21ai_1 to axil.s_axi_rdata[13] (4.3 ns of slew at
 # slow) as they were. Each signal net that has one of the given pins gets a
@@ -165,6 +188,46 @@ proc buffer_driver_of_pins {pin_names master} {
 # Legalisation and routing of the changes
 # ============================================================================
 
+# Routing set-up of every change to a routed database. The parasitics stay
+# those of the extraction until repair changes a net, and a changed net is
+# then estimated from its placement, as at the tree stage. With no source
+# set, repair of route-a1 could not buffer (RSZ-0075) and its new nets had
+# no wire. Global routes of the routed nets, as the router rebuilds them
+# from the wires, reached only some pins (RSZ-0074).
+proc set_eco_routing {} {
+    global flow
+    set_flow_routing_layers
+    foreach {layer adjustment} $flow(route_layer_adjust) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    grt::set_congestion_iterations $flow(repair_congestion_iterations)
+    est::set_parasitics_src placement
+}
+
+# Detailed route of the changes, returning the router's count of the
+# violations left. The DRC report must agree with the count: a missing
+# count or report stops the stage, since neither may read as clean.
+proc eco_detailed_route {drc_report} {
+    global flow
+    set file [report_file $drc_report]
+    file delete $file
+    detailed_route -droute_end_iter $flow(route_end_iteration) -verbose 1 -output_drc $file
+    if {[catch {detailed_route_num_drvs} count] || ![string is integer -strict $count] || $count < 0} {
+        error "no violation count from the detailed router: $count"
+    }
+    if {![file readable $file]} {
+        error "the detailed router wrote no report $file"
+    }
+    set channel [open $file]
+    set listed [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    if {($count == 0) != ($listed == 0)} {
+        error "the detailed router counts $count violations, its report $file lists $listed"
+    }
+    puts "ECO: detailed route left $count violations"
+    return $count
+}
+
 # The nets and masters before a round of changes. Fill is taken out first.
 proc eco_snapshot {} {
     remove_fillers
@@ -177,7 +240,8 @@ proc eco_snapshot {} {
 
 # Legalises only the new and resized cells, routes again every net whose
 # pins changed or moved, fills, and repairs antennas that the new wires
-# break, with at most two more passes of the router.
+# break, with at most two more passes of the router. Returns the violation
+# count of the last detailed route.
 proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
     global flow
     lassign $snapshot before masters
@@ -215,7 +279,7 @@ proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
         -congestion_iterations $flow(repair_congestion_iterations)
 
     filler_placement $flow(fill_cells)
-    detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]
+    set violations [eco_detailed_route $drc_report]
     for {set pass 0} {$pass < 2 && [check_antennas]} {incr pass} {
         remove_fillers
         # The diodes' nets are routed as in release 1.0: repair_antennas
@@ -231,8 +295,9 @@ proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
         grt::set_congestion_iterations $flow(repair_congestion_iterations)
         filler_placement $flow(fill_cells)
         check_placement -verbose
-        detailed_route {*}$::eco_route_arguments -output_drc [report_file $drc_report]
+        set violations [eco_detailed_route $drc_report]
     }
+    return $violations
 }
 
 # ============================================================================

@@ -9,15 +9,23 @@ source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
 source [file join [file dirname [info script]] port_clock.tcl]
 
+# Port-register step on (1) or off (0). It sizes the clock paths of late
+# clk port registers and is dropped once the tree holds the port skew. The
+# port skews are reported either way, and the stage fails on a miss only
+# while the step is on.
+set final_port_clock_step 1
+
 set ::clock_tree_built 1
-open_stage 10_recover
+open_stage 10_eco
 
 # Late port registers of clk: their clock paths sized up on the routed
 # extraction, and rerouted, with extraction and routing on eight threads as
 # in the ECO (port_clock.tcl)
 set ::eco_threads 8
 set_thread_count $::eco_threads
-port_clock::run
+if {$final_port_clock_step} {
+    port_clock::run
+}
 
 global_connect
 foreach net {VDD VSS} {
@@ -42,4 +50,4 @@ write_spef $flow(build)/11_final.spef
 read_extraction $flow(build)/11_final.spef
 report_clock_trees  [report_file clock_trees_final.txt]
 report_stage_timing [report_file final_timing.txt]
-port_clock::report_final
+port_clock::report_final $final_port_clock_step

@@ -39,8 +39,7 @@ FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl flow/clock_trim.tcl fl
 FLOW_KEY_9  := $(call flow_hash,$(FLOW_LATE) flow/grt.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_8)
 FLOW_KEY_10 := $(call flow_hash,$(FLOW_LATE) flow/route.tcl) $(FLOW_KEY_9)
 FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_10)
-FLOW_KEY_10R := $(call flow_hash,$(FLOW_LATE) flow/recover.tcl flow/eco_procs.tcl flow/extract.tcl) $(FLOW_KEY_10E)
-FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl flow/port_clock.tcl flow/eco_procs.tcl flow/clock_trim.tcl flow/extract.tcl) $(FLOW_KEY_10R)
+FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl flow/port_clock.tcl flow/eco_procs.tcl flow/clock_trim.tcl flow/extract.tcl) $(FLOW_KEY_10E)
 
 # Runs recipe $(2) for stamp $(1) unless the stamp holds key $(3) and the
 # database $(4) exists. The elapsed seconds go beside the log.
@@ -57,7 +56,7 @@ define flow_stage
 endef
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global-place flow-spares flow-place \
-        flow-cts flow-grt flow-route flow-eco flow-recover flow-final flow-gds \
+        flow-cts flow-grt flow-route flow-eco flow-final flow-gds \
         flow-ci flow-check-placed flow-check-final flow-congestion flow-picture flow-picture-final flow-floorplan-picture \
         power-sources flow-check-power-sources FORCE
 
@@ -110,12 +109,8 @@ flow-eco: $(FLOW_BUILD)/10_eco.sha1
 $(FLOW_BUILD)/10_eco.sha1: $(FLOW_BUILD)/10_route.sha1 FORCE
 	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_eco.log flow/eco.tcl,$(FLOW_KEY_10E),$(FLOW_BUILD)/10_eco.odb)
 
-flow-recover: $(FLOW_BUILD)/10_recover.sha1
-$(FLOW_BUILD)/10_recover.sha1: $(FLOW_BUILD)/10_eco.sha1 FORCE
-	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/10_recover.log flow/recover.tcl,$(FLOW_KEY_10R),$(FLOW_BUILD)/10_recover.odb)
-
 flow-final: $(FLOW_BUILD)/11_final.sha1
-$(FLOW_BUILD)/11_final.sha1: $(FLOW_BUILD)/10_recover.sha1 FORCE
+$(FLOW_BUILD)/11_final.sha1: $(FLOW_BUILD)/10_eco.sha1 FORCE
 	$(call flow_stage,$@,$(FLOW_OPENROAD) -log $(FLOW_BUILD)/logs/11_final.log flow/final.tcl,$(FLOW_KEY_11),$(FLOW_BUILD)/11_final.odb)
 
 # ============================================================================

@@ -23,9 +23,16 @@
 # unchanged wires, with the clk skew 1.032 to 1.042 ns and hold at fast
 # +0.100 to +0.087 ns.
 
+# The routed port skew of both clocks must stay skew_margin under
+# skew_limit, sign-off's limit for clk (for s_axi_aclk sign-off allows 3 %
+# of its period, 0.52 ns). The margin covers the spread of detailed routes
+# of one commit, 0.04 to 0.1 ns. In rel11d the step's own estimate read
+# 0.390 ns and the routed result 0.494 ns.
 namespace eval port_clock {
-    variable window  0.40
-    variable lines   {}
+    variable window      0.40
+    variable skew_limit  0.50
+    variable skew_margin 0.05
+    variable lines       {}
 }
 
 # Registers on port paths in the functional mode, traced through the
@@ -178,29 +185,72 @@ proc port_clock::run {} {
     }
     rename_nets_of_instances
     set fixed [unfix_cells]
-    set_flow_routing_layers
-    foreach {layer adjustment} $flow(route_layer_adjust) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set ::eco_route_arguments [list -droute_end_iter $flow(route_end_iteration) -verbose 1]
+    set_eco_routing
     set snapshot [eco_snapshot]
-    grt::set_congestion_iterations $flow(repair_congestion_iterations)
-    est::set_parasitics_src placement
     global_route -start_incremental
     set resized [size_paths $found]
-    eco_reroute $snapshot port_clock_drc.rpt
+    set violations [eco_reroute $snapshot port_clock_drc.rpt]
     fix_cells $fixed
+    note "detailed route left $violations violations"
+    write_report port_clock.txt $port_clock::lines
+    if {$violations} {
+        error "the port registers' reroute left $violations violations (reports/port_clock_drc.rpt)"
+    }
     if {![design_is_routed]} {
         error "unrouted nets remain after the port registers' clock moves"
     }
-    write_report port_clock.txt $port_clock::lines
     return $resized
 }
 
-# After the final extraction: the port registers' spread again
-proc port_clock::report_final {} {
+# Furthest port register from its clock's mean register arrival, for each
+# clock and corner, as {clock corner register offset mean} in ns. The mean
+# is taken over the clock's registers, SRAM clock pins left out.
+proc port_clock::port_skews {} {
+    set ports [registers]
+    set skews {}
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        if {$clock ni {clk s_axi_aclk}} continue
+        foreach corner {slow fast} {
+            set times {}
+            dict for {pin corners} $pins {
+                dict set times [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {1e9 * [dict get $corners $corner]}]
+            }
+            set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+            set worst 0.0
+            set worst_name ""
+            dict for {name time} $times {
+                if {![dict exists $ports $name] || abs($time - $mean) <= $worst} continue
+                set worst [expr {abs($time - $mean)}]
+                set worst_name $name
+            }
+            if {$worst_name eq ""} { error "no port register of $clock found" }
+            lappend skews [list $clock $corner $worst_name $worst $mean]
+        }
+    }
+    if {[llength $skews] != 4} { error "port skews measured for [llength $skews] of 4 clock and corner pairs" }
+    return $skews
+}
+
+# After the final extraction: the port skew of each clock at each corner.
+# With the step on, a port skew over the limit less the margin stops the
+# stage, since the step exists to hold it there.
+proc port_clock::report_final {step} {
     variable lines
+    variable skew_limit
+    variable skew_margin
     set lines {}
-    outliers
+    set bound [expr {$skew_limit - $skew_margin}]
+    set misses {}
+    foreach skew [port_skews] {
+        lassign $skew clock corner name offset mean
+        set verdict [expr {$offset <= $bound ? "within" : "over"}]
+        note [format "%-10s %-4s port skew %.3f ns at %s, mean %.3f ns, %s %.2f ns" \
+            $clock $corner $offset $name $mean $verdict $bound]
+        if {$offset > $bound} { lappend misses "$clock $corner [format %.3f $offset] ns" }
+    }
+    note "port-register step [expr {$step ? "on" : "off"}]"
     write_report port_clock_final.txt $lines
+    if {$step && [llength $misses]} {
+        error "port skew over [format %.2f $bound] ns after the port-register step: [join $misses {, }]"
+    }
 }
