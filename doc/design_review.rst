@@ -10,6 +10,12 @@ D1 was found while the descrambler was designed, and C1 while the clock
 tree of release 1.1 was designed.
 The specification and the interface specification carry every fix.
 
+The plans of the later releases were reviewed in the same way. P1 to P5
+come from the review of the release 1.1 plan (clock-tree power), and Q1 to
+Q3 from the review of the release 1.2 plan (the ``clk`` distribution
+designed round the macros). Each of them was taken into the plan of its
+release. The distribution of the release 1.2 plan was tried but not released, so the Q rows name its trials.
+
 Testbench runs are named by their ``+test=`` argument of
 ``tb/erbach_tbr_tb.sv``. The table lists each finding with the test or run
 that covers it.
@@ -200,3 +206,107 @@ that covers it.
      - Sign-off's equivalence, gate-level simulation, structure, crossings
        and timing checks on the final netlist and database of the release
        1.1 run, and the scan shift simulation of that netlist
+   * - P1
+     - A tree of smaller buffers raises the mean insertion delay at slow
+       from 2.71 to about 3.3 ns. The reset pins' max-delay paths and the
+       port budgets count from the register nearest the mean, and route-a4
+       failed ``s_axi_aresetn`` by 0.053 ns at a bus mean of 3.31 ns.
+     - Serious
+     - The mean of both trees stays at most about 3.0 ns at slow, with at
+       least 0.2 ns of slack on the reset paths.
+     - Run rel11d's A0 sign-off at slow: register means 2.601 (``clk``)
+       and 2.585 ns (``s_axi_aclk``), ``rst_n`` and ``s_axi_aresetn`` to
+       their first synchronizer stages +0.716 and +0.738 ns, reset
+       recovery +1.040 ns
+   * - P2
+     - Moving the ``A_DOUT`` capture flops changes nothing, since they are
+       fixed at the macro pins. The late pins are ``access_read_data`` and
+       ``job_word0`` to ``job_word3`` behind ``access_gate`` and
+       ``job_gate``, and the estimates read the skew 0.25 ns better than
+       the route.
+     - Serious
+     - Gate copies at the centroid of their registers compact the gated
+       branches (``clock_trim::place_gates``). A tree is accepted only on a
+       routed extraction or with 0.3 ns of margin on the estimate.
+     - Tree trials t3 and t13 (gate copies, release 1.1 tree trials record
+       sections 3 and 4) and the routed clock reports of rel11 and rel11d
+       (release 1.1 record sections 3.2 and 5.4). The gated parameter
+       branches are no longer late, but no tree met 0.40 ns, so none was
+       accepted against it, and the ``clk_tree_skew`` row stays pending
+   * - P3
+     - Lowering the global-route repair margin by the 0.44 ns between the
+       global-route and routed WNS hands real misses to the ECO. That WNS
+       was one weak-driver path, and the calibrated estimate reads 0.19 ns
+       optimistic with 0.35 ns of spread.
+     - Minor
+     - The margin stays, the weak driver is fixed at its cause, and nets
+       near their electrical limits are treated before the route.
+     - Correlation on rel11 (release 1.1 record section 3.5: estimate
+       0.133 ns pessimistic, 0.195 ns spread, margin kept), two ECO repair
+       passes in rel11 and rel11d, and the 1.0 ns data slew target of
+       specification section 3.7 from placement on. No correlation was run
+       on rel11d, and no record names the weak driver's own fix
+   * - P4
+     - A chip that took A0 from release 1.0 receives a B0 that is
+       metal-only against release 1.1's A0, whose base layers all differ.
+     - Serious
+     - Release 1.1 is a new hand-off of both revisions. Release 1.0 stays
+       buildable from its own commit with its own B0, and the README and
+       integration notes say which A0 each B0 belongs to.
+     - The README's release table and integration notes section 9, with
+       release 1.0 (route-a7, commit a30445f) and release 1.1 (rel11d,
+       commit 7cf05c3)
+   * - P5
+     - A clean checkout with no lock beside it reads ``lock`` as not
+       applicable, so the locked testbench and limits go unchecked in the
+       release.
+     - Serious
+     - The release run's checkout sits where the lock is present, and
+       ``lock`` must be among the passed checks of both levels.
+     - Run rel11d's verdict lines: ``lock`` passed on both levels, 0 of 5
+       locked files missing or changed (release 1.1 record section 5.1)
+   * - Q1
+     - With the taps within 0.10 ns, channel B (about 620 registers and
+       four macro clock pins in a 1,659 x 100 um strip) builds about
+       0.3 ns shallower than the arbiter's part of the north band, and a
+       small piece such as ``tbr_dpcch`` or the west end of the south band
+       0.7 to 0.85 ns shallower. The skew reaches 0.71 to 1.2 ns, and the
+       ``fb_``, ``ce_`` and scan-head registers stand 0.5 to 0.85 ns from
+       the block mean, over the 0.50 ns port skew limit.
+     - Serious
+     - The mean register arrival of each region, as built, is matched at
+       slow and at fast, on the tree stage's estimate and again on the
+       routed extraction, with 0.10 ns between region means. The plan's
+       separate 0.2 ns rule for port registers is dropped.
+     - Trials t15c to t17 (clock distribution record sections 2 and 3):
+       region means matched to 0.128 ns at slow and 0.078 ns at fast on
+       the tree stage's estimate, 0.597 and 0.237 ns on t15c's routed
+       extraction. Open: the estimate does not correlate with the route,
+       so the distribution is not in release 1.2
+   * - Q2
+     - The budget keeps 0.05 ns for the difference between two detailed
+       routes of one commit, but a tree accepted on one route against the
+       whole 0.40 ns can read 0.38 ns there and 0.43 ns in the release run.
+       B0 can neither add nor resize a delay stage to mend it, and a metal
+       detour buys about 0.03 ns per trunk segment within the slew rule.
+     - Serious
+     - A tree is accepted on a routed extraction before the ECO at 0.35 ns
+       of ``clk`` skew or less at slow, with both port skews at 0.45 ns or
+       less. Global routes compare ideas and accept none.
+     - Routed trial t15c (clock distribution record section 3): 1.006 ns
+       of ``clk`` skew before the ECO, not accepted, and release 1.2 keeps
+       release 1.1's tree. The final stage fails on a port skew over
+       0.45 ns (release 1.2 flow record)
+   * - Q3
+     - A lightly loaded delay stage speeds up about 2.3 times from slow to
+       fast against 1.6 to 2.0 times for the trunk. The bus tree or a
+       padded region matched exactly at slow then arrives 0.13 to 0.30 ns
+       early at fast, past the 200 ps rule and into the hold of paths from
+       ``s_axi_aclk`` to ``clk``.
+     - Minor
+     - Padding uses stages that drive wire, with a mix chosen so that slow
+       and fast fall on either side of the ``clk`` mean, and the match is
+       checked at both corners on the routed extraction.
+     - Trials t15c to t17 match at both corners with a mix of wire-driving
+       and short stages (clock distribution record section 2). Open for the
+       distribution, which release 1.2 does not carry

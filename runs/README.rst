@@ -346,6 +346,17 @@ route-a6 the sign-off figure on extracted parasitics.
   empty build folder, the bus tree trim on global routes, port budgets on
   each stage's parasitics, A0's and B0's SIGNOFF PASS, the ECO, the clock
   trees and the B0 trial.
+- ``clock_distribution.rst``: the ``clk`` distribution designed round the
+  macros (regions, trunk, gate taps, region matching), its tree-stage
+  trials t15a to t17 and the routed trial t15c against rel11d's tree.
+- ``release_1_2_flow.rst``: the flow changes of release 1.2: the ECO's
+  route violation count, the recovery stage taken out, the data slew
+  target in the ECO, one routing set-up and the port-register step's
+  check.
+- ``history.rst``: the releases and their runs in brief, release 1.1's
+  figures against release 1.0's, the spread between two detailed routes
+  of one commit, the results settled before release 1.0, the sizing and
+  the CI passes.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
   wrote in run rel11d for both configurations, as written by
   ``signoff run --record``.
