@@ -152,14 +152,16 @@ proc clock_regions::plan {net min_channel span} {
 # Trunk
 # ============================================================================
 
-# A buffer at x y um driven by net input, driving a new clock net of its
-# own name. Trunk cells are marked as timing cells, so that the tree builder
-# leaves their nets alone.
+# A buffer at x y um driven by net input, driving a new clock net named
+# after it. The net must not take the instance's own name: a SPEF reader
+# then takes the net's nodes (name:index) for the instance's pins and drops
+# them (STA-1652), which left trial t15c's trunk lines without most of
+# their routed wire.
 proc clock_regions::buffer {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$inst findITerm X] connect $output
     $inst setLocation [dbu $x] [dbu $y]

@@ -32,14 +32,12 @@ set flow(cts_buffers)          {sg13g2_buf_8}
 set flow(cts_root_buffer)      sg13g2_buf_8
 set flow(cts_max_slew)         0.15e-9
 
-# The clk tree: "htree" is the builder's tree over the whole core of
-# release 1.1, "regions" the distribution designed round the macros. The
-# regions' first routed trial (t15c) read 1.006 ns of clk skew before the
-# ECO against 0.970 ns for release 1.1's tree, since the tree stage matched
-# the regions on placement estimates that read their means 0.09 to 0.67 ns
-# later than the route, the more the longer the region's trunk line.
-# Release 1.2 keeps release 1.1's tree.
-set flow(clock_distribution)   htree
+# The clk tree: "regions" is the distribution designed round the macros,
+# "htree" the builder's tree over the whole core of release 1.1, which
+# htree rebuilds exactly. On routed extractions before the ECO the regions'
+# trial t15c read 0.777 ns of clk skew and port skews of 0.219 and
+# 0.135 ns, against 0.970, 0.534 and 0.334 ns for release 1.1's tree.
+set flow(clock_distribution)   regions
 
 # clk regions: a channel is a space of at least region_channel um between
 # macro rows, and a band or the east column splits where its sinks spread
