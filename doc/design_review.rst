@@ -14,7 +14,7 @@ The plans of the later releases were reviewed in the same way. P1 to P5
 come from the review of the release 1.1 plan (clock-tree power), and Q1 to
 Q3 from the review of the release 1.2 plan (the ``clk`` distribution
 designed round the macros). Each of them was taken into the plan of its
-release. The distribution of the release 1.2 plan was tried but not released, so the Q rows name its trials.
+release. The Q rows name the trials of the release 1.2 distribution and its release run rel12.
 
 Testbench runs are named by their ``+test=`` argument of
 ``tb/erbach_tbr_tb.sv``. The table lists each finding with the test or run
@@ -280,9 +280,10 @@ that covers it.
        separate 0.2 ns rule for port registers is dropped.
      - Trials t15c to t17 (clock distribution record sections 2 and 3):
        region means matched to 0.128 ns at slow and 0.078 ns at fast on
-       the tree stage's estimate, 0.597 and 0.237 ns on t15c's routed
-       extraction. Open: the estimate does not correlate with the route,
-       so the distribution is not in release 1.2
+       the tree stage's estimate, 0.364 and 0.113 ns on t15c's routed
+       extraction, and the region table of release run rel12's tree stage.
+       Open: matching on the routed extraction, which the estimate's 0.03
+       to 0.31 ns error calls for
    * - Q2
      - The budget keeps 0.05 ns for the difference between two detailed
        routes of one commit, but a tree accepted on one route against the
@@ -293,10 +294,11 @@ that covers it.
      - A tree is accepted on a routed extraction before the ECO at 0.35 ns
        of ``clk`` skew or less at slow, with both port skews at 0.45 ns or
        less. Global routes compare ideas and accept none.
-     - Routed trial t15c (clock distribution record section 3): 1.006 ns
-       of ``clk`` skew before the ECO, not accepted, and release 1.2 keeps
-       release 1.1's tree. The final stage fails on a port skew over
-       0.45 ns (release 1.2 flow record)
+     - Routed trial t15c (clock distribution record section 3): 0.777 ns
+       of ``clk`` skew before the ECO, port skews 0.219 and 0.135 ns, not
+       accepted at 0.35 ns; release 1.2 carries it as better than release
+       1.1's tree, and the ``clk_tree_skew`` row stays pending. The final
+       stage fails on a port skew over 0.45 ns (release 1.2 flow record)
    * - Q3
      - A lightly loaded delay stage speeds up about 2.3 times from slow to
        fast against 1.6 to 2.0 times for the trunk. The bus tree or a
@@ -308,5 +310,5 @@ that covers it.
        and fast fall on either side of the ``clk`` mean, and the match is
        checked at both corners on the routed extraction.
      - Trials t15c to t17 match at both corners with a mix of wire-driving
-       and short stages (clock distribution record section 2). Open for the
-       distribution, which release 1.2 does not carry
+       and short stages (clock distribution record section 2), and the
+       tree means at fast in release run rel12's sign-off

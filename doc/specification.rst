@@ -183,16 +183,17 @@ directions, on top of the clock uncertainty. Setup between the clocks thus
 carries 0.41 ns and hold 0.20 ns. The integration notes of the interface
 specification state the same figure.
 
-The ``clk`` tree of releases 1.1 and 1.2 is the tree builder's H-tree over
-the whole core, with a ``sg13g2_buf_16`` at each clock pin, clock gates
-copied to the centroid of their registers and leaves sized for the clock
-slew. The flow also holds a distribution designed round the macros, which
-release 1.2 does not use: the sinks are grouped into regions by the
-floorplan's bands, east column and channels, each region and the clock
-gates within it hang on taps at their centroid, a trunk of ``buf_16``
-lines at most 900 um between repeaters runs from the pin buffer up the
-column gap to every tap, and the mean arrival of each region is matched to
-the latest region's at slow and at fast by delay stages above its tap.
+The ``clk`` tree of release 1.2 is designed round the macros. The sinks
+are grouped into regions by the floorplan's bands, east column and
+channels, with the bands and the column split where their sinks spread
+over 900 um. Each region's registers and SRAM clock pins hang on one tap at
+their centroid and its clock gates on a second one beside it, and the tree
+builder builds only below the taps and the gates. A trunk of
+``sg13g2_buf_16`` lines, at most 900 um between repeaters, runs from the
+``clk`` pin buffer up the column gap to a hub between the channels and on to
+every tap. The mean arrival of each region is matched to the latest
+region's at slow and at fast by delay stages above its tap. Release 1.1
+used the tree builder's H-tree over the whole core.
 
 2.2 Resets
 ----------

@@ -112,64 +112,74 @@ take delay out: this is the 0.243 ns of region means at slow.
 
 Trial t15c ran on through the flow's global-route and route stages (4 and
 8 threads) in its own build folder, and ``flow/trials/routed_tree.tcl``
-read its routed database ``10_route`` on a fresh OpenRCX extraction with
-sign-off's capacitance scales. The same script read run rel11d's
-``10_route.odb`` (release 1.1, before its ECO) as the reference. Clock
-network power is OpenROAD's ``report_power`` at slow with every clock net
-toggling at its rate, the gating not counted, so it compares trees only.
+read its routed database on a fresh OpenRCX extraction with sign-off's
+capacitance scales. The same script read run rel11d's ``10_route.odb``
+(release 1.1, before its ECO) as the reference. Clock network power is
+OpenROAD's ``report_power`` at slow with every clock net toggling at its
+rate, the gating not counted, so it compares trees only.
+
+The first reading of t15c was wrong. The trunk and tap nets had taken the
+names of their buffers, and the SPEF reader took a net's nodes
+(``clock_tap_north_4_gates:30``) for pins of the cell of that name and
+dropped them (STA-1652, 904 nets), so the long lines lost most of their
+wire. That reading gave 1.006 ns of skew and region means 0.60 ns apart,
+and release 1.2's run was first started on release 1.1's tree on it. The
+nets now take a ``_net`` suffix (``clock_regions::buffer``); the copy
+``10_routen`` of t15c's routed database has them renamed, and the figures
+below are read from it.
 
 =====================================  ================  ================
 Routed extraction, before the ECO      rel11d            t15c
 =====================================  ================  ================
-``clk`` mean, slow / fast (ns)         2.616 / 1.144     2.286 / 0.967
-``clk`` skew, slow / fast (ns)         0.970 / 0.440     1.006 / 0.407
-``clk`` 1 % to 99 %, slow (ns)         0.636             0.730
-Region means, slow / fast (ns apart)   not built         0.597 / 0.237
+``clk`` mean, slow / fast (ns)         2.616 / 1.144     2.553 / 1.111
+``clk`` skew, slow / fast (ns)         0.970 / 0.440     0.777 / 0.283
+``clk`` 1 % to 99 %, slow (ns)         0.636             0.414
+Region means, slow / fast (ns apart)   not built         0.364 / 0.113
 ``s_axi_aclk`` mean, slow (ns)         3.187             3.427
-Port skew ``clk``, slow / fast (ns)    0.534 / 0.265     0.384 / 0.150
+Port skew ``clk``, slow / fast (ns)    0.534 / 0.265     0.219 / 0.092
 Port skew ``s_axi_aclk``, slow (ns)    0.334             0.135
 Worst tree-level slew, slow (ns)       0.584 (level 2)   0.205 (level 2)
-Setup at slow, hold at fast (ns)       +0.088 / -0.025   -0.150 / -0.059
-Clock network power (mW)               20.50             17.40
+Setup at slow, hold at fast (ns)       +0.088 / -0.025   -0.140 / +0.033
+Clock network power (mW)               20.50             17.80
 =====================================  ================  ================
 
-The trial is not better than release 1.1's tree in skew (1.006 against
-0.970 ns), so release 1.2 keeps that tree and the distribution stays
-behind the setting ``clock_distribution`` (``regions``) of
-``flow/route_settings.tcl``. It is better in port skew, in the slew of
-its tree levels and in clock network power.
+The trial is better than release 1.1's tree in skew, in both port skews
+and in clock network power, so release 1.2 carries it
+(``clock_distribution`` set to ``regions`` in ``flow/route_settings.tcl``).
+It misses the 0.35 ns acceptance, and the ``clk_tree_skew`` row stays
+pending.
 
-The cause is the matching's basis. Matched on the tree stage's estimates,
-the region means spread over 0.128 ns at slow; routed, over 0.597 ns. The
-estimate read every region later than the route, by 0.09 ns for
-``channel_a`` (a 273 um line from the hub) up to 0.67 ns for
-``north_4_gates`` (2,454 um), the more the longer the region's line:
+What limits it: the region means, matched to 0.128 ns at slow on the tree
+stage's estimate, spread over 0.364 ns once routed. The estimate read
+every region later than the route, by 0.03 to 0.12 ns for the channel
+regions, whose lines from the hub are about 270 um long, and by 0.15 to
+0.31 ns for the others (1.2 to 2.5 mm):
 
 .. code-block:: text
 
-   channel_a        region mean est 2.749 routed 2.622 diff -0.127
-   channel_b        region mean est 2.759 routed 2.512 diff -0.246
-   east_2           region mean est 2.735 routed 2.178 diff -0.556
-   south_2          region mean est 2.822 routed 2.430 diff -0.393
-   north_4_gates    region mean est 2.766 routed 2.094 diff -0.672
+   region            estimate   routed   (mean at slow, ns)
+   channel_a           2.749     2.695
+   channel_a_gates     2.789     2.758
+   channel_b           2.759     2.641
+   north_4_gates       2.766     2.530
+   south_5             2.704     2.394
 
-A probe on the same database with the estimate's clock wire resistance
-scaled by 0.25 to 1.0 (and capacitance by 0.85) left the range of those
-differences between 0.48 and 0.59 ns at slow, so the clock wire RC of the
-estimate does not explain it; the cause lies in how the long ``buf_16``
-lines and wire-driving pad stages are timed on estimates, and was not
-found in this job. The global route read the ``clk`` mean at 2.827 ns and
-the skew at 0.699 ns, so it does not correlate either. A next attempt
-would match the regions on a routed extraction, which the plan's
-acceptance before the ECO does not allow as the tree stage stands, or
-find the estimate's error on the lines first.
+A probe on the first, wrong reading scaled the estimate's clock wire
+resistance by 0.25 to 1.0 and its capacitance by 0.85, and the spread of
+those differences stayed within 0.1 ns of where it was; it was not
+repeated on the renamed copy. Inside the regions the registers spread
+over 0.05 to 0.23 ns from 1 % to 99 % at slow, and the gated regions'
+extremes (0.43 to 0.53 ns from earliest to latest) set the rest of the
+0.777 ns. The leaf levels of the region trees stood at 0.19 to 0.21 ns of
+slew at slow, over the 0.16 ns rule, where the tree stage sizes only 90 %
+of the leaves to it; the trunk's levels stood at 0.164 ns at most.
 
 The bus tree, matched to the ``clk`` estimate at the tree stage and padded
-again at global route, stood 1.14 ns after ``clk`` on the route; the ECO's
-bus trim, which takes it back in release 1.1, was not run on the trial.
-Setup and hold are those before the ECO.
-
-Trial t17 (t16's tree) was also routed; see section 3.1.
+again at global route, stood 0.87 ns after ``clk`` on the route; the ECO's
+bus trim, which takes the bus tree back in release 1.1 (0.60 ns in
+rel11d), was not run on the trial. Setup and hold are those before the
+ECO. Trial t17 (the flow's code, t16's tree) was stopped in detailed
+route to give its cores to the release run, which builds the same tree.
 
 4 Not done
 ==========
@@ -180,5 +190,8 @@ Trial t17 (t16's tree) was also routed; see section 3.1.
 - No trial ran the ECO, the final stage or sign-off, so no trial has a
   workload power figure; the clock network power of section 3 is
   OpenROAD's ``report_power`` with every clock net toggling at its rate.
+  The release run gives the workload figure.
+- The region matching on a routed extraction, which the estimate's
+  0.03 to 0.31 ns error calls for, was not built.
 - The region trees' own skew (0.2 to 0.5 ns at slow in the gated regions,
   max to min) was not worked on beyond the gate level.

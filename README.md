@@ -86,17 +86,20 @@ beside the lock, and it ended with exit status 0 after 2 h 44 min:
     SIGNOFF PASS erbach_tbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS erbach_tbr_b0: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Release 1.2 changes no function. It keeps release 1.1's `clk` tree, makes
-the ECO fail on route violations and hold every data net to the 1.0 ns slew
-target, takes the recovery stage out, and checks the port-register step
-against 0.45 ns ([runs/release_1_2_flow.rst](runs/release_1_2_flow.rst)).
-The `clk` distribution designed round the macros is in the tree stage
-behind the setting `clock_distribution`, off in the release: its routed
-trial t15c read 1.006 ns of skew before the ECO against 0.970 ns for
-release 1.1's tree ([runs/clock_distribution.rst](runs/clock_distribution.rst)).
-Release 1.2 changes A0's base layers, so it is a new hand-off of both
-revisions, and its row and the release 1.2 column of the targets are filled
-from its release run rel12.
+Release 1.2 changes no function. Its `clk` tree is a distribution designed
+round the macros: regions from the floorplan, each with taps for its
+registers and its clock gates, a trunk of repeated `buf_16` lines up the
+column gap to every tap, and region means matched at slow and at fast
+([runs/clock_distribution.rst](runs/clock_distribution.rst)). Its routed
+trial t15c read 0.777 ns of `clk` skew before the ECO and port skews of
+0.219 and 0.135 ns, against 0.970, 0.534 and 0.334 ns for release 1.1's
+tree on the same reading. The flow's ECO now fails on route violations and
+holds every data net to the 1.0 ns slew target, the recovery stage is gone,
+and the final stage fails on a port skew over 0.45 ns
+([runs/release_1_2_flow.rst](runs/release_1_2_flow.rst)). Release 1.2
+changes A0's base layers, so it is a new hand-off of both revisions, and
+its row and the release 1.2 column of the targets are filled from its
+release run rel12.
 
 The release runs, release 1.1 against release 1.0, and the spread between
 two routes of one commit are in [runs/history.rst](runs/history.rst).
@@ -113,18 +116,16 @@ These items are open after release 1.1. The first is the one row of
   section 6). Its late registers hang under two trunk branches in the
   south-west corner, and its early ones behind short gated branches
   ([runs/release_1_1.rst](runs/release_1_1.rst) sections 3.2 and 5.4).
-- The `clk` distribution designed round the macros (fifth attempt) was not
-  taken into the release: the tree stage matches its region means on
-  placement estimates, which read them 0.09 to 0.67 ns later than the
-  route, the more the longer the region's trunk line, so the routed region
-  means spread over 0.60 ns at slow ([runs/clock_distribution.rst](runs/clock_distribution.rst)).
-  Its routed port skews (0.384 and 0.135 ns) and clock network power were
-  better than release 1.1's tree.
-- The `clk` port skew is held by the final stage's port-register step, not
-  by the tree.
-- The tree's clock slew reaches 0.58 ns at slow at the upper levels of
-  release 1.1's tree on rel11d's routed extraction before the ECO, over
-  the 0.16 ns rule.
+- The fifth attempt, the distribution designed round the macros, reads
+  0.777 ns routed before the ECO in trial t15c, above the 0.35 ns
+  acceptance. The tree stage matches the region means on placement
+  estimates, which read them 0.03 to 0.31 ns later than the route, so the
+  routed means spread over 0.364 ns at slow; the gated regions' extremes
+  add the rest ([runs/clock_distribution.rst](runs/clock_distribution.rst)
+  section 3).
+- The leaf levels of the region trees stand at 0.19 to 0.21 ns of clock
+  slew at slow on t15c's routed extraction, over the 0.16 ns rule (release
+  1.1's tree: up to 0.58 ns).
 - Detailed route does not repeat exactly between runs of one commit.
   Rel11 and rel11c differ by 0.04 ns of final setup and 0.06 ns of `clk`
   skew, so every routed figure carries such a spread. Load and thread count
