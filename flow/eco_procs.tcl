@@ -289,9 +289,14 @@ proc eco_reroute {snapshot {drc_report eco_drc.rpt}} {
         # detailed router ended 10 and then 20 violations short of clean
         # (shorts) after the two antenna rounds of the third start, where
         # the overflow that the flag leaves is the likely cause. global_route
-        # had set 50 iterations in release 1.0.
+        # had set 50 iterations in release 1.0. The diodes' routes take
+        # -allow_congestion as the reroute above does: without it the router
+        # flags the guides of a congested region, and the detailed router
+        # then stops on DRT-0352 (first start of run rel12, 11 antenna
+        # violations and 36 diodes after a reroute that left congestion).
+        # The violation count after the detailed route still decides.
         grt::set_congestion_iterations 50
-        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin)
+        repair_antennas $flow(antenna_diode) -iterations 1 -ratio_margin $flow(antenna_margin) -allow_congestion
         grt::set_congestion_iterations $flow(repair_congestion_iterations)
         filler_placement $flow(fill_cells)
         check_placement -verbose

@@ -119,14 +119,16 @@ OpenROAD's ``report_power`` at slow with every clock net toggling at its
 rate, the gating not counted, so it compares trees only.
 
 The first reading of t15c was wrong. The trunk and tap nets had taken the
-names of their buffers, and the SPEF reader took a net's nodes
+names of their buffers, as the spare cells' tie nets do, and the trial
+script read the routed database without the ECO's renaming of such nets
+(``rename_nets_of_instances``). The SPEF reader then took a net's nodes
 (``clock_tap_north_4_gates:30``) for pins of the cell of that name and
 dropped them (STA-1652, 904 nets), so the long lines lost most of their
 wire. That reading gave 1.006 ns of skew and region means 0.60 ns apart,
 and release 1.2's run was first started on release 1.1's tree on it. The
-nets now take a ``_net`` suffix (``clock_regions::buffer``); the copy
-``10_routen`` of t15c's routed database has them renamed, and the figures
-below are read from it.
+trunk nets now take a ``_net`` suffix (``clock_regions::buffer``), the
+trial script renames as the ECO does, and the figures below are read from
+the copy ``10_routen`` of t15c's routed database with the nets renamed.
 
 =====================================  ================  ================
 Routed extraction, before the ECO      rel11d            t15c

@@ -15,6 +15,7 @@ set ::clock_tree_built 1
 set ::eco_threads 4
 open_stage $stage
 set_propagated_clock [all_clocks]
+rename_nets_of_instances
 extract ${stage}_trial
 
 set lines [clock_regions::table "routed extraction of $stage" [clock_regions::arrivals]]
