@@ -14,7 +14,7 @@ The plans of the later releases were reviewed in the same way. P1 to P5
 come from the review of the release 1.1 plan (clock-tree power), and Q1 to
 Q3 from the review of the release 1.2 plan (the ``clk`` distribution
 designed round the macros). Each of them was taken into the plan of its
-release. The Q rows name the trials of the release 1.2 distribution and its release run rel12.
+release. The Q rows name the trials of the release 1.2 distribution and its release run rel12b.
 
 Testbench runs are named by their ``+test=`` argument of
 ``tb/erbach_tbr_tb.sv``. The table lists each finding with the test or run
@@ -281,7 +281,7 @@ that covers it.
      - Trials t15c to t17 (clock distribution record sections 2 and 3):
        region means matched to 0.128 ns at slow and 0.078 ns at fast on
        the tree stage's estimate, 0.364 and 0.113 ns on t15c's routed
-       extraction, and the region table of release run rel12's tree stage.
+       extraction, and the region table of release run rel12b's tree stage.
        Open: matching on the routed extraction, which the estimate's 0.03
        to 0.31 ns error calls for
    * - Q2
@@ -311,4 +311,4 @@ that covers it.
        checked at both corners on the routed extraction.
      - Trials t15c to t17 match at both corners with a mix of wire-driving
        and short stages (clock distribution record section 2), and the
-       tree means at fast in release run rel12's sign-off
+       tree means at fast in release run rel12b's sign-off

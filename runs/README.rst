@@ -349,6 +349,9 @@ route-a6 the sign-off figure on extracted parasitics.
 - ``clock_distribution.rst``: the ``clk`` distribution designed round the
   macros (regions, trunk, gate taps, region matching), its tree-stage
   trials t15a to t17 and the routed trial t15c against rel11d's tree.
+- ``release_1_2.rst``: the starts of release 1.2's release run, its tree
+  before the ECO, the ECO stop of the second start and its fix, and the
+  release run rel12b.
 - ``release_1_2_flow.rst``: the flow changes of release 1.2: the ECO's
   route violation count, the recovery stage taken out, the data slew
   target in the ECO, one routing set-up and the port-register step's

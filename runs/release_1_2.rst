@@ -1,0 +1,121 @@
+..
+   ----------------------------------------------------------------------------
+   release_1_2.rst  Release runs of release 1.2
+   ----------------------------------------------------------------------------
+
+========================
+Release runs of release 1.2
+========================
+
+1 Starts
+========
+
+Each start is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+beside the lock, with ``build/`` linked to an empty folder under
+``/var/cache``, on the machine of run rel11d (AMD EPYC family 25 model 1,
+15 cores under KVM), on 2026-12-24.
+
+======  ========  =======  =====================================================
+Run     Start     Commit   Result
+======  ========  =======  =====================================================
+rel12   02:17     4d7fd7b  Release 1.1's tree (``clock_distribution`` htree).
+                           Stopped by hand in placement when trial t15c,
+                           read again, came out better than that tree
+                           (distribution record section 3).
+rel12   02:27     ea2097e  The regions tree. Synthesis to detailed route
+                           passed; the ECO stopped on DRT-0352 at 03:45
+                           (section 3).
+rel12b  04:20     2a4934f  The release run (section 4).
+======  ========  =======  =====================================================
+
+Stage seconds of the second start: synthesis 70, floorplan to spares 82,
+placement 305, tree 583, global route 838, detailed route 2,107.
+
+2 Tree before the ECO
+=====================
+
+The tree stage of the second start built the same tree as trials t16 and
+t17 (``reports/clock_regions.txt``): region means 0.554 ns apart at fast
+and 1.29 ns at slow as built, 0.089 and 0.243 ns once matched, with the
+``clk`` registers at 2.751 ns mean and 0.599 ns of skew at slow on the
+estimate. The flow's reports of the ``clk`` and ``s_axi_aclk`` registers,
+in ns:
+
+==========================  ======================  ======================
+Reading, slow               ``clk`` mean / skew     ``s_axi_aclk`` mean
+==========================  ======================  ======================
+Tree stage (estimate)       2.751 / 0.586           2.800
+Global route                2.820 / 0.567           3.610
+Routed, before the ECO      2.567 / 0.767           3.351
+==========================  ======================  ======================
+
+The routed row comes from ``flow/trials/routed_tree.tcl`` on a copy of the
+start's ``10_route.odb`` (the same script read rel11d's routed database at
+2.616 / 0.970 ns). On that extraction the region means spread over 0.511 ns
+at slow and 0.175 ns at fast: ``channel_a``, which the tree stage had left
+0.16 ns past the target at slow, stood at 2.929 ns, and the regions with
+the long lines 0.2 ns under their estimate (2.418 to 2.648 ns). The
+``clk`` port skew read 0.394 ns at slow (``mac_if.release1_valid``) and
+0.111 ns at fast, ``s_axi_aclk`` 0.174 and 0.091 ns. The worst tree level
+read 0.198 ns of slew at slow (level 2, 57 ``buf_8``), the leaves 0.166 ns
+and the trunk levels 0.187 ns at most, over the 0.16 ns rule. Setup read
+-0.095 ns at slow and hold -0.021 ns at fast before the ECO, and the clock
+network power 19.70 mW at default activity (rel11d 20.50 mW).
+
+3 ECO stop of the second start
+==============================
+
+The ECO's first reroute (1,212 nets) left global-route congestion
+(GRT-0115), which rel11d's did not, and its detailed route ended with 0
+violations. The antenna check then found 11 nets, ``repair_antennas``
+added 36 diodes and routed them without ``-allow_congestion``, the global
+router flagged the guides of the congested region, and the detailed router
+refused them:
+
+.. code-block:: text
+
+   ECO: detailed route left 0 violations
+   [INFO GRT-0012] Found 11 antenna violations.
+   [INFO GRT-0015] Inserted 36 diodes.
+   [ERROR DRT-0352] Input route guides are congested.
+
+Commit 2a4934f routes the diodes with ``-allow_congestion``, as the
+reroute before them; the router's violation count after the detailed route
+still decides. Where the congestion lies was not read. The column gap
+holds the hub, where the root line's last cell, the two hub buffers and the
+13 line heads (16 ``buf_16``) stand at one point, which makes it the first
+place to look.
+
+A copy of the second start's databases up to ``10_route`` ran the changed
+ECO beside the release run (``rel12v``, 8 threads). It passed: the 36
+diodes routed with 0 violations, one more antenna round added one diode,
+and two repair passes ended clean. The bus trim removed five bus clock
+stages, from 0.784 ns of tree gap at slow (0.380 at fast) to 0.065 ns
+(0.045 ns):
+
+.. code-block:: text
+
+   ECO from setup -0.095 hold -0.044 ns, 12 pins within 5 % of a slew or
+       capacitance limit or the data slew target
+   ECO pass 2 starts from setup 0.076 hold 0.084 ns, 9 pins within 5 % ...
+   ECO pass 3 starts from setup 0.013 hold 0.099 ns, 0 pins within 5 % ...
+   ECO: clean after 2 repair passes
+   ECO: the last detailed route left 0 violations
+
+The ECO's setup margin at slow is 0.013 ns on the flow's extraction,
+against 0.207 ns in rel11d.
+
+4 Release run rel12b
+====================
+
+The release run of commit 2a4934f started at 04:20 UTC from an empty
+build folder. Its figures go here once it ends.
+
+5 Not done
+==========
+
+- Where the ECO's reroute leaves congestion was not read.
+- The region means on the routed extraction are not matched again; the
+  0.35 ns acceptance before the ECO was missed (0.767 ns).
+- The leaf and lower levels of the region trees stand over the 0.16 ns
+  slew rule on the routed extraction.

@@ -27,37 +27,37 @@ for most cells is taken from their neighbours, so unit edges are approximate.
 ## Targets
 
 The table lists each target with the figures of run rel11d (release 1.1,
-commit 7cf05c3) for A0 and B0, and a column for release 1.2 that run rel12
+commit 7cf05c3) for A0 and B0, and a column for release 1.2 that run rel12b
 fills. B0 keeps A0's layout apart from its rewired spare pins, so a layout
 figure that is the same for both is given once.
 
-| Target | Specification | A0, rel11d | B0, rel11d | Release 1.2 (rel12) | Source |
+| Target | Specification | A0, rel11d | B0, rel11d | Release 1.2 (rel12b) | Source |
 |---|---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.217 ns, every path met (reset recovery +1.040 ns) | +0.217 ns | run rel12 pending | sign-off |
-| Hold | no violation | registers +0.083 ns at fast, output ports +0.107 ns at fast (`fetch_data[72]`) | +0.083 ns | run rel12 pending | sign-off |
-| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM input slew 0.523 ns against 0.595 ns, output 11.3 fF against 64 fF, fan-out 8 against 8) | met | run rel12 pending | sign-off |
-| Data slew | 1.0 ns at slow (specification section 3.7) | 1.004 ns (`blkbuf0.read_data[26]`), one net over | not read | run rel12 pending | flow's extraction |
-| Clock slew at the pins | 150 ps at typical | 94.6 ps | 94.6 ps | run rel12 pending | sign-off |
-| Clock slew of every tree cell | 0.16 ns at slow (specification section 3.7) | up to 0.37 ns in the trunk on the tree stage's estimates, not read routed | as A0 | run rel12 pending | tree stage, routed extraction |
-| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner, 0.45 ns each from release 1.2 | `clk` 0.494 ns, `s_axi_aclk` 0.322 ns at slow | 0.494 ns (worst) | run rel12 pending | sign-off |
-| Clock trees (design review R12, P1) | bus tree within 200 ps of `clk`, mean about 3.0 ns at most at slow | register means 2.601 (`clk`) and 2.585 ns (`s_axi_aclk`) at slow, 1.136 and 1.058 ns at fast | as A0 | run rel12 pending | sign-off |
-| `clk` skew | 0.40 ns at slow | 1.032 ns (missed, pending row) | 1.032 ns | run rel12 pending | sign-off |
-| `clk` region means (release 1.2) | within 0.10 ns of each other at slow and at fast | not built | not built | run rel12 pending | tree stage, routed extraction |
-| Clock-tree cells' power | 24 mW on the workload | 23.70 mW of 69.34 mW | as A0 | run rel12 pending | sign-off, `make flow-clock-report` |
-| B0 edit paths | setup about 0.2 ns at least, trial within about 0.05 ns of sign-off | | +0.936 ns (trial), +0.9365 ns (sign-off) | run rel12 pending | B0 trial, sign-off |
-| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | 1,319 | run rel12 pending | bench |
-| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | 25,939 (ratio 1.0007) | run rel12 pending | bench |
-| Positions per cycle | 4 to 12 | 5 | 5 | run rel12 pending | bench |
-| Last decoded bit to feedback word | 8 cycles | 6 | 6 | run rel12 pending | bench |
-| Logic cells | about 50,000 at P = 5 | 49,634 | 49,798 (A0 synthesis with the B0 cones) | run rel12 pending | synthesis |
-| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 72,345 cells, 1,405,516 um2, utilization 50.69 % of the core (50.90 % less the keep-out) | as A0 | run rel12 pending | sign-off, check |
-| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 shapes on Metal1 to Metal5 | as A0 | run rel12 pending | check, views |
-| Spare cells | 3 % of cell area, groups 120 um apart | 3.97 %, 427 groups, 105.8 um | 5 cells used from 3 groups (B0 trial) | run rel12 pending | check, B0 trial |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as A0 | run rel12 pending | check |
-| Base layers | B0 identical to A0 below Metal1 | | identical on 51 base layers | run rel12 pending | comparison |
-| Static IR drop | 2 % per rail | 0.113 % VDD, 0.108 % VSS | 0.113 % (worst rail) | run rel12 pending | sign-off |
-| Power on the workload | none | 69.34 mW | 69.34 mW | run rel12 pending | sign-off |
-| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | 0 DRC markers, LVS clean | run rel12 pending | sign-off |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.217 ns, every path met (reset recovery +1.040 ns) | +0.217 ns | run rel12b pending | sign-off |
+| Hold | no violation | registers +0.083 ns at fast, output ports +0.107 ns at fast (`fetch_data[72]`) | +0.083 ns | run rel12b pending | sign-off |
+| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM input slew 0.523 ns against 0.595 ns, output 11.3 fF against 64 fF, fan-out 8 against 8) | met | run rel12b pending | sign-off |
+| Data slew | 1.0 ns at slow (specification section 3.7) | 1.004 ns (`blkbuf0.read_data[26]`), one net over | not read | run rel12b pending | flow's extraction |
+| Clock slew at the pins | 150 ps at typical | 94.6 ps | 94.6 ps | run rel12b pending | sign-off |
+| Clock slew of every tree cell | 0.16 ns at slow (specification section 3.7) | up to 0.37 ns in the trunk on the tree stage's estimates, not read routed | as A0 | run rel12b pending | tree stage, routed extraction |
+| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner, 0.45 ns each from release 1.2 | `clk` 0.494 ns, `s_axi_aclk` 0.322 ns at slow | 0.494 ns (worst) | run rel12b pending | sign-off |
+| Clock trees (design review R12, P1) | bus tree within 200 ps of `clk`, mean about 3.0 ns at most at slow | register means 2.601 (`clk`) and 2.585 ns (`s_axi_aclk`) at slow, 1.136 and 1.058 ns at fast | as A0 | run rel12b pending | sign-off |
+| `clk` skew | 0.40 ns at slow | 1.032 ns (missed, pending row) | 1.032 ns | run rel12b pending | sign-off |
+| `clk` region means (release 1.2) | within 0.10 ns of each other at slow and at fast | not built | not built | run rel12b pending | tree stage, routed extraction |
+| Clock-tree cells' power | 24 mW on the workload | 23.70 mW of 69.34 mW | as A0 | run rel12b pending | sign-off, `make flow-clock-report` |
+| B0 edit paths | setup about 0.2 ns at least, trial within about 0.05 ns of sign-off | | +0.936 ns (trial), +0.9365 ns (sign-off) | run rel12b pending | B0 trial, sign-off |
+| Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | 1,319 | run rel12b pending | bench |
+| Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | 25,939 (ratio 1.0007) | run rel12b pending | bench |
+| Positions per cycle | 4 to 12 | 5 | 5 | run rel12b pending | bench |
+| Last decoded bit to feedback word | 8 cycles | 6 | 6 | run rel12b pending | bench |
+| Logic cells | about 50,000 at P = 5 | 49,634 | 49,798 (A0 synthesis with the B0 cones) | run rel12b pending | synthesis |
+| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 72,345 cells, 1,405,516 um2, utilization 50.69 % of the core (50.90 % less the keep-out) | as A0 | run rel12b pending | sign-off, check |
+| Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 shapes on Metal1 to Metal5 | as A0 | run rel12b pending | check, views |
+| Spare cells | 3 % of cell area, groups 120 um apart | 3.97 %, 427 groups, 105.8 um | 5 cells used from 3 groups (B0 trial) | run rel12b pending | check, B0 trial |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as A0 | run rel12b pending | check |
+| Base layers | B0 identical to A0 below Metal1 | | identical on 51 base layers | run rel12b pending | comparison |
+| Static IR drop | 2 % per rail | 0.113 % VDD, 0.108 % VSS | 0.113 % (worst rail) | run rel12b pending | sign-off |
+| Power on the workload | none | 69.34 mW | 69.34 mW | run rel12b pending | sign-off |
+| DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | 0 DRC markers, LVS clean | run rel12b pending | sign-off |
 
 The planned size of about 32,000 cells was corrected to about 50,000 logic
 cells after the first synthesis, because P = 5 is the smallest value that
@@ -75,7 +75,7 @@ of the A0 of its own release, and only of that A0.
 |---|---|---|---|---|---|
 | 1.0 | a30445f | route-a7 | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.0 only |
 | 1.1 | 7cf05c3 | rel11d | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.1 only |
-| 1.2 | commit pending | rel12, run pending | run rel12 pending | run rel12 pending | A0 of release 1.2 only |
+| 1.2 | commit pending | rel12b, run pending | run rel12b pending | run rel12b pending | A0 of release 1.2 only |
 
 Releases 1.0 and 1.1 stay buildable: `git checkout` of the release's commit
 and `make signoff` rebuild its A0 and its B0 with the B0 scripts of that
@@ -99,7 +99,7 @@ and the final stage fails on a port skew over 0.45 ns
 ([runs/release_1_2_flow.rst](runs/release_1_2_flow.rst)). Release 1.2
 changes A0's base layers, so it is a new hand-off of both revisions, and
 its row and the release 1.2 column of the targets are filled from its
-release run rel12.
+release run rel12b.
 
 The release runs, release 1.1 against release 1.0, and the spread between
 two routes of one commit are in [runs/history.rst](runs/history.rst).
