@@ -103,7 +103,19 @@ stages, from 0.784 ns of tree gap at slow (0.380 at fast) to 0.065 ns
    ECO: the last detailed route left 0 violations
 
 The ECO's setup margin at slow is 0.013 ns on the flow's extraction,
-against 0.207 ns in rel11d.
+against 0.207 ns in rel11d. The final stage on that copy then found no
+port register further than 0.40 ns from the mean, so the port-register
+step changed nothing, and read (``reports/port_clock_final.txt``,
+``final_timing.txt``, ``clock_trees_final.txt``):
+
+.. code-block:: text
+
+   clk        slow port skew 0.399 ns at blkbuf0.full_size\[0\]$_DFF_PN0_, mean 2.565 ns, within 0.45 ns
+   s_axi_aclk slow port skew 0.173 ns at axil.write_data\[23\]$_DFFE_PP_, mean 2.548 ns, within 0.45 ns
+   slow  setup WNS    0.013 TNS      0.000   hold WNS    0.252 TNS      0.000
+   fast  setup WNS    2.526 TNS      0.000   hold WNS    0.099 TNS      0.000
+   data nets   data slew worst  0.932 ns at blkbuf0.read_data[22]$_DFF_PN0_/D, 0 nets over 1.00 ns
+   clk         slow  registers  12405    2.565    2.255    3.031    0.775
 
 4 Release run rel12b
 ====================
