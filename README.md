@@ -75,7 +75,7 @@ of the A0 of its own release, and only of that A0.
 |---|---|---|---|---|---|
 | 1.0 | a30445f | route-a7 | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.0 only |
 | 1.1 | 7cf05c3 | rel11d | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.1 only |
-| 1.2 | commit pending | rel12b, run pending | run rel12b pending | run rel12b pending | A0 of release 1.2 only |
+| 1.2 | 2a4934f (candidate) | rel12b, started 04:20 UTC on 2026-12-24, not ended | not yet signed off | not yet signed off | A0 of release 1.2 only |
 
 Releases 1.0 and 1.1 stay buildable: `git checkout` of the release's commit
 and `make signoff` rebuild its A0 and its B0 with the B0 scripts of that
@@ -154,7 +154,8 @@ its constraint and floorplan checks, checks the committed IR feed points
 against the power grid, runs the scan shift and four-state reset
 simulations, runs `signoff run --early` on the placed database, and runs
 the arbiter's unit testbench with its planted faults. It passed on a clean
-clone of commit 0fb9696 in 877 s ("CI: 10 passed, 0 failed"). Earlier
+clone of commit 5f90d40 in about 19 minutes on 7 cores ("CI: 10 passed, 0
+failed"); the later commits change records and the README only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
 
 `build/` is meant to be a link to a cache folder, and a stage is redone only
