@@ -28,7 +28,15 @@
 # of its period, 0.52 ns). The margin covers the spread of detailed routes
 # of one commit, 0.04 to 0.1 ns. In rel11d the step's own estimate read
 # 0.390 ns and the routed result 0.494 ns.
+#
+# The step acts only on a port register further than trigger from the mean,
+# the limit less the margin, so that a tree that holds the port skew within
+# it alone is left as routed; an outlier is then sized to within window,
+# which leaves the margin for the reroute. In the release run rel12b the
+# step, then triggered at 0.40 ns, sized one trunk buffer for a register at
+# 0.419 ns.
 namespace eval port_clock {
+    variable trigger     0.45
     variable window      0.40
     variable skew_limit  0.50
     variable skew_margin 0.05
@@ -119,9 +127,9 @@ proc port_clock::note {line} {
     lappend lines $line
 }
 
-# The port registers outside the window, as {name arrival}
+# The port registers further than trigger from the mean, as {name arrival}
 proc port_clock::outliers {} {
-    variable window
+    variable trigger
     set ports [registers]
     lassign [register_arrivals] arrivals mean
     set found {}
@@ -131,10 +139,10 @@ proc port_clock::outliers {} {
         if {![dict exists $ports $name]} continue
         set offset [expr {abs($arrival - $mean)}]
         if {$offset > $worst} { set worst $offset; set worst_name $name }
-        if {$offset > $window} { lappend found [list $name $arrival] }
+        if {$offset > $trigger} { lappend found [list $name $arrival] }
     }
     note [format "clk registers %d, mean %.3f ns at slow; port registers %d, furthest %s at %.3f ns from the mean; %d over %.2f ns" \
-        [dict size $arrivals] $mean [dict size $ports] $worst_name $worst [llength $found] $window]
+        [dict size $arrivals] $mean [dict size $ports] $worst_name $worst [llength $found] $trigger]
     return [list $found $arrivals $mean]
 }
 
@@ -174,7 +182,7 @@ proc port_clock::size_paths {found} {
 }
 
 # The stage's step: analysis on a routed extraction, then the moves and the
-# reroute if any register is outside the window
+# reroute if any register is further than trigger from the mean
 proc port_clock::run {} {
     global flow
     extract 11_port_clock_input
