@@ -446,7 +446,10 @@ proc clock_regions::level_gated_nets {master} {
 
 # One delay stage above the tap of a region: a long stage stands a buffer
 # distance from the previous one and drives that wire, and a short one
-# drives only the next cell. Long stages zigzag along the band or channel.
+# drives only the next cell. Long stages zigzag along the band or channel,
+# starting on the side away from the stage that drives the tap now (the
+# stages of the tree stage, when the ECO adds more). A name already taken
+# by a stage of the tree stage is skipped.
 proc clock_regions::add_stage {region kind stage_masters distance} {
     variable stages
     variable home
@@ -458,7 +461,15 @@ proc clock_regions::add_stage {region kind stage_masters distance} {
         lassign [$tap getLocation] x y
         set die [$block getDieArea]
         set step [expr {2 * $x < [$die xMin] + [$die xMax] ? $distance : -$distance}]
-        set home($region) [list [um $x] [um $y] $step [um $x]]
+        set head $x
+        set driver [clock_trim::driver $input]
+        if {$driver ne "NULL" && [string match clock_pad_${region}_* [[$driver getInst] getName]]} {
+            set driver_x [lindex [[$driver getInst] getLocation] 0]
+            if {abs($driver_x - $x) >= abs($step) / 2.0 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+                set head [expr {$x + [dbu $step]}]
+            }
+        }
+        set home($region) [list [um $x] [um $y] $step [um $head]]
     }
     lassign $home($region) x y step head
     if {$kind eq "long"} {
@@ -467,6 +478,9 @@ proc clock_regions::add_stage {region kind stage_masters distance} {
     }
     variable pads
     set name clock_pad_${region}_[incr stages]
+    while {[$block findInst $name] ne "NULL"} {
+        set name clock_pad_${region}_[incr stages]
+    }
     lappend pads($region) $name
     insert_buffer -net [$input getName] -load_pins [list $pin] -buffer_cell [dict get $stage_masters $kind] \
         -buffer_name $name -net_name $name -location [list $head $y]
@@ -571,4 +585,196 @@ proc clock_regions::match {stage_masters distance match rounds} {
         puts "Region matching, round $round: $added stages added"
         if {!$added} break
     }
+}
+
+# ============================================================================
+# Region matching on the routed extraction
+# ============================================================================
+
+# The tree stage matches the region means on placement estimates, which
+# read them 0.03 to 0.31 ns later than the route did (trial t15c) and left
+# them 0.511 ns apart at slow on the routed extraction of the first release
+# start. The ECO matches them again on its extraction, in one round: each
+# region may lose some of its pad stages or gain long and short ones, the
+# delay of a stage being what the tree stage's stages of its kind show on
+# the extraction.
+
+# Pad stages above a region's tap, the one that drives the tap first
+proc clock_regions::pads_of {region} {
+    set block [ord::get_db_block]
+    set found {}
+    set inst [$block findInst clock_tap_$region]
+    while 1 {
+        set driver [clock_trim::driver [[$inst findITerm A] getNet]]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match clock_pad_${region}_* [$inst getName]]} break
+        lappend found $inst
+    }
+    return $found
+}
+
+# {corner ns} of the clk arrival at a pin, rising edge, midway between
+# early and late
+proc clock_regions::pin_arrival {name} {
+    set vertex [lindex [[sta::find_pin $name] vertices] 0]
+    set found {}
+    dict for {corner time} [dict get [::clock_arrival::at_vertex $vertex rise] clk] {
+        dict set found $corner [expr {1e9 * $time}]
+    }
+    return $found
+}
+
+# {corner ns} of one stage: from its input to the input of the cell it drives
+proc clock_regions::stage_delay {inst} {
+    set load ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} { set load "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {$load eq ""} { error "pad stage [$inst getName] drives nothing" }
+    set from [pin_arrival [$inst getName]/A]
+    set to   [pin_arrival $load]
+    return [dict map {corner time} $to {expr {$time - [dict get $from $corner]}}]
+}
+
+# {kind {corner ns}}: the mean delay of the pad stages of each kind in place
+proc clock_regions::kind_delays {stage_masters} {
+    set sums {}
+    set counts {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clock_pad_* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        foreach kind {long short} {
+            if {$master ne [dict get $stage_masters $kind]} continue
+            dict incr counts $kind
+            dict for {corner time} [stage_delay $inst] {
+                dict set sums $kind $corner [expr {[dict exists $sums $kind $corner] ? [dict get $sums $kind $corner] + $time : $time}]
+            }
+        }
+    }
+    set found {}
+    foreach kind {long short} {
+        if {![dict exists $counts $kind]} { error "no pad stage of kind $kind to measure" }
+        dict for {corner sum} [dict get $sums $kind] {
+            dict set found $kind $corner [expr {$sum / [dict get $counts $kind]}]
+        }
+    }
+    return [list $found $counts]
+}
+
+# Worst distance over the corners of a region's mean, shifted, from the
+# target {corner ns}
+proc clock_regions::residual {mean shift target} {
+    set worst 0.0
+    dict for {corner time} $target {
+        set worst [expr {max($worst, abs($time - [dict get $mean $corner] - [dict get $shift $corner]))}]
+    }
+    return $worst
+}
+
+# One round of matching on the parasitics in place. Each region's options
+# are to lose its last one, two or more pad stages, by their own delays, or
+# to gain up to eight long and eight short stages, by the mean delays of
+# their kinds. For each region taken as the target, every region takes the
+# option nearest it at the worse corner; the target with the smallest
+# worst residual wins, the earlier on a tie within 5 ps. A region already
+# within match ns of the target at both corners is left as it is. Returns
+# {region {corner shift}} of the changes made, in ns.
+proc clock_regions::match_routed {stage_masters distance match} {
+    variable changes
+    set means [means [arrivals]]
+    dict unset means trunk
+    lassign [kind_delays $stage_masters] delay counts
+    lappend changes [format "stage delays on the extraction: long %s (%d stages), short %s (%d stages)" \
+        [join [lmap {c t} [dict get $delay long] {format "%s %.3f" $c $t}] ", "] [dict get $counts long] \
+        [join [lmap {c t} [dict get $delay short] {format "%s %.3f" $c $t}] ", "] [dict get $counts short]]
+    set corners [dict keys [lindex [dict values $means] 0]]
+
+    # Options {label {corner shift} removals long short} of each region
+    set options {}
+    dict for {region corners_mean} $means {
+        set list [list [list none [dict map {c t} $corners_mean {expr 0.0}] 0 0 0]]
+        set shift [dict map {c t} $corners_mean {expr 0.0}]
+        set removed 0
+        foreach pad [pads_of $region] {
+            incr removed
+            set shift [dict map {c t} $shift {expr {$t - [dict get [stage_delay $pad] $c]}}]
+            lappend list [list "$removed removed" $shift $removed 0 0]
+        }
+        for {set long 0} {$long <= 8} {incr long} {
+            for {set short 0} {$short <= 8} {incr short} {
+                if {$long + $short == 0} continue
+                set shift {}
+                foreach corner $corners {
+                    dict set shift $corner [expr {$long * [dict get $delay long $corner] + $short * [dict get $delay short $corner]}]
+                }
+                lappend list [list "$long long, $short short" $shift 0 $long $short]
+            }
+        }
+        dict set options $region $list
+    }
+
+    # Best option of each region for a target, and the worst residual
+    set best ""
+    dict for {candidate target} $means {
+        set choice {}
+        set score 0.0
+        dict for {region mean} $means {
+            if {[residual $mean [lindex [dict get $options $region] 0 1] $target] <= $match} {
+                dict set choice $region [lindex [dict get $options $region] 0]
+                continue
+            }
+            set pick ""
+            foreach option [dict get $options $region] {
+                set error [residual $mean [lindex $option 1] $target]
+                if {$pick eq "" || $error < $pick_error - 0.001} { set pick $option; set pick_error $error }
+            }
+            dict set choice $region $pick
+            set score [expr {max($score, $pick_error)}]
+        }
+        set slow [dict get $target [lindex $corners 0]]
+        if {$best eq "" || $score < $best_score - 0.005 || (abs($score - $best_score) <= 0.005 && $slow < $best_slow)} {
+            set best $candidate
+            set best_score $score
+            set best_slow $slow
+            set best_choice $choice
+        }
+    }
+    lappend changes [format "target: region %s (%s), worst residual %.3f ns expected" $best \
+        [join [lmap {c t} [dict get $means $best] {format "%s %.3f" $c $t}] ", "] $best_score]
+
+    # The changes
+    set block [ord::get_db_block]
+    set shifts {}
+    dict for {region option} $best_choice {
+        lassign $option label shift removals long short
+        if {$label eq "none"} continue
+        set pads [pads_of $region]
+        for {set i 0} {$i < $removals} {incr i} {
+            lappend ::eco_empty_nets [eco_remove_stage [lindex $pads $i]]
+        }
+        for {set i 0} {$i < $long} {incr i} { add_stage $region long $stage_masters $distance }
+        for {set i 0} {$i < $short} {incr i} { add_stage $region short $stage_masters $distance }
+        dict set shifts $region $shift
+        lappend changes [format "%-16s %s: %s" $region \
+            [join [lmap {c t} [dict get $means $region] {format "%s %.3f" $c $t}] ", "] $label]
+    }
+    forget
+    return $shifts
+}
+
+# {corner ns}: the expected shift of the clk mean over its registers and
+# macro clock pins, for the region shifts that match_routed returns
+proc clock_regions::mean_shift {arrivals shifts} {
+    set total 0
+    set sums {}
+    dict for {region corners} $arrivals {
+        set count [llength [lindex [dict values $corners] 0]]
+        incr total $count
+        if {![dict exists $shifts $region]} continue
+        dict for {corner shift} [dict get $shifts $region] {
+            dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $count * $shift}]
+        }
+    }
+    return [dict map {corner sum} $sums {expr {$sum / $total}}]
 }

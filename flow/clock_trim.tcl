@@ -567,18 +567,25 @@ proc clock_trim::slew_by_level {clock} {
 # take the smallest size that meets the slew. One size a level keeps the
 # balance that the builder gave each level; a size chosen for each load
 # alone spread the registers over 1.0 ns. The trunk keeps its size, since
-# each of its levels adds to the insertion delay.
+# each of its levels adds to the insertion delay: the designed trunk of the
+# regions and the clock pin buffer (cells named clock_*) are left out.
 proc clock_trim::size_buffers {clock masters slew levels share} {
     variable changes
     estimate_parasitics -placement
     array set buffer [heights $clock]
     foreach inst [array names buffer] {
+        if {[string match clock_* [$inst getName]]} {
+            unset buffer($inst)
+            continue
+        }
         lassign $buffer($inst) net height($inst)
         set buffer($inst) $net
     }
 
+    # From the highest level down, so that each level is sized with its
+    # input slews final
     set resized 0
-    for {set level 0} {$level < $levels} {incr level} {
+    for {set level [expr {$levels - 1}]} {$level >= 0} {incr level -1} {
         set members {}
         foreach inst [array names buffer] {
             if {$height($inst) != $level} continue

@@ -100,7 +100,11 @@ clock_trim::buffer_far_sinks clk $flow(sink_reach) $flow(cts_sink_buffer)
 buffer_slow_clock_sinks $flow(cts_sink_slew) $flow(cts_sink_buffer)
 split_clock_nets $flow(cts_cluster_size)
 detailed_placement
-clock_trim::size_buffers clk $flow(tree_buffer_sizes) $flow(tree_slew) $flow(tree_size_levels) $flow(tree_size_share)
+if {$flow(clock_distribution) eq "regions"} {
+    clock_trim::size_buffers clk $flow(tree_buffer_sizes) $flow(region_tree_slew) $flow(region_size_levels) $flow(tree_size_share)
+} else {
+    clock_trim::size_buffers clk $flow(tree_buffer_sizes) $flow(tree_slew) $flow(tree_size_levels) $flow(tree_size_share)
+}
 estimate_parasitics -placement
 report_clock_trees [report_file clock_trees_built.txt]
 

@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] b0_margin.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
 
 set ::clock_tree_built 1
 open_stage 10_route
@@ -48,16 +49,11 @@ report_clock_trees  [report_file clock_trees_routed.txt]
 set_eco_routing
 
 # ============================================================================
-# Bus clock trim
+# ECO input
 # ============================================================================
 
-# The delay stages were chosen at the tree stage on placement estimates,
-# which read the clk tree 0.42 ns (slow) and 0.27 ns (fast) slower than the
-# extraction of route-a1 did, so the s_axi_aclk tree came out 0.69 and
-# 0.25 ns late. Stages are taken out while each brings the gap nearer to
-# zero at the worse corner. Their loads move to the stage's input net
-# (remove_buffers merged nets and stopped the incremental router,
-# GRT-0703), and the empty output nets go only after detailed routing.
+# The slacks and near violators of the input, and the gap between the clk
+# and s_axi_aclk register means at each corner
 lassign [worst_slacks] setup hold
 set eco_summary [list [format "ECO from setup %.3f hold %.3f ns, %d pins within %d %% of a slew or capacitance limit or the data slew target" \
     [expr {1e9 * $setup}] [expr {1e9 * $hold}] [llength [eco_near_violators $eco_electrical_margin]] \
@@ -65,6 +61,43 @@ set eco_summary [list [format "ECO from setup %.3f hold %.3f ns, %d pins within 
 puts [lindex $eco_summary end]
 set gap [tree_gap]
 puts "tree gap before trim: $gap"
+set snapshot [eco_snapshot]
+global_route -start_incremental
+set ::eco_empty_nets {}
+
+# ============================================================================
+# Region means
+# ============================================================================
+
+# The region means of the clk distribution matched again on the extraction
+# (clock_regions.tcl), before the bus clock trim, which then allows for the
+# expected shift of the clk mean.
+set region_lines {}
+if {$flow(clock_distribution) eq "regions"} {
+    set arrivals [clock_regions::arrivals]
+    set region_lines [clock_regions::table "routed extraction, ECO input" $arrivals]
+    set clock_regions::changes {}
+    set shifts [clock_regions::match_routed $flow(delay_stages) $flow(cts_buffer_distance) $flow(region_match)]
+    set shift [clock_regions::mean_shift $arrivals $shifts]
+    lappend region_lines {} {*}$clock_regions::changes
+    lappend region_lines [format "expected shift of the clk mean: %s" [join [lmap {c t} $shift {format "%s %.3f ns" $c $t}] ", "]]
+    puts [join $region_lines \n]
+    dict for {corner time} $shift {
+        dict set gap $corner [expr {[dict get $gap $corner] + $time}]
+    }
+    puts "tree gap expected after the region changes: $gap"
+}
+
+# ============================================================================
+# Bus clock trim
+# ============================================================================
+
+# The delay stages were chosen at the tree stage on placement estimates,
+# which read the clk tree 0.42 ns (slow) and 0.27 ns (fast) slower than the
+# extraction of route-a1 did, so the s_axi_aclk tree came out 0.69 and
+# 0.25 ns late. Stages are taken out while each brings the gap nearer to
+# zero at the worse corner (eco_remove_stage); the empty output nets go
+# only after detailed routing.
 set trimmed {}
 foreach inst [$block getInsts] {
     if {![string match bus_clock_delay_* [$inst getName]]} continue
@@ -75,25 +108,8 @@ foreach inst [$block getInsts] {
     }
 }
 puts "removing [llength $trimmed] bus clock stages, expected tree gap $gap"
-
-set snapshot [eco_snapshot]
-global_route -start_incremental
-set empty_nets {}
 foreach inst $trimmed {
-    set input  [$inst findITerm A]
-    set output [$inst findITerm X]
-    set input_net  [$input getNet]
-    set output_net [$output getNet]
-    if {[llength [$output_net getBTerms]]} { error "[$inst getName] drives a port" }
-    foreach iterm [$output_net getITerms] {
-        if {$iterm eq $output} continue
-        $iterm disconnect
-        $iterm connect $input_net
-    }
-    $input disconnect
-    $output disconnect
-    odb::dbInst_destroy $inst
-    lappend empty_nets $output_net
+    lappend ::eco_empty_nets [eco_remove_stage $inst]
 }
 
 # ============================================================================
@@ -153,6 +169,9 @@ set route_violations [eco_reroute $snapshot]
 for {set pass 2} {1} {incr pass} {
     extract 10_eco_pass$pass
     report_stage_timing [report_file eco_timing_pass$pass.txt]
+    if {$flow(clock_distribution) eq "regions"} {
+        lappend region_lines {} {*}[clock_regions::table "routed extraction, ECO pass $pass" [clock_regions::arrivals]]
+    }
     lassign [worst_slacks] setup hold
     set near [eco_near_violators $eco_electrical_margin]
     lappend eco_summary "ECO pass $pass starts from setup [format %.3f [expr {1e9 * $setup}]]\
@@ -182,7 +201,8 @@ for {set pass 2} {1} {incr pass} {
     set route_violations [eco_reroute $snapshot]
 }
 
-foreach net $empty_nets {
+write_report eco_clock_regions.txt $region_lines
+foreach net $::eco_empty_nets {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
 lappend eco_summary "ECO: the last detailed route left $route_violations violations"

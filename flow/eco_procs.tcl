@@ -316,6 +316,27 @@ proc tree_gap {} {
     return [dict map {corner time} $core {expr {1e9 * ($time - [dict get $bus $corner])}}]
 }
 
+# Takes a buffer stage out of a routed clock path: its loads move to its
+# input net, and it goes. remove_buffers merged the nets and stopped the
+# incremental router (GRT-0703). Returns the empty output net, which goes
+# only after detailed routing.
+proc eco_remove_stage {inst} {
+    set input  [$inst findITerm A]
+    set output [$inst findITerm X]
+    set input_net  [$input getNet]
+    set output_net [$output getNet]
+    if {[llength [$output_net getBTerms]]} { error "[$inst getName] drives a port" }
+    foreach iterm [$output_net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    return $output_net
+}
+
 # Delay of one bus clock delay stage at a corner, in ns
 proc stage_delay {inst corner} {
     foreach pin {A X} {

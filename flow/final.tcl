@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
 source [file join [file dirname [info script]] clock_trim.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
 source [file join [file dirname [info script]] port_clock.tcl]
 
 # Port-register step on (1) or off (0). It sizes the clock paths of late
@@ -49,5 +50,10 @@ extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librela
 write_spef $flow(build)/11_final.spef
 read_extraction $flow(build)/11_final.spef
 report_clock_trees  [report_file clock_trees_final.txt]
+if {$flow(clock_distribution) eq "regions"} {
+    write_report clock_regions_final.txt [concat \
+        [clock_regions::table "final extraction" [clock_regions::arrivals]] {{}} \
+        [clock_trim::slew_by_level clk]]
+}
 report_stage_timing [report_file final_timing.txt]
 port_clock::report_final $final_port_clock_step

@@ -38,8 +38,8 @@ FLOW_LATE    = $(FLOW_COMMON) flow/route_settings.tcl flow/reports.tcl
 FLOW_KEY_8  := $(call flow_hash,$(FLOW_LATE) flow/cts.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/b0_margin.tcl) $(FLOW_KEY_7)
 FLOW_KEY_9  := $(call flow_hash,$(FLOW_LATE) flow/grt.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_8)
 FLOW_KEY_10 := $(call flow_hash,$(FLOW_LATE) flow/route.tcl) $(FLOW_KEY_9)
-FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_trim.tcl flow/b0_margin.tcl) $(FLOW_KEY_10)
-FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl flow/port_clock.tcl flow/eco_procs.tcl flow/clock_trim.tcl flow/extract.tcl) $(FLOW_KEY_10E)
+FLOW_KEY_10E := $(call flow_hash,$(FLOW_LATE) flow/eco.tcl flow/eco_procs.tcl flow/extract.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/b0_margin.tcl) $(FLOW_KEY_10)
+FLOW_KEY_11 := $(call flow_hash,$(FLOW_LATE) flow/final.tcl flow/port_clock.tcl flow/eco_procs.tcl flow/clock_trim.tcl flow/clock_regions.tcl flow/extract.tcl) $(FLOW_KEY_10E)
 
 # Runs recipe $(2) for stamp $(1) unless the stamp holds key $(3) and the
 # database $(4) exists. The elapsed seconds go beside the log.

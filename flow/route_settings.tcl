@@ -42,13 +42,15 @@ set flow(clock_distribution)   regions
 # clk regions: a channel is a space of at least region_channel um between
 # macro rows, and a band or the east column splits where its sinks spread
 # over region_span um. Trunk lines of trunk_buffer cells are repeated every
-# trunk_segment um at most (a buf_16 keeps 0.16 ns of slew over 1.0 to
-# 1.45 mm of Metal4 and Metal5 by the kit's figures). Region means are
+# trunk_segment um at most. A buf_16 keeps 0.16 ns of slew over 1.0 to
+# 1.45 mm of Metal4 and Metal5 by the kit's figures, but lines repeated
+# every 900 um read up to 0.187 ns on the routed extraction of the first
+# release start. Region means are
 # matched to region_match ns in region_rounds rounds. A clock gate that
 # drives its registers directly gets a gate_level_buffer beneath it.
 set flow(region_channel)       50.0
 set flow(region_span)          900.0
-set flow(trunk_segment)        900.0
+set flow(trunk_segment)        700.0
 set flow(trunk_buffer)         sg13g2_buf_16
 set flow(region_match)         0.04
 set flow(region_rounds)        5
@@ -65,6 +67,14 @@ set flow(tree_buffer_sizes)    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_bu
 set flow(tree_slew)            0.16
 set flow(tree_size_levels)     1
 set flow(tree_size_share)      0.9
+
+# With the regions, every level of the builder's trees below the taps is
+# sized so, to region_tree_slew, and the designed trunk keeps its size. On
+# the routed extraction of the first release start, with the leaves alone
+# sized to 0.16 ns on the estimate, the leaves read 0.166 ns and the level
+# two above them 0.198 ns (57 buf_8), over the 0.16 ns rule.
+set flow(region_size_levels)   12
+set flow(region_tree_slew)     0.15
 
 # Clock nets are routed on the upper signal layers, and the tree is built
 # and balanced on their wire RC. On the platform's clock RC the tree was
