@@ -25,7 +25,10 @@ rel12   02:17     4d7fd7b  Release 1.1's tree (``clock_distribution`` htree).
 rel12   02:27     ea2097e  The regions tree. Synthesis to detailed route
                            passed; the ECO stopped on DRT-0352 at 03:45
                            (section 3).
-rel12b  04:20     2a4934f  The release run (section 4).
+rel12b  04:20     2a4934f  Flow passed to the GDS; the machine stopped
+                           during sign-off (section 4).
+rel12c  06:58     ecee862  The port-register step triggered at 0.45 ns
+                           (section 5).
 ======  ========  =======  =====================================================
 
 Stage seconds of the second start: synthesis 70, floorplan to spares 82,
@@ -117,11 +120,35 @@ step changed nothing, and read (``reports/port_clock_final.txt``,
    data nets   data slew worst  0.932 ns at blkbuf0.read_data[22]$_DFF_PN0_/D, 0 nets over 1.00 ns
    clk         slow  registers  12405    2.565    2.255    3.031    0.775
 
-4 Release run rel12b
-====================
+4 Third start, rel12b
+=====================
 
-The release run of commit 2a4934f started at 04:20 UTC from an empty
-build folder. Its figures go here once it ends.
+The start of commit 2a4934f at 04:20 UTC from an empty build folder passed
+every flow stage: the ECO ended clean after two repair passes with 0
+router violations, and the final stage wrote the GDS. The machine stopped
+at about 06:50 UTC while the project's checks and the sign-off runs were
+going, which ended the run, so it has no sign-off verdict and its build
+folder was lost. Its flow figures, read from its reports before the stop:
+
+- Final setup +0.136 ns at slow and hold +0.100 ns at fast (+0.242 ns at
+  slow) on the flow's extraction; worst data slew 0.942 ns, no net over
+  1.0 ns.
+- The port-register step, then triggered at 0.40 ns, found
+  ``blkbuf0.full_size[0]`` 0.419 ns from the ``clk`` mean at slow on the
+  routed tree alone and sized one trunk buffer
+  (``clkbuf_4_3__f_clock_tap_channel_a_net``, ``buf_8`` to ``buf_16``):
+  port skew 0.380 ns at slow and 0.129 ns at fast for ``clk``, 0.169 and
+  0.087 ns for ``s_axi_aclk``.
+- ``clk`` registers 2.564 ns mean at slow, 2.254 to 3.038 ns (0.784 ns),
+  SRAM clock pins 2.720 ns; ``s_axi_aclk`` 2.558 ns. Before the ECO the
+  bus tree stood at 3.360 ns, and the ECO's bus trim took out five stages.
+- Stage seconds: synthesis 60, placement 325, tree 636, global route 816,
+  detailed route 2,299, ECO 2,249, final 751.
+
+Commit ecee862 then let the port-register step act only beyond 0.45 ns,
+the port skew target of release 1.2 (the sign-off limit of 0.50 ns less
+the 0.05 ns margin), and size an outlier to within 0.40 ns, so that a
+tree that holds the port skew alone is left as routed.
 
 5 Not done
 ==========
