@@ -595,9 +595,12 @@ proc clock_regions::match {stage_masters distance match rounds} {
 # read them 0.03 to 0.31 ns later than the route did (trial t15c) and left
 # them 0.511 ns apart at slow on the routed extraction of the first release
 # start. The ECO matches them again on its extraction, in one round: each
-# region may lose some of its pad stages or gain long and short ones, the
-# delay of a stage being what the tree stage's stages of its kind show on
-# the extraction.
+# region may lose some of its pad stages or gain short ones, the delay of a
+# short stage being what the tree stage's short stages show on the
+# extraction. Long stages are not added here: a long stage's own delay
+# leaves out the wire out to it from the cell before, so that in trial t18
+# a first long stage above a tap added 0.20 ns at slow where its kind's
+# measured delay was 0.118 ns, and the means ended 0.146 ns apart at slow.
 
 # Pad stages above a region's tap, the one that drives the tap first
 proc clock_regions::pads_of {region} {
@@ -653,8 +656,8 @@ proc clock_regions::kind_delays {stage_masters} {
         }
     }
     set found {}
-    foreach kind {long short} {
-        if {![dict exists $counts $kind]} { error "no pad stage of kind $kind to measure" }
+    if {![dict exists $counts short]} { error "no short pad stage to measure" }
+    foreach kind [dict keys $counts] {
         dict for {corner sum} [dict get $sums $kind] {
             dict set found $kind $corner [expr {$sum / [dict get $counts $kind]}]
         }
@@ -674,8 +677,7 @@ proc clock_regions::residual {mean shift target} {
 
 # One round of matching on the parasitics in place. Each region's options
 # are to lose its last one, two or more pad stages, by their own delays, or
-# to gain up to eight long and eight short stages, by the mean delays of
-# their kinds. For each region taken as the target, every region takes the
+# to gain up to twelve short stages, by the mean delay of that kind. For each region taken as the target, every region takes the
 # option nearest it at the worse corner; the target with the smallest
 # worst residual wins, the earlier on a tie within 5 ps. A region already
 # within match ns of the target at both corners is left as it is. Returns
@@ -685,9 +687,10 @@ proc clock_regions::match_routed {stage_masters distance match} {
     set means [means [arrivals]]
     dict unset means trunk
     lassign [kind_delays $stage_masters] delay counts
-    lappend changes [format "stage delays on the extraction: long %s (%d stages), short %s (%d stages)" \
-        [join [lmap {c t} [dict get $delay long] {format "%s %.3f" $c $t}] ", "] [dict get $counts long] \
-        [join [lmap {c t} [dict get $delay short] {format "%s %.3f" $c $t}] ", "] [dict get $counts short]]
+    dict for {kind count} $counts {
+        lappend changes [format "%s stage delay on the extraction: %s (%d stages)" $kind \
+            [join [lmap {c t} [dict get $delay $kind] {format "%s %.3f" $c $t}] ", "] $count]
+    }
     set corners [dict keys [lindex [dict values $means] 0]]
 
     # Options {label {corner shift} removals long short} of each region
@@ -701,15 +704,12 @@ proc clock_regions::match_routed {stage_masters distance match} {
             set shift [dict map {c t} $shift {expr {$t - [dict get [stage_delay $pad] $c]}}]
             lappend list [list "$removed removed" $shift $removed 0 0]
         }
-        for {set long 0} {$long <= 8} {incr long} {
-            for {set short 0} {$short <= 8} {incr short} {
-                if {$long + $short == 0} continue
-                set shift {}
-                foreach corner $corners {
-                    dict set shift $corner [expr {$long * [dict get $delay long $corner] + $short * [dict get $delay short $corner]}]
-                }
-                lappend list [list "$long long, $short short" $shift 0 $long $short]
+        for {set short 1} {$short <= 12} {incr short} {
+            set shift {}
+            foreach corner $corners {
+                dict set shift $corner [expr {$short * [dict get $delay short $corner]}]
             }
+            lappend list [list "$short short" $shift 0 0 $short]
         }
         dict set options $region $list
     }

@@ -689,3 +689,33 @@ proc clock_trim::size_for_skew {clock masters step window slew} {
     puts [format "$clock leaf sizes for skew: median %.3f ns, %d drivers larger, %d smaller" $middle $faster $slower]
     return [expr {$faster + $slower}]
 }
+
+# On the routed extraction, each buffer of the clock's tree whose loads see
+# more than slew ns takes the next size up, once (the 0.16 ns clock slew
+# rule at slow, specification section 3.7). The tree stage sizes on
+# placement estimates, and its pad stages come after the sizing: in trial
+# t18 a builder buffer above channel_a's registers read 0.182 ns and one
+# of its short pad stages 0.176 ns on the ECO's extraction.
+proc clock_trim::size_for_slew {clock masters slew} {
+    variable changes
+    set resized 0
+    foreach {inst entry} [heights $clock] {
+        lassign $entry net height
+        set master [[$inst getMaster] getName]
+        set index [lsearch -exact $masters $master]
+        if {$index < 0 || $index + 1 >= [llength $masters]} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst <= $slew} continue
+        set target [lindex $masters [expr {$index + 1}]]
+        $inst swapMaster [[ord::get_db] findMaster $target]
+        incr resized
+        lappend changes [format "size %s %s to %s, level %d, %.3f ns at its loads" [$inst getName] $master $target $height $worst]
+    }
+    puts "$clock tree buffers sized up for the clock slew rule: $resized"
+    return $resized
+}

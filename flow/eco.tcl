@@ -123,6 +123,7 @@ foreach inst $trimmed {
 # leaves as any other resized cell.
 set skew_lines [list [clock_trim::summary "routed" clk]]
 clock_trim::size_for_skew clk $flow(tree_buffer_sizes) $flow(skew_step) $flow(skew_window) $flow(tree_slew)
+clock_trim::size_for_slew clk $flow(tree_buffer_sizes) $flow(tree_slew)
 lappend skew_lines {*}$clock_trim::changes
 write_report eco_clock_sizes.txt $skew_lines
 
