@@ -14,7 +14,7 @@ The plans of the later releases were reviewed in the same way. P1 to P5
 come from the review of the release 1.1 plan (clock-tree power), and Q1 to
 Q3 from the review of the release 1.2 plan (the ``clk`` distribution
 designed round the macros). Each of them was taken into the plan of its
-release. The Q rows name the trials of the release 1.2 distribution and its release run rel12b.
+release. The Q rows name the trials of the release 1.2 distribution and its release run rel12c.
 
 Testbench runs are named by their ``+test=`` argument of
 ``tb/erbach_tbr_tb.sv``. The table lists each finding with the test or run
@@ -281,9 +281,12 @@ that covers it.
      - Trials t15c to t17 (clock distribution record sections 2 and 3):
        region means matched to 0.128 ns at slow and 0.078 ns at fast on
        the tree stage's estimate, 0.364 and 0.113 ns on t15c's routed
-       extraction, and the region table of release run rel12b's tree stage.
-       Open: matching on the routed extraction, which the estimate's 0.03
-       to 0.31 ns error calls for
+       extraction; release run rel12c: 0.243 and 0.089 ns on its tree
+       stage's estimate, 0.508 and 0.178 ns on its final extraction
+       (release 1.2 record section 5.2). Open: the 0.10 ns is missed.
+       The ECO's matching on the routed extraction (commit 5efd3a8) left
+       0.122 and 0.086 ns on trial t18v (clock distribution record
+       section 4), with no release run of it ended
    * - Q2
      - The budget keeps 0.05 ns for the difference between two detailed
        routes of one commit, but a tree accepted on one route against the
@@ -298,7 +301,9 @@ that covers it.
        of ``clk`` skew before the ECO, port skews 0.219 and 0.135 ns, not
        accepted at 0.35 ns; release 1.2 carries it as better than release
        1.1's tree, and the ``clk_tree_skew`` row stays pending. The final
-       stage fails on a port skew over 0.45 ns (release 1.2 flow record)
+       stage fails on a port skew over 0.45 ns (release 1.2 flow record).
+       Release run rel12c: 0.816 ns of ``clk`` skew and port skews of
+       0.387 and 0.202 ns in sign-off, with the port-register step idle
    * - Q3
      - A lightly loaded delay stage speeds up about 2.3 times from slow to
        fast against 1.6 to 2.0 times for the trunk. The bus tree or a
@@ -310,5 +315,9 @@ that covers it.
        and fast fall on either side of the ``clk`` mean, and the match is
        checked at both corners on the routed extraction.
      - Trials t15c to t17 match at both corners with a mix of wire-driving
-       and short stages (clock distribution record section 2), and the
-       tree means at fast in release run rel12b's sign-off
+       and short stages (clock distribution record section 2). In release
+       run rel12c's sign-off the bus tree's mean stood 0.005 ns before the
+       ``clk`` mean at slow, 0.006 ns after it at typical and 0.018 ns
+       after it at fast. Trial t18 showed that a long stage added above a
+       tap on the routed extraction costs more than its kind's measured
+       delay, so the ECO's matching uses short stages only

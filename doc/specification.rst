@@ -189,11 +189,13 @@ channels, with the bands and the column split where their sinks spread
 over 900 um. Each region's registers and SRAM clock pins hang on one tap at
 their centroid and its clock gates on a second one beside it, and the tree
 builder builds only below the taps and the gates. A trunk of
-``sg13g2_buf_16`` lines, at most 900 um between repeaters, runs from the
+``sg13g2_buf_16`` lines, at most 700 um between repeaters, runs from the
 ``clk`` pin buffer up the column gap to a hub between the channels and on to
 every tap. The mean arrival of each region is matched to the latest
-region's at slow and at fast by delay stages above its tap. Release 1.1
-used the tree builder's H-tree over the whole core.
+region's at slow and at fast by delay stages above its tap, first on the
+placement estimate and again on the extraction of the routed block, where
+regions lose stages or gain short ones. Release 1.1 used the tree
+builder's H-tree over the whole core.
 
 2.2 Resets
 ----------
@@ -437,12 +439,15 @@ Clock      0.16 ns       About 0.11 ns at typical, against the limit of
                          0.15 ns there, with margin for the routed wires
 ========== ============= ======================================================
 
-The clock tree uses ``sg13g2_buf_16`` only beside the two clock pins and
-in the delay stages of the ``s_axi_aclk`` root. Its trunk and the root of
-every gated branch are ``sg13g2_buf_8``, and the buffers that drive
-registers take one size for the whole level, the smallest at which the
-clock slew limit above is met (``sg13g2_buf_4``), so the tree adds little
-load and internal power of its own.
+The ``clk`` tree uses ``sg13g2_buf_16`` beside the clock pin, in its
+designed trunk and in the long delay stages. The tree builder builds its
+region trees of ``sg13g2_buf_8``, and each level of them then takes one
+size, the smallest at which 90 % of its buffers keep 0.15 ns at slow on
+the placement estimate, with larger sizes where a buffer misses it; most
+buffers that drive registers are ``sg13g2_buf_4``, so the tree adds
+little load and internal power of its own. On the routed extraction a
+tree buffer whose loads see more than the clock limit above takes the next
+size up.
 
 4 HARQ reception
 ================

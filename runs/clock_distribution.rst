@@ -35,7 +35,7 @@ longer lets the builder build one H-tree over the core. It groups the
   drives one line to each region: up or down the gap, then along the band
   or channel, and for the east column along the nearest channel and then
   up or down the column. The lines are ``buf_16`` repeaters at most 900 um
-  apart (``trunk_segment``), placed by the script outside the macros, and
+  apart in release 1.2 and 700 um from commit b5cac5c (``trunk_segment``), placed by the script outside the macros, and
   are routed on Metal4 and Metal5 as every clock net.
 - **Region trees.** The builder runs with ``-clk_nets`` on the tap nets,
   the gated nets and ``s_axi_aclk``, and with ``-no_insertion_delay``, so
@@ -183,7 +183,113 @@ rel11d), was not run on the trial. Setup and hold are those before the
 ECO. Trial t17 (the flow's code, t16's tree) was stopped in detailed
 route to give its cores to the release run, which builds the same tree.
 
-4 Not done
+4 Trial t18: slew sizing, shorter trunk segments, routed matching
+=================================================================
+
+Trial t18 ran commit b5cac5c from an empty build folder (flow stages on
+4 threads, detailed route and ECO on 8) beside the fourth release start,
+and changed three things against that start's commit:
+
+- every level of the builder's region trees, not only the leaves, takes
+  its size for 0.15 ns of slew at slow on the estimate
+  (``region_tree_slew``), from the top level down; the designed trunk
+  keeps its ``buf_16``. The release start's tree stage had read its
+  levels one and two at 0.188 and 0.211 ns on its own estimate;
+- trunk repeaters at most 700 um apart (``trunk_segment``, 900 before);
+- the ECO matches the region means again on its extraction
+  (``clock_regions::match_routed``): one round in which each region may
+  lose pad stages or gain long and short ones, by the delays that the tree
+  stage's stages of each kind show on the extraction.
+
+The tree stage gave 54 level-two buffers ``buf_16`` and 7 level-one ones
+``buf_16``, and downsized 155 leaves to ``buf_2``. In ns, from the flow's
+reports and from ``flow/trials/routed_tree.tcl`` on its routed database:
+
+=====================================  ================  ================
+Reading                                Fourth start      t18
+=====================================  ================  ================
+Tree stage: ``clk`` skew slow          0.599             0.496
+Tree stage: region means slow / fast   0.243 / 0.089     0.132 / 0.080
+Tree stage: worst level slew, slow     0.211 (level 2)   0.166 (level 3)
+Global route: setup at slow            -0.345            -0.059
+Global route: ``clk`` skew slow        0.567             0.519
+Routed: ``clk`` skew slow / fast       not read          0.543 / 0.205
+Routed: region means slow / fast       not read          0.288 / 0.104
+Routed: port skew ``clk`` slow         not read          0.183
+Routed: worst level slew, slow         not read          0.184 (level 3)
+Routed: clock network power (mW)       not read          19.90
+=====================================  ================  ================
+
+The first start's routed reading of the same tree as the fourth start's
+(section 3 of the release record) was 0.767 ns of skew, 0.511 / 0.175 ns
+of region means and 0.198 ns of worst level slew at 19.70 mW.
+
+The ECO's matching took the region means from 0.288 to 0.146 ns apart at
+slow and left them 0.103 ns apart at fast (``reports/eco_clock_regions.txt``).
+It planned on a long stage of 0.118 ns at slow (5 such stages measured)
+and a short one of 0.134 ns (100 measured). The short stages added what
+was planned (0.125 to 0.140 ns at slow), but a first long stage above a
+tap added about 0.20 ns, since a long stage's own delay leaves out the
+wire out to it from the cell before: ``east_1`` went from 2.537 to
+2.740 ns for one long stage. The final stage on t18 read (flow's
+extraction, ``reports/final_timing.txt``, ``clock_trees_final.txt``,
+``port_clock_final.txt``, ``clock_regions_final.txt``):
+
+.. code-block:: text
+
+   slow  setup WNS    0.186 TNS      0.000   hold WNS    0.233 TNS      0.000
+   fast  setup WNS    2.511 TNS      0.000   hold WNS    0.098 TNS      0.000
+   clk         slow  registers  12405    2.682    2.321    2.829    0.508
+   clk         fast  registers  12405    1.171    0.994    1.264    0.270
+   s_axi_aclk  slow  registers    124    2.692    2.570    2.957    0.387
+   clk        slow port skew 0.133 ns at arbiter.u_buffer.output_q\[40\]$_DFF_P_, mean 2.682 ns, within 0.45 ns
+   s_axi_aclk slow port skew 0.265 ns at axil.write_data\[24\]$_DFFE_PP_, mean 2.692 ns, within 0.45 ns
+   region means at slow: 2.611 to 2.757 ns, 0.146 apart
+   clk             3      24     0.182  buf_16 9, buf_4 1, buf_8 14
+   clk             7      20     0.176  buf_4 20
+
+The port-register step did not act. Two clock cells stood over the 0.16 ns
+rule, both in ``channel_a`` (a probe listed every tree buffer over
+0.155 ns on the ECO's last extraction): the builder's
+``clkbuf_1_1_0_clock_tap_channel_a_net`` (``buf_8``, 0.182 ns), sized for
+0.15 ns on the estimate, and one short pad stage (``buf_4``, 0.176 ns),
+which the tree stage adds after its sizing. Stage seconds: tree 575,
+global route 685, detailed route 2,208, ECO 2,893, final 457.
+
+Commit 5efd3a8 then matches in the ECO with short stages only and sizes
+up, once, every tree buffer whose loads read over 0.16 ns on the ECO's
+extraction (``clock_trim::size_for_slew``). Its ECO and final stage ran
+on a copy of t18's routed database (t18v, 8 threads). The ECO took one pad
+stage out of five regions and added one short stage to three
+(``reports/eco_clock_regions.txt``, target ``south_5``, 0.067 ns of worst
+residual expected), sized one buffer for the slew rule
+(``clkbuf_1_1_0_clock_tap_channel_a_net``, 0.184 ns) and ended clean after
+two repair passes. The final stage read:
+
+.. code-block:: text
+
+   slow  setup WNS    0.208 TNS      0.000   hold WNS    0.242 TNS      0.000
+   fast  setup WNS    2.574 TNS      0.000   hold WNS    0.100 TNS      0.000
+   clk         slow  registers  12405    2.498    2.187    2.675    0.487
+   clk         fast  registers  12405    1.093    0.938    1.191    0.254
+   s_axi_aclk  slow  registers    124    2.553    2.429    2.844    0.415
+   clk        slow port skew 0.135 ns at arbiter.u_bank1.rd_data_q\[65\]$_DFF_P_, mean 2.498 ns, within 0.45 ns
+   s_axi_aclk slow port skew 0.291 ns at axil.write_data\[24\]$_DFFE_PP_, mean 2.553 ns, within 0.45 ns
+   region means at fast: 1.058 to 1.144 ns, 0.086 apart
+   region means at slow: 2.438 to 2.560 ns, 0.122 apart
+   clk             7      17     0.183  buf_16 1, buf_4 16
+
+Every tree level but one stood within 0.16 ns at slow; level 7, of pad
+stages, read 0.183 ns. Against the fourth release start's final database
+(rel12c, release record section 5) the ``clk`` skew falls from 0.816 to
+0.487 ns and the region means from 0.508 / 0.178 to 0.122 / 0.086 ns
+apart; both miss their targets (0.40 and 0.10 ns). These are the flow's
+figures on a trial, not sign-off's. The fast-corner skew rose in the ECO
+from 0.205 to 0.254 ns, where the leaf sizing for skew took five
+gate-level buffers of early gated groups down to ``buf_2``. Release run
+rel12e of commit 5efd3a8 started at 09:25 UTC.
+
+5 Not done
 ==========
 
 - The tree stage's estimate of the bus tree is 0.62 ns below its global
@@ -193,7 +299,5 @@ route to give its cores to the release run, which builds the same tree.
   workload power figure; the clock network power of section 3 is
   OpenROAD's ``report_power`` with every clock net toggling at its rate.
   The release run gives the workload figure.
-- The region matching on a routed extraction, which the estimate's
-  0.03 to 0.31 ns error calls for, was not built.
 - The region trees' own skew (0.2 to 0.5 ns at slow in the gated regions,
   max to min) was not worked on beyond the gate level.

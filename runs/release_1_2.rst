@@ -27,7 +27,8 @@ rel12   02:27     ea2097e  The regions tree. Synthesis to detailed route
                            (section 3).
 rel12b  04:20     2a4934f  Flow passed to the GDS; the machine stopped
                            during sign-off (section 4).
-rel12c  06:58     ecee862  The port-register step triggered at 0.45 ns
+rel12c  06:58     ecee862  The release run: the port-register step
+                           triggered at 0.45 ns. SIGNOFF PASS A0 and B0
                            (section 5).
 ======  ========  =======  =====================================================
 
@@ -150,11 +151,115 @@ the port skew target of release 1.2 (the sign-off limit of 0.50 ns less
 the 0.05 ns margin), and size an outlier to within 0.40 ns, so that a
 tree that holds the port skew alone is left as routed.
 
-5 Not done
+5 Release run rel12c
+====================
+
+Run rel12c is the fourth start: commit ecee862 from an empty build folder
+beside the lock, 06:58 to 09:49 UTC, exit status 0 after 2 h 51 min, on
+the machine of section 1:
+
+.. code-block:: text
+
+   SIGNOFF PASS erbach_tbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS erbach_tbr_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's checks passed on its final database (``FLOORPLAN CHECK
+PASS``, ``SCAN SHIFT PASS``, ``RESET X PASS`` on the RTL and the final
+netlist), ``make views`` built and checked the views of both levels, and
+the base-layer comparison read ``IDENTICAL: 56 layers (51 base, 5
+other)``. ``runs/signoff.csv`` is the one that the run wrote. Stage
+seconds: synthesis 69, placement 297, tree 588, global route 787, detailed
+route 2,236, ECO 2,260, final 348.
+
+5.1 Against release 1.1
+-----------------------
+
+Sign-off figures at slow unless named otherwise; the flow's figures are
+its own extraction of the final database. Rel11d is release 1.1's run.
+
+=============================================  ==================  ==================
+Figure                                         rel11d              rel12c
+=============================================  ==================  ==================
+Setup at slow, hold at fast (ns)               +0.217, +0.083      +0.273, +0.100
+Output hold at fast (ns)                       +0.107              +0.112
+``clk`` skew, slow (ns)                        1.032               0.816
+``clk`` skew, fast, flow (ns)                  0.529               0.322
+Port skew ``clk``, slow (ns)                   0.494               0.387
+Port skew ``s_axi_aclk``, slow (ns)            0.322               0.202
+Port-register step                             sized two buffers   idle (0.387 ns)
+Mean ``clk``, ``s_axi_aclk``, slow (ns)        2.601, 2.585        2.561, 2.556
+Mean ``clk``, ``s_axi_aclk``, fast (ns)        1.136, 1.058        1.118, 1.137
+Region means apart, slow / fast, final (ns)    not built           0.508 / 0.178
+Worst tree-level slew, final, slow (ns)        not read            0.199 (level 1)
+Clock slew at the pins, typical (ps)           94.6                87.3
+Clock-tree cells' power (mW)                   23.70               23.04
+Power on the workload (mW)                     69.34               68.59
+Worst data slew, flow (ns)                     1.004               0.950
+Static IR drop, worst rail                     0.113 %             0.135 %
+B0 edit path, trial / sign-off (ns)            +0.936 / +0.9365    +0.899 / +0.8993
+Cells, cell area (um2)                         72,345, 1,405,516   71,403, 1,391,335
+=============================================  ==================  ==================
+
+The worst rail's drop now lies at ``clock_hub_1``, where the root line's
+last cell, the hub buffers and the 13 line heads stand together
+(1.62 mV).
+
+5.2 Regions
+-----------
+
+The tree stage's table (``reports/clock_regions.txt``) read the region
+means 1.283 ns apart at slow and 0.554 ns at fast as built, 0.243 and
+0.089 ns once matched. ``flow/trials/routed_tree.tcl`` on a copy of the
+final database (``TRIAL_STAGE=11_final``, a fresh extraction) read them
+0.508 and 0.178 ns apart; its skew and port skews equal sign-off's
+(0.816 ns, 0.387 ns). The extremes, in ns:
+
+.. code-block:: text
+
+   region          sinks  fast mean   spread   p1-p99  slow mean   spread   p1-p99
+   channel_a         407     1.226    0.054    0.038     2.926    0.146    0.127
+   channel_a_gates   485     1.199    0.225    0.157     2.846    0.504    0.347
+   north_1           845     1.057    0.082    0.044     2.442    0.207    0.120
+   south_1            95     1.048    0.084    0.083     2.418    0.198    0.196
+   all             12415     1.118    0.322    0.217     2.561    0.816    0.570
+
+``channel_a``, padded 0.16 ns past the target at slow by the tree stage,
+is the late region, and the regions with long trunk lines came out 0.1 to
+0.3 ns earlier than their estimate. By tree level on the same extraction,
+levels 1 and 2 of the region trees (728 and 55 ``buf_8``) read 0.199 and
+0.198 ns of slew at slow, the leaves 0.170 ns, and mixed levels of pad and
+gate-level stages up to 0.190 ns, against the 0.16 ns rule. Clock network
+power at slow with every clock net toggling was 20.70 mW.
+
+5.3 Clock-tree power
+--------------------
+
+``make flow-clock-power`` on rel12c's final database with its A0 sign-off
+folder (workload ``test=workload``, typical corner, 1.2 V;
+``reports/clock_power.txt``), mW. Level 1 is the ``clk`` pin buffer,
+levels 2 to 6 the root line, hub and lines, and the region trees and pads
+follow:
+
+.. code-block:: text
+
+   kind              cells   area_um2  internal      wire tree_pins  reg_pins     total
+   root and trunk      158     3536.3     1.223     1.167     0.709     0.000     3.100
+   branch              746    17088.0     2.395     1.226     1.092     0.000     4.713
+   leaf               2333    38071.6     4.848     2.535     0.008     2.918    10.315
+   trim pad             43     1950.5     0.357     0.054     0.030     0.008     0.450
+   clock gate          507    15638.3     1.160     0.021     0.100     0.000     1.282
+   all                4181    83711.0    12.150     5.608     2.271     2.999    23.037
+
+The trunk (levels 2 to 6, 32 ``buf_16``) takes 1.01 mW; the region trees'
+levels 14 to 17 take 16.0 mW.
+
+6 Not done
 ==========
 
-- Where the ECO's reroute leaves congestion was not read.
-- The region means on the routed extraction are not matched again; the
-  0.35 ns acceptance before the ECO was missed (0.767 ns).
-- The leaf and lower levels of the region trees stand over the 0.16 ns
-  slew rule on the routed extraction.
+- Where the ECO's reroute leaves congestion was not read. The IR drop's
+  worst point at the hub shows the same crowding.
+- The 0.35 ns acceptance before the ECO and the 0.40 ns skew target are
+  missed; the region means are not within 0.10 ns; the tree levels stand
+  over the 0.16 ns slew rule. Commits b5cac5c and 5efd3a8 work on all
+  three (trials t18 and t18v, distribution record section 4); no release
+  run of them has ended.
