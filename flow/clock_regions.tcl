@@ -778,3 +778,155 @@ proc clock_regions::mean_shift {arrivals shifts} {
     }
     return [dict map {corner sum} $sums {expr {$sum / $total}}]
 }
+
+# ============================================================================
+# Early subtrees padded on the routed extraction
+# ============================================================================
+
+# Once the region means are matched, the clk skew is set by the few sinks
+# at each end. On the tree stage's database of release start rel12f the
+# early end was gated branches with one buffer level fewer than their
+# neighbours (single-register gate copies, 0.25 ns before their region's
+# mean at slow) and leaf nets that the builder hung one level higher; the
+# late end, gates behind a far-sink buffer. A short stage (the pad stages'
+# buf_4, beside the cell) at the clock input of an early subtree moves all
+# of its sinks by about the same delay. The subtrees are taken from the
+# top: one whose earliest sink is more than spread ns before the latest
+# sink of the block at slow takes as many stages as lift it to that floor,
+# if its own latest sink then stays at or below the block's latest at both
+# corners; otherwise its children are tried, and below the last cell its
+# sinks one by one. Trunk cells, taps and region pad stages are left to
+# the region matching. The smallest spread whose plan needs at most limit
+# stages is taken.
+
+# Sinks and subtrees of clk at one corner: {order subtree parent direct}
+# as clock_trim::subtrees fills them, with the arrays as dicts
+proc clock_regions::subtrees_at {corner} {
+    set sinks {}
+    dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+        lappend sinks [list [sta::sta_to_db_pin $pin] [expr {1e9 * [dict get $corners $corner]}]]
+    }
+    set order [clock_trim::subtrees $sinks]
+    return [list $order [array get clock_trim::subtree] [array get clock_trim::parent] [array get clock_trim::direct] $sinks]
+}
+
+proc clock_regions::trunk_cell {name} {
+    foreach pattern {clock_trunk* clock_hub* clock_line* clock_port* clock_pad_* clock_tap_*} {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# {{target stages} ...} and the count of sinks left below the floor, for
+# the subtree figures of pad_early_subtrees, stage delays {corner ns} and a
+# spread in ns. A target is a cell or a sink's iterm.
+proc clock_regions::pad_plan {order figures delay spread} {
+    set high [dict get $figures high]
+    set floor [expr {[dict get $high slow] - $spread}]
+    set plan {}
+    set left 0
+    set offset {}
+    foreach inst $order {
+        set shift 0
+        if {[dict exists $figures parent $inst]} {
+            set shift [dict get $offset [dict get $figures parent $inst]]
+        }
+        dict set offset $inst $shift
+        set min_slow [expr {[lindex [dict get $figures subtree slow $inst] 0] + $shift * [dict get $delay slow]}]
+        if {$min_slow >= $floor} continue
+        if {![trunk_cell [$inst getName]]} {
+            set count [expr {int(ceil(($floor - $min_slow) / [dict get $delay slow] - 1e-6))}]
+            set fits 1
+            dict for {corner time} $delay {
+                set top [expr {[lindex [dict get $figures subtree $corner $inst] 1] + ($shift + $count) * $time}]
+                if {$top > [dict get $high $corner] + 0.005} { set fits 0 }
+            }
+            if {$fits} {
+                lappend plan [list $inst $count]
+                dict set offset $inst [expr {$shift + $count}]
+                continue
+            }
+        }
+        if {![dict exists $figures direct $inst]} continue
+        foreach pair [dict get $figures direct $inst] {
+            lassign $pair iterm time
+            set time [expr {$time + $shift * [dict get $delay slow]}]
+            if {$time >= $floor} continue
+            set count [expr {int(ceil(($floor - $time) / [dict get $delay slow] - 1e-6))}]
+            set fits 1
+            dict for {corner stage} $delay {
+                if {[dict get $figures sink $corner $iterm] + ($shift + $count) * $stage > [dict get $high $corner] + 0.005} { set fits 0 }
+            }
+            if {$fits} { lappend plan [list $iterm $count] } else { incr left }
+        }
+    }
+    return [list $plan $left]
+}
+
+proc clock_regions::pad_early_subtrees {stage_masters limit} {
+    variable changes
+    lassign [kind_delays $stage_masters] delays counts
+    set delay [dict get $delays short]
+    set figures {}
+    foreach corner [dict keys $delay] {
+        lassign [subtrees_at $corner] order subtree parent direct sinks
+        dict set figures subtree $corner $subtree
+        set times {}
+        foreach pair $sinks {
+            dict set figures sink $corner [lindex $pair 0] [lindex $pair 1]
+            lappend times [lindex $pair 1]
+        }
+        dict set figures high $corner [tcl::mathfunc::max {*}$times]
+        dict set figures low $corner [tcl::mathfunc::min {*}$times]
+        if {$corner eq "slow"} {
+            dict set figures parent $parent
+            dict set figures direct $direct
+            set slow_order $order
+        }
+    }
+    lappend changes [format "subtree pads: sinks from %.3f to %.3f ns at slow, a short stage %.3f ns at slow and %.3f at fast" \
+        [dict get $figures low slow] [dict get $figures high slow] [dict get $delay slow] [dict get $delay fast]]
+    set chosen ""
+    for {set spread 0.24} {$spread <= 0.601} {set spread [expr {$spread + 0.02}]} {
+        lassign [pad_plan $slow_order $figures $delay $spread] plan left
+        set stages [tcl::mathop::+ 0 {*}[lmap entry $plan {lindex $entry 1}]]
+        if {$stages <= $limit} {
+            set chosen $spread
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        lappend changes "subtree pads: no plan within $limit stages"
+        return 0
+    }
+    lappend changes [format "subtree pads: spread %.2f ns, %d stages at %d places, %d sinks left below the floor" \
+        $chosen $stages [llength $plan] $left]
+    set block [ord::get_db_block]
+    set master [dict get $stage_masters short]
+    set added 0
+    foreach entry $plan {
+        lassign $entry target count
+        if {[string match *dbITerm* $target]} {
+            set inst [$target getInst]
+            set term [[$target getMTerm] getName]
+            set label "sink [$inst getName]/$term"
+        } else {
+            set inst $target
+            set term [[[clock_trim::clock_input $inst] getMTerm] getName]
+            set label "cell [$inst getName] ([[$inst getMaster] getName])"
+        }
+        set pin "[$inst getName]/$term"
+        lassign [$inst getLocation] x y
+        for {set i 0} {$i < $count} {incr i} {
+            set net [[[$inst findITerm $term] getNet] getName]
+            set name clock_skew_pad_[incr added]
+            while {[$block findInst $name] ne "NULL"} { set name clock_skew_pad_[incr added] }
+            insert_buffer -net $net -load_pins [list [sta::find_pin $pin]] -buffer_cell $master \
+                -buffer_name $name -net_name $name -location [list [um $x] [um $y]]
+        }
+        lappend changes [format "pad %s: %d stages" $label $count]
+    }
+    forget
+    puts "clk subtree pads: [llength $plan] places, $added stages, spread [format %.2f $chosen] ns"
+    return $added
+}

@@ -125,6 +125,11 @@ set skew_lines [list [clock_trim::summary "routed" clk]]
 clock_trim::size_for_skew clk $flow(tree_buffer_sizes) $flow(skew_step) $flow(skew_window) $flow(tree_slew)
 clock_trim::size_for_slew clk $flow(tree_buffer_sizes) $flow(tree_slew)
 lappend skew_lines {*}$clock_trim::changes
+if {$flow(clock_distribution) eq "regions"} {
+    set clock_regions::changes {}
+    clock_regions::pad_early_subtrees $flow(delay_stages) $flow(skew_pad_limit)
+    lappend skew_lines {*}$clock_regions::changes
+}
 write_report eco_clock_sizes.txt $skew_lines
 
 # ============================================================================

@@ -124,6 +124,16 @@ set flow(trim_pad)             sg13g2_buf_16
 set flow(skew_step)            0.06
 set flow(skew_window)          0.20
 
+# After the leaf sizes, early subtrees of clk take short pad stages on the
+# extraction until every sink stands within a spread of the latest, the
+# smallest spread that needs at most skew_pad_limit stages
+# (clock_regions::pad_early_subtrees). The limit keeps the stages' share of
+# the 24 mW clock-tree power budget small; the release run's workload
+# power shows what they took. On the tree stage's database of release
+# start rel12f, with placement estimates, 28 stages at 25 places took the
+# skew from 0.485 to 0.310 ns at slow.
+set flow(skew_pad_limit)       40
+
 # ============================================================================
 # Timing repair
 # ============================================================================
