@@ -30,3 +30,21 @@ flow-clock-arrival-dump: $(DUMP_SOURCE)
 	@mkdir -p $(DUMP_BUILD)
 	DUMP_SOURCE=$(DUMP_SOURCE) DUMP_PARASITICS=$(DUMP_PARASITICS) DUMP_OUT=$(DUMP_BUILD)/$(DUMP_NAME) \
 	    $(TRIAL_OPENROAD) -log $(DUMP_BUILD)/$(DUMP_NAME).log flow/trials/clock_arrival_dump.tcl
+
+# ============================================================================
+# Subtree pads on estimates
+# ============================================================================
+
+# The ECO's padding of early clk subtrees (clock_regions.tcl) run on a copy
+# in memory of PADS_SOURCE with placement estimates, with at most
+# PADS_LIMIT stages; the log holds the sinks and region means before and
+# after.
+PADS_SOURCE ?= $(FLOW_BUILD)/8_cts.odb
+PADS_LIMIT  ?= 40
+PADS_BUILD   = $(TRIALS_BUILD)/subtree_pads
+
+.PHONY: flow-subtree-pads
+flow-subtree-pads: $(PADS_SOURCE)
+	@mkdir -p $(PADS_BUILD)
+	PADS_SOURCE=$(PADS_SOURCE) PADS_LIMIT=$(PADS_LIMIT) \
+	    $(TRIAL_OPENROAD) -log $(PADS_BUILD)/$(basename $(notdir $(PADS_SOURCE)))_$(PADS_LIMIT).log flow/trials/subtree_pads.tcl
