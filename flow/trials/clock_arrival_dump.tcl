@@ -6,6 +6,7 @@ set flow_dir [file join [file dirname [info script]] ..]
 source $flow_dir/common.tcl
 source $flow_dir/route_settings.tcl
 source $flow_dir/reports.tcl
+source [file join [file dirname [info script]] trial_db.tcl]
 
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
 
@@ -14,12 +15,7 @@ set source_db  $::env(DUMP_SOURCE)
 set parasitics [expr {[info exists ::env(DUMP_PARASITICS)] ? $::env(DUMP_PARASITICS) : "placement"}]
 set output     $::env(DUMP_OUT)
 
-read_libraries
-read_db $source_db
-read_constraints
-set_dont_use $flow(dont_use)
-set ::clock_tree_built 1
-uplevel #0 [list source $flow(sdc)]
+open_trial_db $source_db
 
 # The global route runs on the copy in memory only and is not written.
 switch -- $parasitics {

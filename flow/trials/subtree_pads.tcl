@@ -13,16 +13,12 @@ source $flow_dir/reports.tcl
 source $flow_dir/eco_procs.tcl
 source $flow_dir/clock_trim.tcl
 source $flow_dir/clock_regions.tcl
+source [file join [file dirname [info script]] trial_db.tcl]
 
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
 set limit [expr {[info exists ::env(PADS_LIMIT)] ? $::env(PADS_LIMIT) : $flow(skew_pad_limit)}]
 
-read_libraries
-read_db $::env(PADS_SOURCE)
-read_constraints
-set_dont_use $flow(dont_use)
-set ::clock_tree_built 1
-uplevel #0 [list source $flow(sdc)]
+open_trial_db $::env(PADS_SOURCE)
 estimate_parasitics -placement
 set lines [list [clock_trim::summary "before the pads" clk] {*}[clock_regions::table "before the pads" [clock_regions::arrivals]] {}]
 set clock_regions::changes {}

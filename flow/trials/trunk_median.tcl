@@ -27,6 +27,7 @@ source $flow_dir/common.tcl
 source $flow_dir/route_settings.tcl
 source $flow_dir/reports.tcl
 source $flow_dir/clock_trim.tcl
+source [file join [file dirname [info script]] trial_db.tcl]
 
 if {[info exists ::env(FLOW_THREADS)]} { set_thread_count $::env(FLOW_THREADS) }
 foreach name {TRIAL_SOURCE TRIAL_OUT} {
@@ -37,12 +38,7 @@ set min_move [expr {[info exists ::env(TRIAL_MIN_MOVE)] ? $::env(TRIAL_MIN_MOVE)
 set min_gain [expr {[info exists ::env(TRIAL_MIN_GAIN)] ? $::env(TRIAL_MIN_GAIN) : 0.3}]
 set repeater [expr {[info exists ::env(TRIAL_REPEATER)] ? $::env(TRIAL_REPEATER) : ""}]
 
-read_libraries
-read_db $::env(TRIAL_SOURCE)
-read_constraints
-set_dont_use $flow(dont_use)
-set ::clock_tree_built 1
-uplevel #0 [list source $flow(sdc)]
+open_trial_db $::env(TRIAL_SOURCE)
 set_flow_routing_layers
 
 set block [ord::get_db_block]
