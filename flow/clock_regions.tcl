@@ -799,15 +799,43 @@ proc clock_regions::mean_shift {arrivals shifts} {
 # the region matching. The smallest spread whose plan needs at most limit
 # stages is taken.
 
-# Sinks and subtrees of clk at one corner: {order subtree parent direct}
-# as clock_trim::subtrees fills them, with the arrays as dicts
-proc clock_regions::subtrees_at {corner} {
+# The pads' input, read before the ECO changes the tree: the short stage's
+# delay {corner ns} on the parasitics in place and {corner {{iterm ns
+# region} ...}} of every clk sink. The region matching merges the nets of
+# a pad stage that it takes out, and the merged net's parasitics are not
+# those of the route: in start rel12g, which planned the pads on the
+# arrivals after the matching, channel_a read about 0.25 ns earlier than
+# the matching expected, took three stages at the top of its tree and
+# ended 0.15 ns after the next region at slow. So the pads are planned on these arrivals, shifted by the
+# matching's expected region shifts.
+proc clock_regions::pad_input {stage_masters} {
+    forget
+    lassign [kind_delays $stage_masters] delays counts
+    set delay [dict get $delays short]
     set sinks {}
     dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-        lappend sinks [list [sta::sta_to_db_pin $pin] [expr {1e9 * [dict get $corners $corner]}]]
+        set iterm [sta::sta_to_db_pin $pin]
+        set region [region_of $iterm]
+        foreach corner [dict keys $delay] {
+            dict lappend sinks $corner [list $iterm [expr {1e9 * [dict get $corners $corner]}] $region]
+        }
     }
-    set order [clock_trim::subtrees $sinks]
-    return [list $order [array get clock_trim::subtree] [array get clock_trim::parent] [array get clock_trim::direct] $sinks]
+    forget
+    return [list $delay $sinks]
+}
+
+# Subtrees of clk at one corner for sinks {{iterm ns region} ...} shifted
+# by {region {corner ns}}: {order subtree parent direct sinks} as
+# clock_trim::subtrees fills them, with the arrays as dicts
+proc clock_regions::subtrees_at {corner sinks shifts} {
+    set shifted {}
+    foreach sink $sinks {
+        lassign $sink iterm time region
+        if {[dict exists $shifts $region $corner]} { set time [expr {$time + [dict get $shifts $region $corner]}] }
+        lappend shifted [list $iterm $time]
+    }
+    set order [clock_trim::subtrees $shifted]
+    return [list $order [array get clock_trim::subtree] [array get clock_trim::parent] [array get clock_trim::direct] $shifted]
 }
 
 proc clock_regions::trunk_cell {name} {
@@ -863,13 +891,14 @@ proc clock_regions::pad_plan {order figures delay spread} {
     return [list $plan $left]
 }
 
-proc clock_regions::pad_early_subtrees {stage_masters limit} {
+# Pads for the input that pad_input read and the region shifts that
+# match_routed returned since
+proc clock_regions::pad_early_subtrees {stage_masters limit input shifts} {
     variable changes
-    lassign [kind_delays $stage_masters] delays counts
-    set delay [dict get $delays short]
+    lassign $input delay corner_sinks
     set figures {}
     foreach corner [dict keys $delay] {
-        lassign [subtrees_at $corner] order subtree parent direct sinks
+        lassign [subtrees_at $corner [dict get $corner_sinks $corner] $shifts] order subtree parent direct sinks
         dict set figures subtree $corner $subtree
         set times {}
         foreach pair $sinks {

@@ -76,6 +76,7 @@ set region_lines {}
 if {$flow(clock_distribution) eq "regions"} {
     set arrivals [clock_regions::arrivals]
     set region_lines [clock_regions::table "routed extraction, ECO input" $arrivals]
+    set pad_input [clock_regions::pad_input $flow(delay_stages)]
     set clock_regions::changes {}
     set shifts [clock_regions::match_routed $flow(delay_stages) $flow(cts_buffer_distance) $flow(region_match)]
     set shift [clock_regions::mean_shift $arrivals $shifts]
@@ -127,7 +128,7 @@ clock_trim::size_for_slew clk $flow(tree_buffer_sizes) $flow(tree_slew)
 lappend skew_lines {*}$clock_trim::changes
 if {$flow(clock_distribution) eq "regions"} {
     set clock_regions::changes {}
-    clock_regions::pad_early_subtrees $flow(delay_stages) $flow(skew_pad_limit)
+    clock_regions::pad_early_subtrees $flow(delay_stages) $flow(skew_pad_limit) $pad_input $shifts
     lappend skew_lines {*}$clock_regions::changes
 }
 write_report eco_clock_sizes.txt $skew_lines

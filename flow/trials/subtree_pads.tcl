@@ -22,7 +22,7 @@ open_trial_db $::env(PADS_SOURCE)
 estimate_parasitics -placement
 set lines [list [clock_trim::summary "before the pads" clk] {*}[clock_regions::table "before the pads" [clock_regions::arrivals]] {}]
 set clock_regions::changes {}
-clock_regions::pad_early_subtrees $flow(delay_stages) $limit
+clock_regions::pad_early_subtrees $flow(delay_stages) $limit [clock_regions::pad_input $flow(delay_stages)] {}
 lappend lines {*}$clock_regions::changes {}
 detailed_placement
 estimate_parasitics -placement
