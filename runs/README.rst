@@ -274,6 +274,51 @@ is the placed standard-cell area without fill, spares included.
      - not recorded
      - not run
      - ``clk`` skew 1.155 ns against 0.822 ns with no move: worse
+   * - t15c
+     - P = 5, release 1.2's regions tree on rel11d's ``7_place``
+     - detailed route, read before the ECO
+     - -0.140 (routed extraction, before the ECO)
+     - not recorded
+     - +0.033 fast (before the ECO)
+     - not recorded
+     - not read
+     - ``clk`` skew 0.777 ns (rel11d's tree 0.970), port skews 0.219 and 0.135 ns; 17.80 mW clock network at default activity
+   * - rel12b (third start of release 1.2)
+     - P = 5, commit 2a4934f, from an empty build folder
+     - GDS; the machine stopped during sign-off
+     - +0.136 (flow's final extraction)
+     - 0
+     - +0.100 fast (flow)
+     - 0
+     - 0 router violations after the ECO; sign-off not ended
+     - ``clk`` 0.784 ns from earliest to latest at slow (flow)
+   * - rel12c (release 1.2 run of ecee862)
+     - P = 5, commit ecee862, one start from an empty build folder
+     - GDS, A0 and B0 sign-off: SIGNOFF PASS both (29 and 30 passed)
+     - +0.273 (sign-off)
+     - 0
+     - +0.100 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 50.42 % utilization, 1,391,335 um2 of cells; 68.59 mW, clock tree 23.04 mW; ``clk`` skew 0.816 ns
+   * - t18
+     - P = 5, commit b5cac5c, from an empty build folder
+     - final stage (no sign-off)
+     - +0.186 (flow's final extraction)
+     - 0
+     - +0.098 fast (flow)
+     - not recorded
+     - ECO clean
+     - ``clk`` skew 0.543 ns routed before the ECO, 0.508 ns final (flow)
+   * - t18v
+     - P = 5, commit 5efd3a8's ECO and final stage on a copy of t18's routed database
+     - final stage (no sign-off)
+     - +0.208 (flow's final extraction)
+     - 0
+     - +0.100 fast (flow)
+     - not recorded
+     - ECO clean
+     - ``clk`` skew 0.487 ns final (flow), region means 0.122 / 0.086 ns apart
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -348,10 +393,13 @@ route-a6 the sign-off figure on extracted parasitics.
   trees and the B0 trial.
 - ``clock_distribution.rst``: the ``clk`` distribution designed round the
   macros (regions, trunk, gate taps, region matching), its tree-stage
-  trials t15a to t17 and the routed trial t15c against rel11d's tree.
+  trials t15a to t17, the routed trial t15c against rel11d's tree, trials
+  t18 and t18v (level sizing, shorter trunk segments, matching on the
+  extraction) and the subtree pads of the ECO.
 - ``release_1_2.rst``: the starts of release 1.2's release run, its tree
-  before the ECO, the ECO stop of the second start and its fix, and the
-  release run rel12b.
+  before the ECO, the ECO stop of the second start and its fix, the third
+  start rel12b, and the release runs with their figures against release
+  1.1.
 - ``release_1_2_flow.rst``: the flow changes of release 1.2: the ECO's
   route violation count, the recovery stage taken out, the data slew
   target in the ECO, one routing set-up and the port-register step's
@@ -361,5 +409,5 @@ route-a6 the sign-off figure on extracted parasitics.
   of one commit, the results settled before release 1.0, the sizing and
   the CI passes.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run rel11d for both configurations, as written by
+  wrote in run rel12c for both configurations, as written by
   ``signoff run --record``.

@@ -289,7 +289,59 @@ from 0.205 to 0.254 ns, where the leaf sizing for skew took five
 gate-level buffers of early gated groups down to ``buf_2``. Release run
 rel12e of commit 5efd3a8 started at 09:25 UTC.
 
-5 Not done
+5 Subtree pads in the ECO
+=========================
+
+With the region means matched, the ``clk`` skew is set by the sinks at
+either end of the block. ``make flow-clock-arrival-dump`` on the tree
+stage's database of release start rel12f (commit 5efd3a8, placement
+estimates) read 0.485 ns of skew at slow, 2.325 to 2.810 ns, and
+``flow/trials/gate_branches.py`` on its tables showed where the ends lie:
+
+- the earliest sinks are the single registers of clock-gate copies
+  (``blkbuf0.u_gate_read_data.icg_copy2`` and ``copy13`` in
+  ``channel_a_gates``): the gate's buffer level (``clock_gate_level_*``)
+  is one level, where the builder gives a gate copy with four registers
+  two, so they stand about 0.14 ns before their neighbours, and 0.25 ns
+  before their region's mean, at slow;
+- gates fed at the same level of their gate tap's tree reach their clock
+  pins 2.11 to 2.33 ns, since some hang under a far-sink buffer
+  (``clock_far_*``, ``buf_2``) or a level more;
+- in the ungated regions a few leaf nets hang one builder level higher
+  than the rest (``north_1``, ``north_4`` and ``east_2``, 0.13 to 0.19 ns
+  early);
+- the latest sinks are the 64 registers of ``deseg0.u_gate_crc.icg`` in
+  ``east_2_gates``, behind a far-sink ``buf_2`` and a split level.
+
+Commit 05dbe23 adds a step to the ECO after the leaf sizes
+(``clock_regions::pad_early_subtrees``): on the extraction, each early
+subtree, taken from the top of its tree, gets short pad stages (the
+``buf_4`` of the region pads) at its clock input until its earliest sink
+stands within a spread of the latest sink of the block, where its own
+latest sink then stays at or below the block's latest at both corners;
+otherwise its children are tried, and below the last cell its sinks. The
+smallest spread, in steps of 0.02 ns from 0.24 ns, whose plan needs at
+most 40 stages (``skew_pad_limit``) is taken. Late subtrees are left as
+they are.
+
+``make flow-subtree-pads`` runs the step on a copy in memory of a tree
+stage's database with placement estimates. On rel12f's ``8_cts.odb`` it
+chose a spread of 0.30 ns and put 28 stages at 25 places (14 builder
+buffers, 4 of them the roots of a region tree, 10 clock gates and one far-sink buffer),
+with a short stage read at 0.136 ns at slow and 0.057 ns at fast:
+
+.. code-block:: text
+
+   clk        before the pads        sinks 12415 mean 2.628 min 2.325 max 2.810 skew 0.485 p1 2.508 p99 2.758
+   clk        after the pads         sinks 12415 mean 2.659 min 2.500 max 2.810 skew 0.310 p1 2.541 p99 2.776
+   region means at slow: 2.572 to 2.705 ns, 0.133 apart   (after; 2.566 to 2.701 before)
+
+This is an estimate before routing, the reading that section 3 found
+0.2 to 0.3 ns better than the route; in the ECO the step works on the
+extraction. In rel12c the 43 region pad stages of the tree took 0.450 mW
+on the workload (release record section 5.3), about 10 uW each.
+
+6 Not done
 ==========
 
 - The tree stage's estimate of the bus tree is 0.62 ns below its global
@@ -300,4 +352,10 @@ rel12e of commit 5efd3a8 started at 09:25 UTC.
   OpenROAD's ``report_power`` with every clock net toggling at its rate.
   The release run gives the workload figure.
 - The region trees' own skew (0.2 to 0.5 ns at slow in the gated regions,
-  max to min) was not worked on beyond the gate level.
+  max to min) is worked on by the ECO's subtree pads, from the early end
+  only. The late end (gates behind far-sink buffers and split levels) is
+  not: the tree stage still adds those buffers, and the ECO's leaf sizes
+  move a late leaf by one size step at most.
+- The gate branches of one region are not built with equal levels at the
+  tree stage; a single-register gate copy keeps one buffer level where a
+  larger copy has two, and the ECO pads it afterwards.

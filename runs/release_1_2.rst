@@ -12,8 +12,9 @@ Release runs of release 1.2
 
 Each start is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
 beside the lock, with ``build/`` linked to an empty folder under
-``/var/cache``, on the machine of run rel11d (AMD EPYC family 25 model 1,
-15 cores under KVM), on 2026-12-24.
+``/var/cache``, on 2026-12-24 (UTC), on the machine of run rel11d (AMD
+EPYC family 25 model 1, 15 cores under KVM) up to rel12e, and from rel12f
+on a new machine of the same kind, after the first one stopped.
 
 ======  ========  =======  =====================================================
 Run     Start     Commit   Result
@@ -30,6 +31,15 @@ rel12b  04:20     2a4934f  Flow passed to the GDS; the machine stopped
 rel12c  06:58     ecee862  The release run: the port-register step
                            triggered at 0.45 ns. SIGNOFF PASS A0 and B0
                            (section 5).
+rel12d  before    99f9fb0  Stopped by hand in its first stages when commit
+        09:25              5efd3a8 changed the ECO's matching.
+rel12e  09:25     5efd3a8  Reached detailed route; the machine stopped at
+                           about 10:52, which ended it, and its build folder
+                           was lost.
+rel12f  14:21     5efd3a8  The code of trial t18v from an empty build folder,
+                           on a new machine of the same kind (section 6).
+rel12g  14:51     05dbe23  rel12f's flow with the ECO's subtree pads
+                           (section 7).
 ======  ========  =======  =====================================================
 
 Stage seconds of the second start: synthesis 70, floorplan to spares 82,
@@ -253,7 +263,58 @@ follow:
 The trunk (levels 2 to 6, 32 ``buf_16``) takes 1.01 mW; the region trees'
 levels 14 to 17 take 16.0 mW.
 
-6 Not done
+6 Start rel12f
+==============
+
+Run rel12f is commit 5efd3a8 (the code of trial t18v) from an empty
+build folder, 14:21 UTC, on the new machine. Its flow passed every stage:
+the ECO's region matching took one pad stage out of five regions and
+added one short stage to three, the ECO ended clean after two repair
+passes with 0 router violations, and the port-register step did not act.
+A0's sign-off passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS erbach_tbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+B0's sign-off did not end: at 17:17 UTC the kernel's out-of-memory killer
+stopped its ``signoff run`` (12.9 GB resident) while the sign-off and B0
+stages of start rel12g and the ECO of a trial (t19v, 8.5 GB) ran beside
+it on the 47 GB machine, so the run ended with exit status 2 and is no
+release run. The trial was stopped at once, and it ran again after
+rel12g's sign-off (section 7). Before the stop the B0 trial read the edit
+paths at +0.844 ns of setup at slow, the base-layer comparison read
+``IDENTICAL: 56 layers (51 base, 5 other)``, the B0 views were checked,
+and B0's checks up to ``rtl`` had passed.
+
+A0's sign-off figures (``report.json``) and the flow's own, in ns unless
+named:
+
+=============================================  ==================
+Figure                                         rel12f
+=============================================  ==================
+Setup at slow, hold at fast (sign-off)         +0.136, +0.097
+``clk`` skew at slow (sign-off)                0.488
+Port skew, worst clock, slow (sign-off)        0.270 (``s_axi_aclk``)
+Port skew ``clk``, slow / fast (flow)          0.113 / 0.056
+``clk`` mean latency, slow (sign-off)          2.482
+Region means apart, slow / fast (flow)         0.122 / 0.054
+Worst tree-level slew, slow (flow)             0.184 (level 7, pad stages);
+                                               every other level 0.152 at most
+Clock slew at the pins, typical (ps)           93.1
+Clock-tree cells' power (mW)                   22.32 of 67.86
+Worst data slew (flow)                         0.949, no net over 1.0
+Static IR drop, worst rail                     0.129 % (1.54 mV)
+=============================================  ==================
+
+Against rel12c (section 5) the sign-off ``clk`` skew falls from 0.816 to
+0.488 ns and the region means from 0.508 / 0.178 to 0.122 / 0.054 ns
+apart, at 0.7 mW less tree power. On the ECO's input, the routed
+extraction before any change, the ``clk`` sinks spread over 0.543 ns at
+slow and the region means over 0.277 ns (``reports/eco_clock_regions.txt``),
+against the 0.35 ns acceptance.
+
+7 Not done
 ==========
 
 - Where the ECO's reroute leaves congestion was not read. The IR drop's
