@@ -14,7 +14,7 @@ The plans of the later releases were reviewed in the same way. P1 to P5
 come from the review of the release 1.1 plan (clock-tree power), and Q1 to
 Q3 from the review of the release 1.2 plan (the ``clk`` distribution
 designed round the macros). Each of them was taken into the plan of its
-release. The Q rows name the trials of the release 1.2 distribution and its release run rel12c.
+release. The Q rows name the trials of the release 1.2 distribution and its release run rel12g.
 
 Testbench runs are named by their ``+test=`` argument of
 ``tb/erbach_tbr_tb.sv``. The table lists each finding with the test or run
@@ -283,10 +283,12 @@ that covers it.
        the tree stage's estimate, 0.364 and 0.113 ns on t15c's routed
        extraction; release run rel12c: 0.243 and 0.089 ns on its tree
        stage's estimate, 0.508 and 0.178 ns on its final extraction
-       (release 1.2 record section 5.2). Open: the 0.10 ns is missed.
-       The ECO's matching on the routed extraction (commit 5efd3a8) left
-       0.122 and 0.086 ns on trial t18v (clock distribution record
-       section 4), with no release run of it ended
+       (release 1.2 record section 5.2). The ECO's matching on the routed
+       extraction (commit 5efd3a8) left 0.122 and 0.086 ns on trial t18v
+       and 0.122 and 0.054 ns in start rel12f; release run rel12g, whose
+       subtree pads put three stages too many on ``channel_a``, ends at
+       0.265 and 0.113 ns (release 1.2 record section 7). Open: the
+       0.10 ns is missed
    * - Q2
      - The budget keeps 0.05 ns for the difference between two detailed
        routes of one commit, but a tree accepted on one route against the
@@ -302,8 +304,10 @@ that covers it.
        accepted at 0.35 ns; release 1.2 carries it as better than release
        1.1's tree, and the ``clk_tree_skew`` row stays pending. The final
        stage fails on a port skew over 0.45 ns (release 1.2 flow record).
-       Release run rel12c: 0.816 ns of ``clk`` skew and port skews of
-       0.387 and 0.202 ns in sign-off, with the port-register step idle
+       Release run rel12g: 0.543 ns of ``clk`` skew on the routed
+       extraction before the ECO, not accepted at 0.35 ns; 0.439 ns of
+       ``clk`` skew and port skews of 0.142 and 0.287 ns in sign-off,
+       with the port-register step idle
    * - Q3
      - A lightly loaded delay stage speeds up about 2.3 times from slow to
        fast against 1.6 to 2.0 times for the trunk. The bus tree or a
@@ -316,8 +320,8 @@ that covers it.
        checked at both corners on the routed extraction.
      - Trials t15c to t17 match at both corners with a mix of wire-driving
        and short stages (clock distribution record section 2). In release
-       run rel12c's sign-off the bus tree's mean stood 0.005 ns before the
-       ``clk`` mean at slow, 0.006 ns after it at typical and 0.018 ns
+       run rel12g's sign-off the bus tree's mean stood 0.015 ns after the
+       ``clk`` mean at slow, 0.025 ns after it at typical and 0.033 ns
        after it at fast. Trial t18 showed that a long stage added above a
        tap on the routed extraction costs more than its kind's measured
        delay, so the ECO's matching uses short stages only

@@ -6,8 +6,8 @@ Erbach-TBR is delivered to the chip as one hard block, ``erbach_tbr``, of
 2,659.20 x 2,044.98 um on IHP SG13G2. Its core runs at 115 MHz on ``clk``
 and its AXI4-Lite slave on ``s_axi_aclk``. One supply pair enters on its
 TopMetal1 stripes, and a 160 x 160 um corner is left to the chip's process
-and temperature monitor. The figures below come from run rel11d, the
-release run of release 1.1 (commit 7cf05c3), from its sign-off and from
+and temperature monitor. The figures below come from run rel12g, the
+release run of release 1.2 (commit 05dbe23), from its sign-off and from
 ``make views`` on its final database, unless a figure names another run. Ports, registers and their behaviour are specified in the
 Erbach-TBR interface document.
 
@@ -77,9 +77,9 @@ block's own. Derates and clock uncertainty are removed. Each model holds the
 clock tree path of both clock pins, setup and hold arcs of the inputs and
 clock-to-output tables of the outputs. Scan shift has no model.
 
-Writing the views of A0 in rel11d took 4 min 23 s on 2 threads, most of
-it in the three model sessions (45 to 58 s each) and the two SDC
-sessions (33 and 35 s).
+Writing the views of A0 in rel12g took 6 min 16 s on 2 threads, beside
+other runs, most of it in the three model sessions (73 to 87 s each) and
+the two SDC sessions (47 and 49 s).
 
 2 Pins
 ======
@@ -88,7 +88,7 @@ sessions (33 and 35 s).
 ----------------
 
 The 997 signal pins are listed below by side, as read from the abstract of
-rel11d (the same as in release 1.0). Positions along the north and south sides count from the west
+rel12g (the same as in releases 1.0 and 1.1). Positions along the north and south sides count from the west
 edge, and along the east and west sides from the south edge. The range gives
 the centres of the first and last pin of each group. Pins are 0.20 x 0.72 um,
 on Metal2 on the north and south sides and on Metal3 on the east and west
@@ -129,17 +129,17 @@ occupies.
 The port budgets of section 3.3 of the specification assume an
 ``sg13g2_buf_2`` driving every input and a load of 20 fF on every output.
 
-The capacitances of the clock and reset pins, as the models of rel11d give
+The capacitances of the clock and reset pins, as the models of rel12g give
 them, are listed below. Each clock pin drives one buffer beside it, so
 the two clock pins load their drivers alike.
 
 ================= ========= ========= =========
 Pin               Slow (fF) Typ (fF)  Fast (fF)
 ================= ========= ========= =========
-``clk``           18.4      19.2      20.3
-``s_axi_aclk``    18.9      19.7      20.7
-``rst_n``         3.5       3.5       3.5
-``s_axi_aresetn`` 4.0       4.0       4.0
+``clk``           18.4      19.3      20.3
+``s_axi_aclk``    19.0      19.8      20.8
+``rst_n``         3.6       3.6       3.6
+``s_axi_aresetn`` 4.0       4.0       4.1
 ================= ========= ========= =========
 
 3 Clocks
@@ -158,18 +158,18 @@ these 150 ps to the uncertainty of every path between the two clocks, which
 gives 0.41 ns for setup and 0.20 ns for hold. Inside the block the
 ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` tree, and
 the mean arrivals of the two trees differ by at most 200 ps at every corner
-(finding R12 of the Erbach-TBR design review). Sign-off of rel11d read
-the mean bus register 0.016 ns before the mean core register at slow
-(2.585 against 2.601 ns), 0.066 ns before it at typical and 0.078 ns
-before it at fast, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
+(finding R12 of the Erbach-TBR design review). Sign-off of rel12g read
+the mean bus register 0.015 ns after the mean core register at slow
+(2.538 against 2.523 ns), 0.025 ns after it at typical and 0.033 ns
+after it at fast, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
 Each clock pin drives one ``sg13g2_buf_16`` beside it, which
 drives the wire to its tree's root.
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays below were measured by ``make views`` on run rel11d
-(release 1.1, commit 7cf05c3), from the rising edge at the pin to
+The insertion delays below were measured by ``make views`` on run rel12g
+(release 1.2, commit 05dbe23), from the rising edge at the pin to
 the clock pins of the flip-flops and the SRAMs, without derate. This is the
 measure of insertion delay throughout these notes. Each figure is the mean
 over the sinks, with the earliest and latest sink in parentheses. The first
@@ -180,23 +180,23 @@ sign-off.
 ============== ======== ======== ===================== ==================
 Clock          Sinks    Corner   Sharp edge (ns)       Behind buf_2 (ns)
 ============== ======== ======== ===================== ==================
-``clk``        12,405   slow     2.440 (2.103-3.135)   2.523
-               flops    typical  1.568 (1.365-2.064)   1.619
-                        fast     1.075 (0.942-1.472)   1.106
-``clk``        10       slow     2.661 (2.391-2.890)   2.744
-               SRAMs    typical  1.702 (1.543-1.836)   1.753
-                        fast     1.164 (1.064-1.245)   1.195
-``s_axi_aclk`` 124      slow     2.419 (2.308-2.741)   2.506
-               flops    typical  1.500 (1.424-1.717)   1.553
-                        fast     0.996 (0.943-1.150)   1.028
+``clk``        12,405   slow     2.360 (2.214-2.653)   2.443
+               flops    typical  1.511 (1.400-1.687)   1.563
+                        fast     1.043 (0.950-1.160)   1.074
+``clk``        10       slow     2.426 (2.299-2.566)   2.509
+               SRAMs    typical  1.541 (1.455-1.640)   1.593
+                        fast     1.057 (0.998-1.128)   1.088
+``s_axi_aclk`` 124      slow     2.373 (2.254-2.660)   2.460
+               flops    typical  1.535 (1.431-1.771)   1.589
+                        fast     1.075 (0.966-1.265)   1.108
 ============== ======== ======== ===================== ==================
 
 Because both pins drive a buffer of the same size, the two trees stay
 matched with either edge at the pins. With sharp edges the bus registers
-are clocked 0.021 ns before the core flip-flops at slow and 0.079 ns before
-them at fast, and behind ``sg13g2_buf_2`` 0.017 ns and 0.078 ns before.
-The ``clk`` flops spread over 1.03 ns at slow (0.53 ns at fast): release
-1.1 misses the block's skew target of 0.40 ns, and the chip should read
+are clocked 0.013 ns after the core flip-flops at slow and 0.032 ns after
+them at fast, and behind ``sg13g2_buf_2`` 0.017 ns and 0.034 ns after.
+The ``clk`` flops spread over 0.44 ns at slow (0.21 ns at fast): release
+1.2 misses the block's skew target of 0.40 ns, and the chip should read
 the earliest and latest figures above, not only the mean. The paths
 between the two clocks keep the slack listed below, with sharp edges and
 the sign-off derates, uncertainty and pin skew applied.
@@ -204,17 +204,48 @@ the sign-off derates, uncertainty and pin skew applied.
 ============== ============== ========= ============ ===========
 Launch         Capture        Corner    Setup (ns)   Hold (ns)
 ============== ============== ========= ============ ===========
-``clk``        ``s_axi_aclk`` slow      0.230        1.353
-``clk``        ``s_axi_aclk`` typical   3.151        0.771
-``clk``        ``s_axi_aclk`` fast      4.781        0.444
-``s_axi_aclk`` ``clk``        slow      0.827        0.854
-``s_axi_aclk`` ``clk``        typical   3.777        0.402
-``s_axi_aclk`` ``clk``        fast      5.429        0.164
+``clk``        ``s_axi_aclk`` slow      0.857        1.008
+``clk``        ``s_axi_aclk`` typical   3.699        0.571
+``clk``        ``s_axi_aclk`` fast      5.264        0.316
+``s_axi_aclk`` ``clk``        slow      0.733        0.634
+``s_axi_aclk`` ``clk``        typical   3.590        0.364
+``s_axi_aclk`` ``clk``        fast      5.188        0.180
 ============== ============== ========= ============ ===========
 
 The models take a sharp edge at the clock pins, and the insertion delay
 that they give does not grow with a slow edge at the pin. Either way the
 skew between the two pins must stay within 150 ps.
+
+3.3 Clock distribution
+----------------------
+
+The ``clk`` pin buffer drives a trunk of ``sg13g2_buf_16`` lines, repeated
+at most every 700 um, up the column gap between the block-buffer macros to
+a hub level with the space between channels A and B, and from the hub
+along the bands and channels to 22 region taps. The regions follow the
+floorplan (four parts of the north band, two of the east column, channels
+A and B and five parts of the south band), and in each region that holds clock
+gates they hang on a tap of their own beside the registers' tap. Below the taps
+and the gates the tree builder builds the region trees. The region means
+are matched at slow and at fast by delay stages above the taps, and on the
+routed extraction the early subtrees take short stages as well. The trunk
+runs on Metal4 and Metal5 with the rest of the tree.
+
+The region means and the ``clk`` skew of rel12g on its final extraction
+are listed below, in ns. The skew counts every register and SRAM clock pin
+from earliest to latest.
+
+============================== ============ ============
+Figure                         Slow         Fast
+============================== ============ ============
+Region means, earliest-latest  2.452-2.717  1.059-1.172
+Region means apart             0.265        0.113
+``clk`` skew                   0.439        0.210
+============================== ============ ============
+
+The latest region is ``channel_a``, which took three pad stages too many
+in the release run's ECO. The block's clock power on the workload is
+22.49 mW of 68.12 mW in the tree cells and clock gates.
 
 4 Resets
 ========
@@ -268,7 +299,7 @@ domain's flip-flops directly, so a reset pin must stay high for the whole
 shift. No capture mode is constrained.
 
 Full scan is stitched into eight chains, listed below with their lengths in
-rel11d (the project's floorplan check of its final database). Spare flip-flops are on the chains, and chain 7 holds the
+rel12g (the project's floorplan check of its final database). Spare flip-flops are on the chains, and chain 7 holds the
 ``s_axi_aclk`` registers and no others.
 
 ====== ================ ================= =============== =========
@@ -285,7 +316,7 @@ Chain  Input            Output            Clock           Flops
 ====== ================ ================= =============== =========
 
 A shift simulation through every chain passed on the final netlist of
-rel11d (``make scan-shift``). No test patterns are delivered with the
+rel12g (``make scan-shift``). No test patterns are delivered with the
 block.
 
 6 Power
@@ -323,15 +354,18 @@ The block's drop below the feed points is listed below.
 ====== ========= ========== ==============================
 Rail   Drop      Limit      Run
 ====== ========= ========== ==============================
-VDD    0.113 %   2 %        rel11d sign-off, 1.35 mV
-VSS    0.108 %   2 %        rel11d sign-off, 1.29 mV
+VDD    0.124 %   2 %        rel12g sign-off, 1.49 mV
+VSS    0.128 %   2 %        rel12g sign-off, 1.53 mV
 ====== ========= ========== ==============================
 
 The drop was computed with the power of the testbench workload at the
-typical corner (69.3 mW, rel11d sign-off). The drop of the chip's grid
+typical corner (68.1 mW, rel12g sign-off). The drop of the chip's grid
 from its supply to the feed points adds to the block's. The chip's own
-limit must therefore cover its share and the block's, which is 0.113 % at
-most in rel11d against the 2 % that the block is allowed.
+limit must therefore cover its share and the block's, which is 0.128 % at
+most in rel12g against the 2 % that the block is allowed. The worst VSS
+point lies at the clock hub in the column gap (x = 900.7 um,
+y = 774.5 um), where the root line's last cell, the hub buffers and the
+line heads of the clock trunk stand together.
 
 7 Keep-out
 ==========
@@ -340,11 +374,11 @@ The monitor keep-out is the square from x = 2,499.20 to 2,659.20 um and
 y = 0 to 160 um. The block places no cell there and draws no Metal1 to
 Metal5 shape in it. Four of its TopMetal1 stripes cross it (VSS at
 x = 2,518.48 and 2,594.08 um, VDD at 2,556.28 and 2,631.88 um), covering
-5.1 % of its area. These figures come from the GDS of rel11d.
+5.1 % of its area. These figures come from the GDS of rel12g.
 
 The abstract obstructs TopMetal1 over the keep-out and no layer from Metal1
 to Metal5. The chip may place its monitor there and route it on Metal1 to
-Metal4, and it may run TopMetal2 over it. Metal5 is free in rel11d, but
+Metal4, and it may run TopMetal2 over it. Metal5 is free in rel12g, but
 the block's router is barred only from Metal1 to Metal4 there, so a later
 routing may use Metal5. The abstract's outline is the full rectangle, so the
 chip's placement must accept the monitor inside the block's outline.
@@ -353,7 +387,7 @@ chip's placement must accept the monitor inside the block's outline.
 =============
 
 Spare groups stand on a grid over every standard-cell region for later
-metal-only changes. Their figures in rel11d are listed below.
+metal-only changes. Their figures in rel12g are listed below.
 
 ============================== ===========================================
 Item                           Figure
@@ -361,7 +395,7 @@ Item                           Figure
 Groups                         427, inputs tied (424 on the grid, 3 at the B0 taps)
 Grid pitch                     110 um
 Largest distance to a group    105.8 um (limit 120 um)
-Share of standard-cell area    3.97 % (55,809 um2)
+Share of standard-cell area    4.01 % (55,809 um2)
 ============================== ===========================================
 
 Each group holds the cells below.
@@ -399,8 +433,10 @@ A B0 is metal-only against the A0 of its own release only. Release 1.0
 (commit a30445f) and release 1.1 differ in A0's clock tree and repair
 cells, so in their base layers. A chip that has taped out A0 of release
 1.0 must take B0 of release 1.0, which that commit builds with its own B0
-scripts (``git checkout a30445f`` and ``make signoff``). B0 of release 1.1
-fits only A0 of release 1.1.
+scripts (``git checkout a30445f`` and ``make signoff``). Releases 1.1
+(commit 7cf05c3) and 1.2 (commit 05dbe23) differ in A0's clock tree and
+repair cells as well, so B0 of release 1.1 fits only A0 of release 1.1,
+and B0 of release 1.2 only A0 of release 1.2.
 
 10 Fill and density
 ===================

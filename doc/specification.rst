@@ -194,8 +194,11 @@ builder builds only below the taps and the gates. A trunk of
 every tap. The mean arrival of each region is matched to the latest
 region's at slow and at fast by delay stages above its tap, first on the
 placement estimate and again on the extraction of the routed block, where
-regions lose stages or gain short ones. Release 1.1 used the tree
-builder's H-tree over the whole core.
+regions lose stages or gain short ones. On that extraction the early
+subtrees of every region then take short stages at their clock input, at
+most 40 in all, so that each sink comes within the smallest spread of the
+latest sink that they can reach. Release 1.1 used the tree builder's
+H-tree over the whole core.
 
 2.2 Resets
 ----------

@@ -319,6 +319,33 @@ is the placed standard-cell area without fill, spares included.
      - not recorded
      - ECO clean
      - ``clk`` skew 0.487 ns final (flow), region means 0.122 / 0.086 ns apart
+   * - rel12f (start of 5efd3a8)
+     - P = 5, commit 5efd3a8, from an empty build folder
+     - GDS, A0 sign-off SIGNOFF PASS (29 passed); B0 sign-off stopped by the out-of-memory killer
+     - +0.136 (sign-off)
+     - 0
+     - +0.097 fast (sign-off)
+     - 0
+     - 0 router violations; A0 0 DRC markers (main rules), LVS clean
+     - 50.33 % utilization, 1,386,488 um2 of cells; 67.86 mW, clock tree 22.32 mW; ``clk`` skew 0.488 ns
+   * - rel12g (release 1.2)
+     - P = 5, commit 05dbe23, one start from an empty build folder
+     - GDS, A0 and B0 sign-off: SIGNOFF PASS both (29 and 30 passed)
+     - +0.102 (sign-off)
+     - 0
+     - +0.099 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 50.40 % utilization, 1,390,164 um2 of cells; 68.12 mW, clock tree 22.49 mW; ``clk`` skew 0.439 ns
+   * - t19v
+     - P = 5, commit c99be75's ECO and final stage on a copy of rel12g's routed database
+     - final stage (no sign-off)
+     - +0.284 (flow's final extraction)
+     - 0
+     - +0.096 fast (flow)
+     - not recorded
+     - ECO clean, 0 router violations
+     - ``clk`` skew 0.398 ns final (flow), region means 0.212 / 0.088 ns apart
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -409,5 +436,5 @@ route-a6 the sign-off figure on extracted parasitics.
   of one commit, the results settled before release 1.0, the sizing and
   the CI passes.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run rel12c for both configurations, as written by
+  wrote in run rel12g for both configurations, as written by
   ``signoff run --record``.

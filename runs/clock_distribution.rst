@@ -341,6 +341,15 @@ This is an estimate before routing, the reading that section 3 found
 extraction. In rel12c the 43 region pad stages of the tree took 0.450 mW
 on the workload (release record section 5.3), about 10 uW each.
 
+In the ECO of release run rel12g the step took the sign-off ``clk`` skew
+to 0.439 ns from 0.488 ns in start rel12f, whose route it shares up to
+the ECO's input (0.543 ns there in both), at 22.49 mW of tree power
+against 22.32. It planned on the arrivals after the region matching, and
+three of its stages went above ``channel_a``'s tree, whose registers then
+ended the latest; trial t19v of commit c99be75, which plans before the
+matching, read 0.398 ns on the flow's final extraction (release record
+sections 7 and 8).
+
 6 Not done
 ==========
 
@@ -353,9 +362,11 @@ on the workload (release record section 5.3), about 10 uW each.
   The release run gives the workload figure.
 - The region trees' own skew (0.2 to 0.5 ns at slow in the gated regions,
   max to min) is worked on by the ECO's subtree pads, from the early end
-  only. The late end (gates behind far-sink buffers and split levels) is
-  not: the tree stage still adds those buffers, and the ECO's leaf sizes
-  move a late leaf by one size step at most.
+  only. Late subtrees (on the tree stage's estimate, gates behind
+  far-sink buffers and split levels) are not: the tree stage still adds
+  those buffers, and the ECO's leaf sizes move a late leaf by one size
+  step at most. The pads may lift a whole region's tree, which the region
+  matching then does not see.
 - The gate branches of one region are not built with equal levels at the
   tree stage; a single-register gate copy keeps one buffer level where a
   larger copy has two, and the ECO pads it afterwards.

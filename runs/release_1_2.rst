@@ -3,9 +3,9 @@
    release_1_2.rst  Release runs of release 1.2
    ----------------------------------------------------------------------------
 
-========================
+===========================
 Release runs of release 1.2
-========================
+===========================
 
 1 Starts
 ========
@@ -161,8 +161,8 @@ the port skew target of release 1.2 (the sign-off limit of 0.50 ns less
 the 0.05 ns margin), and size an outlier to within 0.40 ns, so that a
 tree that holds the port skew alone is left as routed.
 
-5 Release run rel12c
-====================
+5 Earlier release run rel12c
+============================
 
 Run rel12c is the fourth start: commit ecee862 from an empty build folder
 beside the lock, 06:58 to 09:49 UTC, exit status 0 after 2 h 51 min, on
@@ -314,13 +314,134 @@ extraction before any change, the ``clk`` sinks spread over 0.543 ns at
 slow and the region means over 0.277 ns (``reports/eco_clock_regions.txt``),
 against the 0.35 ns acceptance.
 
-7 Not done
+7 Release run rel12g
+====================
+
+Run rel12g is commit 05dbe23, rel12f's flow with the ECO's subtree pads
+(distribution record section 5), from an empty build folder beside the
+lock, 14:51 to 17:59 UTC, exit status 0 after 3 h 08 min with rel12f and
+later trial t19v beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS erbach_tbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS erbach_tbr_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's checks passed on its final database (``FLOORPLAN CHECK
+PASS``, ``SCAN SHIFT PASS``, ``RESET X PASS`` on the RTL and the final
+netlist), ``make views`` built and checked the views of both levels, and
+the base-layer comparison read ``IDENTICAL: 56 layers (51 base, 5
+other)``. ``runs/signoff.csv`` is the one that the run wrote. Stage
+seconds: synthesis 69, placement 314, tree 598, global route 663,
+detailed route 2,379, ECO 3,173, final 474.
+
+On the ECO's input the ``clk`` sinks spread over 0.543 ns at slow and
+the region means over 0.288 ns, as in rel12f. The region matching took a
+pad stage out of five regions and added a short stage to three, and the
+subtree pads then planned a spread of 0.28 ns with 32 stages at 27 places
+(``reports/eco_clock_sizes.txt``). Three of them went to the two halves
+of ``channel_a``'s tree: after the matching had taken one of its pad
+stages out, the region read about 0.25 ns earlier than the matching
+expected, most likely because the timer no longer read the merged net
+with its extracted wire. ``channel_a`` ended 0.15 ns after the next
+region, and the region means 0.265 ns apart at slow
+(``reports/clock_regions_final.txt``). The ECO ended clean after two
+repair passes with 0 router violations.
+``make flow-clock-arrival-dump`` on the final database with its
+extraction puts the ends of the 0.439 ns in ``channel_a``: the latest
+sinks (2.816 ns at slow) are its registers behind the two pads above
+``clkbuf_1_1_0_clock_tap_channel_a_net``, and the earliest (2.378 ns)
+the registers of ``blkbuf1.u_gate_read_data.icg_copy2`` and other small
+gate copies in ``channel_a_gates``. In t19v (section 8) the latest sinks
+are again ``channel_a``'s, behind the one pad above its tree, and the
+earliest those of ``derm1.u_walker.u_w2_gate.icg_copy1`` in
+``north_3_gates`` (2.392 ns).
+
+7.1 Against release 1.1 and rel12c
+----------------------------------
+
+Sign-off figures at slow unless named otherwise; the flow's figures are
+its own extraction of the final database.
+
+=============================================  ==================  ==================  ==================
+Figure                                         rel11d              rel12c              rel12g
+=============================================  ==================  ==================  ==================
+Setup at slow, hold at fast (ns)               +0.217, +0.083      +0.273, +0.100      +0.102, +0.099
+Output hold at fast (ns)                       +0.107              +0.112              +0.113
+``clk`` skew, slow (ns)                        1.032               0.816               0.439
+``clk`` skew, fast, flow (ns)                  0.529               0.322               0.210
+Port skew ``clk``, slow (ns)                   0.494               0.387               0.142
+Port skew ``s_axi_aclk``, slow (ns)            0.322               0.202               0.287
+Mean ``clk``, ``s_axi_aclk``, slow (ns)        2.601, 2.585        2.561, 2.556        2.523, 2.538
+Mean ``clk``, ``s_axi_aclk``, fast (ns)        1.136, 1.058        1.118, 1.137        1.104, 1.137
+Region means apart, slow / fast, final (ns)    not built           0.508 / 0.178       0.265 / 0.113
+Worst tree-level slew, final, slow (ns)        not read            0.199 (level 1)     0.171 (level 8)
+Clock slew at the pins, typical (ps)           94.6                87.3                91.2
+Clock-tree cells' power (mW)                   23.70               23.04               22.49
+Power on the workload (mW)                     69.34               68.59               68.12
+Worst data slew, flow (ns)                     1.004               0.950               0.948
+Static IR drop, worst rail                     0.113 %             0.135 %             0.128 %
+B0 edit path, trial / sign-off (ns)            +0.936 / +0.9365    +0.899 / +0.8993    +0.894 / +0.8936
+Cells, cell area (um2)                         72,345, 1,405,516   71,403, 1,391,335   71,615, 1,390,164
+=============================================  ==================  ==================  ==================
+
+Setup at slow fell from +0.273 to +0.102 ns. The worst path
+(``deseg0.tail_pending`` to ``deseg0.write_data[2]``) is a data path
+that the ECO's repair left at +0.102 ns on the flow's extraction as well;
+it was not traced to the pads. The only tree level over the 0.16 ns rule
+is level 8 (16 ``buf_4`` pad stages and one ``buf_16``).
+
+8 Trial t19v
+============
+
+Commit c99be75 plans the subtree pads on the arrivals read before the
+region matching, shifted by the matching's expected region shifts. Its
+ECO and final stage ran on a copy of rel12g's ``10_route.odb`` (t19v,
+8 threads), so the two differ only in that change.
+
+The pads planned a spread of 0.28 ns with 28 stages at 25 places; one
+still went above the whole of ``channel_a``'s tree
+(``clkbuf_0_clock_tap_channel_a_net``), none at its halves. The ECO ended
+clean after two repair passes with 0 router violations, and the final
+stage read, on the flow's extraction (``reports/final_timing.txt``,
+``clock_trees_final.txt``, ``port_clock_final.txt``,
+``clock_regions_final.txt``):
+
+.. code-block:: text
+
+   slow  setup WNS    0.284 TNS      0.000   hold WNS    0.243 TNS      0.000
+   fast  setup WNS    2.586 TNS      0.000   hold WNS    0.096 TNS      0.000
+   clk         slow  registers  12405    2.538    2.392    2.790    0.398
+   clk        slow port skew 0.171 ns at mac_if.release1_valid$_DFF_PN0_, mean 2.538 ns, within 0.45 ns
+   s_axi_aclk slow port skew 0.285 ns at axil.write_data\[24\]$_DFFE_PP_, mean 2.539 ns, within 0.45 ns
+   region means at fast: 1.059 to 1.147 ns, 0.088 apart
+   region means at slow: 2.451 to 2.663 ns, 0.212 apart
+   clk             8      16     0.182  buf_16 1, buf_4 15
+
+Against rel12g the ``clk`` skew falls from 0.439 to 0.398 ns and the
+region means from 0.265 / 0.113 to 0.212 / 0.088 ns apart, and setup
+reads +0.284 against +0.102 ns. These are the flow's figures on a trial;
+in rel12f and rel12g the flow's final skew equalled sign-off's to the
+picosecond, but no sign-off ran on t19v, and 0.398 ns leaves no room for
+the spread between two routes of one commit. ``channel_a`` is still the
+latest region: padding a whole region's tree lowers the skew but undoes
+the region matching, and the pads do not yet leave that to it. The level
+of pad stages reads 0.182 ns, over the 0.16 ns rule.
+
+9 Not done
 ==========
 
 - Where the ECO's reroute leaves congestion was not read. The IR drop's
   worst point at the hub shows the same crowding.
-- The 0.35 ns acceptance before the ECO and the 0.40 ns skew target are
-  missed; the region means are not within 0.10 ns; the tree levels stand
-  over the 0.16 ns slew rule. Commits b5cac5c and 5efd3a8 work on all
-  three (trials t18 and t18v, distribution record section 4); no release
-  run of them has ended.
+- The 0.35 ns acceptance before the ECO (0.543 ns in rel12g) and the
+  0.40 ns skew target (0.439 ns) are missed; the region means are not
+  within 0.10 ns (0.265 ns at slow); one tree level stands over the
+  0.16 ns slew rule (0.171 ns).
+- The ECO's leaf sizes for skew and for slew read the tree after the
+  region matching, whose removed stages leave merged nets that the timer
+  may read without their extracted wire; this was not checked.
+- The setup loss from rel12c to rel12g (+0.273 to +0.102 ns) was not
+  traced to its cause.
+- rel12f's B0 sign-off was stopped by the out-of-memory killer; two
+  sign-off runs and a trial ECO side by side need more than the 47 GB of
+  the machine.

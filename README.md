@@ -13,9 +13,9 @@ ports and registers are in [doc/interface.rst](doc/interface.rst), the
 integration notes are in [doc/integration.rst](doc/integration.rst), and the
 design review is [doc/design_review.rst](doc/design_review.rst).
 
-![Floorplan of run rel12c](doc/floorplan.png)
+![Floorplan of run rel12g](doc/floorplan.png)
 
-*Floorplan of run rel12c (release 1.2, commit ecee862), drawn from its final DEF without fill by `make flow-floorplan-picture`.*
+*Floorplan of run rel12g (release 1.2, commit 05dbe23), drawn from its final DEF without fill by `make flow-floorplan-picture`.*
 
 The eight 512x64 block-buffer macros stand in two columns against the west
 edge, with channel A (carrier 1) and channel B (carrier 0) between facing
@@ -27,36 +27,36 @@ for most cells is taken from their neighbours, so unit edges are approximate.
 ## Targets
 
 The table lists each target with the figures of run rel11d (release 1.1,
-commit 7cf05c3) for A0 and B0, and those of run rel12c (release 1.2,
-commit ecee862). B0 keeps A0's layout apart from its rewired spare pins,
+commit 7cf05c3) for A0 and B0, and those of run rel12g (release 1.2,
+commit 05dbe23). B0 keeps A0's layout apart from its rewired spare pins,
 so a layout figure that is the same for both is given once.
 
-| Target | Specification | A0, rel11d | B0, rel11d | Release 1.2, rel12c | Source |
+| Target | Specification | A0, rel11d | B0, rel11d | Release 1.2, rel12g | Source |
 |---|---|---|---|---|---|
-| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.217 ns, every path met (reset recovery +1.040 ns) | +0.217 ns | A0 and B0 +0.273 ns, every path met (reset recovery +0.414 ns) | sign-off |
-| Hold | no violation | registers +0.083 ns at fast, output ports +0.107 ns at fast (`fetch_data[72]`) | +0.083 ns | registers +0.100 ns at fast, output ports +0.112 ns at fast (`mac_size[10]`); B0 the same | sign-off |
-| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM input slew 0.523 ns against 0.595 ns, output 11.3 fF against 64 fF, fan-out 8 against 8) | met | met (worst SRAM input slew 0.528 ns against 0.595 ns, output 8.6 fF against 64 fF, fan-out 8 against 8), both revisions | sign-off |
-| Data slew | 1.0 ns at slow (specification section 3.7) | 1.004 ns (`blkbuf0.read_data[26]`), one net over | not read | 0.950 ns (`output6669/A`), no net over | flow's extraction |
-| Clock slew at the pins | 150 ps at typical | 94.6 ps | 94.6 ps | 87.3 ps | sign-off |
-| Clock slew of every tree cell | 0.16 ns at slow (specification section 3.7) | up to 0.37 ns in the trunk on the tree stage's estimates, not read routed | as A0 | up to 0.199 ns (level 1, 728 `buf_8`) on the final extraction, levels 1, 2, 7, 9 and 11 over 0.16 ns: **missed** | routed extraction |
-| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner, 0.45 ns each from release 1.2 | `clk` 0.494 ns, `s_axi_aclk` 0.322 ns at slow | 0.494 ns (worst) | `clk` 0.387 ns, `s_axi_aclk` 0.202 ns at slow, without the final-stage step (0.129 and 0.102 ns at fast); B0 the same | sign-off |
-| Clock trees (design review R12, P1) | bus tree within 200 ps of `clk`, mean about 3.0 ns at most at slow | register means 2.601 (`clk`) and 2.585 ns (`s_axi_aclk`) at slow, 1.136 and 1.058 ns at fast | as A0 | 2.561 and 2.556 ns at slow, 1.118 and 1.137 ns at fast | sign-off |
-| `clk` skew | 0.40 ns at slow | 1.032 ns (missed, pending row) | 1.032 ns | 0.816 ns at slow (0.322 ns at fast): **missed**, pending row | sign-off |
-| `clk` region means (release 1.2) | within 0.10 ns of each other at slow and at fast | not built | not built | 0.508 ns apart at slow, 0.178 ns at fast on the final extraction (0.243 and 0.089 ns on the tree stage's estimate): **missed** | tree stage, routed extraction |
-| Clock-tree cells' power | 24 mW on the workload | 23.70 mW of 69.34 mW | as A0 | 23.04 mW of 68.59 mW | sign-off, `make flow-clock-report` |
-| B0 edit paths | setup about 0.2 ns at least, trial within about 0.05 ns of sign-off |  | +0.936 ns (trial), +0.9365 ns (sign-off) | +0.899 ns (trial), +0.8993 ns (B0 sign-off) | B0 trial, sign-off |
+| Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.217 ns, every path met (reset recovery +1.040 ns) | +0.217 ns | A0 and B0 +0.102 ns, every path met (reset recovery +0.787 ns) | sign-off |
+| Hold | no violation | registers +0.083 ns at fast, output ports +0.107 ns at fast (`fetch_data[72]`) | +0.083 ns | registers +0.099 ns at fast, output ports +0.113 ns at fast (`mac_data[6]`); B0 the same | sign-off |
+| Slew, capacitance, fan-out | Liberty limits | met (worst SRAM input slew 0.523 ns against 0.595 ns, output 11.3 fF against 64 fF, fan-out 8 against 8) | met | met (worst SRAM input slew 0.532 ns against 0.595 ns, output 7.3 fF against 64 fF, fan-out 7 against 8), both revisions | sign-off |
+| Data slew | 1.0 ns at slow (specification section 3.7) | 1.004 ns (`blkbuf0.read_data[26]`), one net over | not read | 0.948 ns (`blkbuf0.read_data[22]`), no net over | flow's extraction |
+| Clock slew at the pins | 150 ps at typical | 94.6 ps | 94.6 ps | 91.2 ps | sign-off |
+| Clock slew of every tree cell | 0.16 ns at slow (specification section 3.7) | up to 0.37 ns in the trunk on the tree stage's estimates, not read routed | as A0 | up to 0.171 ns (level 8, pad stages) on the final extraction, every other level 0.152 ns at most: **missed** by one level | routed extraction |
+| Port skew | 0.50 ns (`clk`), 0.52 ns (`s_axi_aclk`) at every corner, 0.45 ns each from release 1.2 | `clk` 0.494 ns, `s_axi_aclk` 0.322 ns at slow | 0.494 ns (worst) | `clk` 0.142 ns, `s_axi_aclk` 0.287 ns at slow, without the final-stage step (0.087 and 0.190 ns at fast); B0 the same | sign-off |
+| Clock trees (design review R12, P1) | bus tree within 200 ps of `clk`, mean about 3.0 ns at most at slow | register means 2.601 (`clk`) and 2.585 ns (`s_axi_aclk`) at slow, 1.136 and 1.058 ns at fast | as A0 | 2.523 and 2.538 ns at slow, 1.104 and 1.137 ns at fast | sign-off |
+| `clk` skew | 0.40 ns at slow | 1.032 ns (missed, pending row) | 1.032 ns | 0.439 ns at slow (0.210 ns at fast, flow): **missed**, pending row | sign-off |
+| `clk` region means (release 1.2) | within 0.10 ns of each other at slow and at fast | not built | not built | 0.265 ns apart at slow, 0.113 ns at fast on the final extraction (0.132 and 0.080 ns on the tree stage's estimate): **missed** | tree stage, routed extraction |
+| Clock-tree cells' power | 24 mW on the workload | 23.70 mW of 69.34 mW | as A0 | 22.49 mW of 68.12 mW | sign-off, `make flow-clock-report` |
+| B0 edit paths | setup about 0.2 ns at least, trial within about 0.05 ns of sign-off |  | +0.936 ns (trial), +0.9365 ns (sign-off) | +0.894 ns (trial), +0.8936 ns (B0 sign-off) | B0 trial, sign-off |
 | Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | 1,319 | 1,319 (CRC in beat 1,320), both revisions | bench |
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | 25,939 (ratio 1.0007) | 25,939 (ratio 1.0007), both revisions | bench |
 | Positions per cycle | 4 to 12 | 5 | 5 | 5 | bench |
 | Last decoded bit to feedback word | 8 cycles | 6 | 6 | 6 | bench |
 | Logic cells | about 50,000 at P = 5 | 49,634 | 49,798 (A0 synthesis with the B0 cones) | 49,634; B0 49,798 | synthesis |
-| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 72,345 cells, 1,405,516 um2, utilization 50.69 % of the core (50.90 % less the keep-out) | as A0 | 2,659.20 x 2,044.98 um (5,438,011 um2), 71,403 cells, 1,391,335 um2, utilization 50.42 % of the core (50.64 % less the keep-out) | sign-off, check |
+| Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 72,345 cells, 1,405,516 um2, utilization 50.69 % of the core (50.90 % less the keep-out) | as A0 | 2,659.20 x 2,044.98 um (5,438,011 um2), 71,615 cells, 1,390,164 um2, utilization 50.40 % of the core (50.61 % less the keep-out) | sign-off, check |
 | Keep-out | 160 x 160 um, no cells, no Metal1 to Metal4 | 0 cells, 0 shapes on Metal1 to Metal5 | as A0 | 0 cells, 0 shapes on Metal1 to Metal5 | check, views |
 | Spare cells | 3 % of cell area, groups 120 um apart | 3.97 %, 427 groups, 105.8 um | 5 cells used from 3 groups (B0 trial) | 4.01 %, 427 groups, 105.8 um; B0 uses 5 cells from 3 groups | check, B0 trial |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as specified | as A0 | as specified | check |
 | Base layers | B0 identical to A0 below Metal1 |  | identical on 51 base layers | identical on 51 base layers (56 layers compared) | comparison |
-| Static IR drop | 2 % per rail | 0.113 % VDD, 0.108 % VSS | 0.113 % (worst rail) | 0.133 % VDD, 0.135 % VSS (at `clock_hub_1`) | sign-off |
-| Power on the workload | none | 69.34 mW | 69.34 mW | 68.59 mW (B0 68.58 mW) | sign-off |
+| Static IR drop | 2 % per rail | 0.113 % VDD, 0.108 % VSS | 0.113 % (worst rail) | 0.124 % VDD, 0.128 % VSS (at `clock_hub_1`) | sign-off |
+| Power on the workload | none | 69.34 mW | 69.34 mW | 68.12 mW (B0 68.11 mW) | sign-off |
 | DRC, LVS | no marker | 0 DRC markers (main rules, density not checked), LVS clean | 0 DRC markers, LVS clean | 0 DRC markers (main rules, density not checked), LVS clean, both revisions | sign-off |
 
 The planned size of about 32,000 cells was corrected to about 50,000 logic
@@ -75,14 +75,14 @@ of the A0 of its own release, and only of that A0.
 |---|---|---|---|---|---|
 | 1.0 | a30445f | route-a7 | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.0 only |
 | 1.1 | 7cf05c3 | rel11d | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.1 only |
-| 1.2 | ecee862 | rel12c | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.2 only |
+| 1.2 | 05dbe23 | rel12g | SIGNOFF PASS | SIGNOFF PASS | A0 of release 1.2 only |
 
 Releases 1.0, 1.1 and 1.2 stay buildable: `git checkout` of the release's
 commit and `make signoff` rebuild its A0 and its B0 with the B0 scripts of
 that commit. A chip that takes A0 from one release must take B0 from the
-same release. Run rel12c was one start of ecee862 from an empty build
-folder beside the lock, on 2026-12-24 from 06:58 to 09:49 UTC, and it
-ended with exit status 0 after 2 h 51 min:
+same release. Run rel12g was one start of 05dbe23 from an empty build
+folder beside the lock, on 2026-12-24 from 14:51 to 17:59 UTC, and it
+ended with exit status 0 after 3 h 08 min, with other runs beside it:
 
     SIGNOFF PASS erbach_tbr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS erbach_tbr_b0: 30 passed; not applicable: rebuilt, levels, faults, record
@@ -90,19 +90,23 @@ ended with exit status 0 after 2 h 51 min:
 Release 1.2 changes no function. Its `clk` tree is a distribution designed
 round the macros: regions from the floorplan, each with taps for its
 registers and its clock gates, a trunk of repeated `buf_16` lines up the
-column gap to every tap, and region means matched at slow and at fast on
-the tree stage's estimate ([runs/clock_distribution.rst](runs/clock_distribution.rst)).
-Against release 1.1 it lowers the sign-off `clk` skew from 1.032 to
-0.816 ns and the `clk` port skew from 0.494 to 0.387 ns, which the tree
-holds without the final stage's port-register step, at 23.04 mW of tree
-power against 23.70. The flow's ECO fails on route violations and holds
-every data net to the 1.0 ns slew target, the recovery stage is gone, and
-the final stage fails on a port skew over 0.45 ns
+column gap to every tap, every level of the region trees sized for the
+clock slew rule, and region means matched at slow and at fast on the tree
+stage's estimate and again on the ECO's extraction, where early subtrees
+also take short pad stages
+([runs/clock_distribution.rst](runs/clock_distribution.rst)). Against
+release 1.1 it lowers the sign-off `clk` skew from 1.032 to 0.439 ns and
+the `clk` port skew from 0.494 to 0.142 ns, which the tree holds without
+the final stage's port-register step, at 22.49 mW of tree power against
+23.70. The flow's ECO fails on route violations and holds every data net
+to the 1.0 ns slew target, the recovery stage is gone, and the final stage
+fails on a port skew over 0.45 ns
 ([runs/release_1_2_flow.rst](runs/release_1_2_flow.rst)). Release 1.2
 changes A0's base layers, so it is a new hand-off of both revisions. Its
-starts, and its figures against rel11d, are in
-[runs/release_1_2.rst](runs/release_1_2.rst); run rel11d (release 1.1)
-is in [runs/release_1_1.rst](runs/release_1_1.rst).
+starts, the earlier release run rel12c of commit ecee862 (also SIGNOFF
+PASS for both revisions, 0.816 ns of `clk` skew), and the figures against
+rel11d are in [runs/release_1_2.rst](runs/release_1_2.rst); run rel11d
+(release 1.1) is in [runs/release_1_1.rst](runs/release_1_1.rst).
 
 The earlier release runs, release 1.1 against release 1.0, and the spread
 between two routes of one commit are in [runs/history.rst](runs/history.rst).
@@ -112,22 +116,31 @@ between two routes of one commit are in [runs/history.rst](runs/history.rst).
 These items are open after release 1.2. The first is the one row of
 [signoff/pending](signoff/pending), the project's own list.
 
-- The `clk` skew reads 0.816 ns at slow in rel12c's sign-off against the
-  0.40 ns target (release 1.1: 1.032 ns). Five attempts have been made.
-  In rel12c the region means, matched on the tree stage's estimate to
-  0.243 ns at slow, stand 0.508 ns apart on the final extraction, and the
-  gated regions spread over 0.35 to 0.50 ns inside themselves.
-- Trial t18 sizes every level of the region trees, repeats the trunk every
-  700 um and matches the region means again on the ECO's extraction; on a
-  copy of its routed database the ECO of commit 5efd3a8 left the means
-  0.122 ns apart at slow and 0.086 ns at fast and 0.487 ns of `clk` skew
-  on the flow's extraction ([runs/clock_distribution.rst](runs/clock_distribution.rst)
-  section 4). No release run of that code has ended.
-- The clock slew rule of 0.16 ns at slow is missed by the region trees'
-  levels 1 and 2 (0.199 and 0.198 ns) and by some pad and gate-level
-  stages (0.175 to 0.190 ns) on rel12c's final extraction.
-- The `clk` region means are not within 0.10 ns of each other (0.508 ns at
-  slow and 0.178 ns at fast in rel12c).
+- The `clk` skew reads 0.439 ns at slow in rel12g's sign-off against the
+  0.40 ns target (release 1.1: 1.032 ns). It stood at 0.543 ns on the
+  routed extraction before the ECO, against the 0.35 ns acceptance. The
+  ECO's subtree pads lift the early end. In rel12g the latest sinks are
+  `channel_a`'s registers behind two of those pads, and the earliest the
+  registers of small gate copies in `channel_a_gates`
+  ([runs/release_1_2.rst](runs/release_1_2.rst) section 7).
+- The `clk` region means are not within 0.10 ns of each other: 0.265 ns
+  at slow and 0.113 ns at fast in rel12g. Its ECO planned the subtree pads
+  on arrivals read after the region matching had taken pad stages out.
+  `channel_a` then read about 0.25 ns earlier than the matching expected
+  (the likely cause is the merged net of a removed stage, which the timer
+  no longer reads with its extracted wire), took three stages and ended
+  0.15 ns after the next region. Commit
+  c99be75 plans the pads on the arrivals read before the matching. Trial
+  t19v, its ECO and final stage on a copy of rel12g's routed database,
+  read 0.398 ns of `clk` skew and region means 0.212 / 0.088 ns apart on
+  the flow's final extraction, without a sign-off run
+  ([runs/release_1_2.rst](runs/release_1_2.rst) section 8); the pads
+  still lift whole region trees, which undoes the region matching.
+  The ECO's leaf sizes for skew and for slew still read the tree after
+  the matching in the same way.
+- The clock slew rule of 0.16 ns at slow is missed by one level of pad
+  stages (0.171 ns) on rel12g's final extraction; every other tree level
+  stands at 0.152 ns or less.
 - Detailed route does not repeat exactly between runs of one commit: the
   third and fourth starts of release 1.2, whose flows differ only in the
   final stage, ended at +0.136 and +0.273 ns of setup on the flow's
@@ -156,9 +169,9 @@ its constraint and floorplan checks, checks the committed IR feed points
 against the power grid, runs the scan shift and four-state reset
 simulations, runs `signoff run --early` on the placed database, and runs
 the arbiter's unit testbench with its planted faults. It passed on a clean
-clone of commit 5efd3a8, with an empty home folder, in 20 minutes beside
-two flow runs ("CI: 10 passed, 0 failed"); the later commits change
-records and documents only. Earlier
+clone of commit 43a80ce, with an empty home folder, in 18 minutes
+("CI: 10 passed, 0 failed"); the later commits change records and
+documents only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
 
 `build/` is meant to be a link to a cache folder, and a stage is redone only
@@ -166,14 +179,14 @@ when the content of its inputs changes. The main targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | The A0 flow from RTL to GDS, the project's checks, A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, then B0's sign-off (2 h 51 min in rel12c); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
+| `make signoff` | The A0 flow from RTL to GDS, the project's checks, A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, then B0's sign-off (2 h 51 min in rel12c, 3 h 08 min in rel12g beside other runs); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
 | `make cases`, `make model` | Regenerate `tests/cases/` from the reference model; run both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
-| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` matches the `clk` region means on the routed extraction, trims the bus clock tree, sizes `clk` leaf buffers for skew and tree buffers for the 0.16 ns clock slew rule, and repairs slew, capacitance, the data slew target, setup and hold on the extracted routed database in up to four passes until it is clean, and fails if the router leaves a violation (`reports/eco_summary.txt`); `flow-final` sizes up the clock path of any `clk` port register more than 0.45 ns from the mean arrival to within 0.40 ns, routes the changed nets again and fails on a port skew over 0.45 ns (`reports/port_clock_final.txt`), and writes the region means and the clock slew by tree level on the final extraction (`reports/clock_regions_final.txt`) |
+| `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` matches the `clk` region means on the routed extraction, trims the bus clock tree, sizes `clk` leaf buffers for skew and tree buffers for the 0.16 ns clock slew rule, pads early `clk` subtrees with up to 40 short stages, and repairs slew, capacitance, the data slew target, setup and hold on the extracted routed database in up to four passes until it is clean, and fails if the router leaves a violation (`reports/eco_summary.txt`); `flow-final` sizes up the clock path of any `clk` port register more than 0.45 ns from the mean arrival to within 0.40 ns, routes the changed nets again and fails on a port skew over 0.45 ns (`reports/port_clock_final.txt`), and writes the region means and the clock slew by tree level on the final extraction (`reports/clock_regions_final.txt`) |
 | `make flow-check-placed`, `make flow-check-final`, `make power-sources` | The floorplan, spare-cell and scan check on the placed or final database; the IR feed points of `signoff/erbach_tbr.power.toml` rewritten from the power grid |
 | `make flow-b0-trial`, `make flow-b0`, `make flow-b0-synth`, `make compare-base-layers`, `make signoff-b0` | The B0 edit on a copy of the final database (`B0_SOURCE`), the B0 stage into `build/flow_b0/`, the synthesis of the patched RTL, the comparison below Metal1, and B0's sign-off |
 | `make b0-rtl`, `make arbiter-bench` | The B0 patches of `eco/` applied to copies of `rtl/` and `tb/`; the arbiter's unit testbench with each Murphi counterexample's fault planted |
 | `make flow-clock-report`, `make flow-clock-power`, `make flow-clock-arrival-dump` | Clock-tree cells and their share of the sign-off run's power; the tree's power by kind of cell and by level with each level's worst output slew (`CLOCK_SOURCE`, `CLOCK_SIGNOFF`); every `clk` sink with its arrivals and tree path (`DUMP_SOURCE`, `DUMP_PARASITICS`) |
 | `make flow-calibrate-rc`, `make flow-rc-correlation` | Fits the wire and via RC to a routed extraction, and compares estimated with routed slack (`CALIBRATE_SOURCE`) |
 | `make flow-floorplan-picture` | Draws `doc/floorplan.png` from the final DEF without fill (`PICTURE_SOURCE`) |
-| `make views` | The hand-off views of one level into `build/views/LEVEL/` (`VIEWS_LEVEL=a0` or `b0`), checked by `make views-check`, in about 5 minutes on 2 threads (4 min 39 s for A0 in rel12c) |
+| `make views` | The hand-off views of one level into `build/views/LEVEL/` (`VIEWS_LEVEL=a0` or `b0`), checked by `make views-check`, in about 5 minutes on 2 threads (4 min 39 s for A0 in rel12c, 6 min 16 s in rel12g beside other runs) |
 | `make bench`, `make scan-shift`, `make reset-x`, `make reset-x-netlist` | `signoff` on the lock, design and testbench; scan shift through every chain (`DFT_ODB`); four-state reset simulation of the RTL or a netlist |
