@@ -795,9 +795,11 @@ proc clock_regions::mean_shift {arrivals shifts} {
 # sink of the block at slow takes as many stages as lift it to that floor,
 # if its own latest sink then stays at or below the block's latest at both
 # corners; otherwise its children are tried, and below the last cell its
-# sinks one by one. Trunk cells, taps and region pad stages are left to
-# the region matching. The smallest spread whose plan needs at most limit
-# stages is taken.
+# sinks one by one. Trunk cells, taps, region pad stages and the root of
+# each region's tree are left to the region matching: a pad above a whole
+# region's tree moved its mean past the others (channel_a in rel12g and in
+# trial t19v). The smallest spread whose plan needs at most limit stages
+# is taken.
 
 # The pads' input, read before the ECO changes the tree: the short stage's
 # delay {corner ns} on the parasitics in place and {corner {{iterm ns
@@ -862,7 +864,8 @@ proc clock_regions::pad_plan {order figures delay spread} {
         dict set offset $inst $shift
         set min_slow [expr {[lindex [dict get $figures subtree slow $inst] 0] + $shift * [dict get $delay slow]}]
         if {$min_slow >= $floor} continue
-        if {![trunk_cell [$inst getName]]} {
+        set region_root [expr {[dict exists $figures parent $inst] && [trunk_cell [[dict get $figures parent $inst] getName]]}]
+        if {![trunk_cell [$inst getName]] && !$region_root} {
             set count [expr {int(ceil(($floor - $min_slow) / [dict get $delay slow] - 1e-6))}]
             set fits 1
             dict for {corner time} $delay {
