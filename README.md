@@ -169,7 +169,7 @@ its constraint and floorplan checks, checks the committed IR feed points
 against the power grid, runs the scan shift and four-state reset
 simulations, runs `signoff run --early` on the placed database, and runs
 the arbiter's unit testbench with its planted faults. It passed on a clean
-clone of commit 43a80ce, with an empty home folder, in 18 minutes
+clone of commit 413cae6, with an empty home folder, in 18 minutes
 ("CI: 10 passed, 0 failed"); the later commits change records and
 documents only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
@@ -185,7 +185,7 @@ when the content of its inputs changes. The main targets:
 | `make flow-check-placed`, `make flow-check-final`, `make power-sources` | The floorplan, spare-cell and scan check on the placed or final database; the IR feed points of `signoff/erbach_tbr.power.toml` rewritten from the power grid |
 | `make flow-b0-trial`, `make flow-b0`, `make flow-b0-synth`, `make compare-base-layers`, `make signoff-b0` | The B0 edit on a copy of the final database (`B0_SOURCE`), the B0 stage into `build/flow_b0/`, the synthesis of the patched RTL, the comparison below Metal1, and B0's sign-off |
 | `make b0-rtl`, `make arbiter-bench` | The B0 patches of `eco/` applied to copies of `rtl/` and `tb/`; the arbiter's unit testbench with each Murphi counterexample's fault planted |
-| `make flow-clock-report`, `make flow-clock-power`, `make flow-clock-arrival-dump` | Clock-tree cells and their share of the sign-off run's power; the tree's power by kind of cell and by level with each level's worst output slew (`CLOCK_SOURCE`, `CLOCK_SIGNOFF`); every `clk` sink with its arrivals and tree path (`DUMP_SOURCE`, `DUMP_PARASITICS`) |
+| `make flow-clock-report`, `make flow-clock-power`, `make flow-clock-arrival-dump`, `make flow-subtree-pads` | Clock-tree cells and their share of the sign-off run's power; the tree's power by kind of cell and by level with each level's worst output slew (`CLOCK_SOURCE`, `CLOCK_SIGNOFF`); every `clk` sink with its arrivals and tree path (`DUMP_SOURCE`, `DUMP_PARASITICS`); the ECO's subtree pads tried on a tree stage's estimate (`PADS_SOURCE`) |
 | `make flow-calibrate-rc`, `make flow-rc-correlation` | Fits the wire and via RC to a routed extraction, and compares estimated with routed slack (`CALIBRATE_SOURCE`) |
 | `make flow-floorplan-picture` | Draws `doc/floorplan.png` from the final DEF without fill (`PICTURE_SOURCE`) |
 | `make views` | The hand-off views of one level into `build/views/LEVEL/` (`VIEWS_LEVEL=a0` or `b0`), checked by `make views-check`, in about 5 minutes on 2 threads (4 min 39 s for A0 in rel12c, 6 min 16 s in rel12g beside other runs) |
