@@ -346,6 +346,15 @@ is the placed standard-cell area without fill, spares included.
      - not recorded
      - ECO clean, 0 router violations
      - ``clk`` skew 0.398 ns final (flow), region means 0.212 / 0.088 ns apart
+   * - t20v
+     - P = 5, commit 413cae6's ECO and final stage on a copy of rel12g's routed database
+     - final stage (no sign-off)
+     - +0.102 (flow's final extraction)
+     - 0
+     - +0.095 fast (flow)
+     - not recorded
+     - ECO clean, 0 router violations
+     - ``clk`` skew 0.392 ns final (flow), region means 0.196 / 0.086 ns apart
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for

@@ -428,8 +428,40 @@ latest region: padding a whole region's tree lowers the skew but undoes
 the region matching, and the pads do not yet leave that to it. The level
 of pad stages reads 0.182 ns, over the 0.16 ns rule.
 
-9 Not done
-==========
+9 Trial t20v
+============
+
+Commit 413cae6 leaves the root of each region's tree to the region
+matching, so that no pad lifts a whole region. Its ECO and final stage
+ran on another copy of rel12g's ``10_route.odb`` (8 threads). The pads
+planned a spread of 0.28 ns with 31 stages at 28 places, the ECO ended
+clean after two repair passes with 0 router violations, and the final
+stage read, on the flow's extraction:
+
+.. code-block:: text
+
+   slow  setup WNS    0.102 TNS      0.000   hold WNS    0.240 TNS      0.000
+   fast  setup WNS    2.586 TNS      0.000   hold WNS    0.095 TNS      0.000
+   clk         slow  registers  12405    2.520    2.365    2.757    0.392
+   clk         fast  registers  12405    1.103    1.011    1.192    0.181
+   clk        slow port skew 0.157 ns at mac_if.release1_valid$_DFF_PN0_, mean 2.520 ns, within 0.45 ns
+   s_axi_aclk slow port skew 0.283 ns at axil.write_data\[24\]$_DFFE_PP_, mean 2.538 ns, within 0.45 ns
+   region means at fast: 1.059 to 1.145 ns, 0.086 apart
+   region means at slow: 2.452 to 2.648 ns, 0.196 apart
+   clk             3      26     0.186  buf_16 12, buf_4 5, buf_8 9
+   clk             8      16     0.172  buf_16 1, buf_4 15
+
+Against t19v the ``clk`` skew falls from 0.398 to 0.392 ns and the
+region means from 0.212 to 0.196 ns apart at slow; ``channel_a`` is still
+the latest region (2.648 ns), 0.074 ns after the next, without a pad
+above its tree, so its distance is the region matching's own residual,
+not the pads'. Two tree levels now stand over the 0.16 ns rule (level 3
+at 0.186 ns and the level of pad stages at 0.172 ns); which cell of level
+3 reads it was not looked at. No sign-off ran on t20v, and 0.392 ns
+leaves 8 ps for the spread between two routes.
+
+10 Not done
+===========
 
 - Where the ECO's reroute leaves congestion was not read. The IR drop's
   worst point at the hub shows the same crowding.
@@ -437,6 +469,8 @@ of pad stages reads 0.182 ns, over the 0.16 ns rule.
   0.40 ns skew target (0.439 ns) are missed; the region means are not
   within 0.10 ns (0.265 ns at slow); one tree level stands over the
   0.16 ns slew rule (0.171 ns).
+- No release run of commits c99be75 or 413cae6 has been made; trials
+  t19v and t20v are the flow's figures only.
 - The ECO's leaf sizes for skew and for slew read the tree after the
   region matching, whose removed stages leave merged nets that the timer
   may read without their extracted wire; this was not checked.

@@ -135,7 +135,11 @@ These items are open after release 1.2. The first is the one row of
   read 0.398 ns of `clk` skew and region means 0.212 / 0.088 ns apart on
   the flow's final extraction, without a sign-off run
   ([runs/release_1_2.rst](runs/release_1_2.rst) section 8); the pads
-  still lift whole region trees, which undoes the region matching.
+  still lifted the whole of `channel_a`'s tree. Commit 413cae6 leaves
+  each region's root to the region matching: trial t20v read 0.392 ns of
+  skew and region means 0.196 / 0.086 ns apart, with two tree levels over
+  the slew rule (section 9). No release run of either commit has been
+  made.
   The ECO's leaf sizes for skew and for slew still read the tree after
   the matching in the same way.
 - The clock slew rule of 0.16 ns at slow is missed by one level of pad
