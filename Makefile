@@ -17,6 +17,7 @@ all: flow-place
 cases:
 	python3 model/crc_vectors.py
 	python3 model/gen_cases.py --positions-per-cycle $(POSITIONS)
+	python3 tests/parity_order.py
 
 model-test:
 	python3 model/test_model.py
@@ -47,6 +48,7 @@ include flow/views.mk
 include flow/calibrate.mk
 include tests/dft.mk
 include tests/arbiter.mk
+include tests/parity_order.mk
 
 # ============================================================================
 # Sign-off

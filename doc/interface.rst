@@ -354,7 +354,7 @@ Firmware must keep these rules, and the block does not check them:
 * nt_sys is at most 8 * n_sys, and nt_p1 and nt_p2 are each at most
   8 * n_par.
 * nt_sys + nt_p1 + nt_p2 is a multiple of n_row, and nt_p1 is
-  (nt_p1 + nt_p2 + 1) div 2.
+  (nt_p1 + nt_p2) div 2.
 * An entry is rewritten only while its process is not scheduled.
 
 A lookup reads the four words of one entry in four consecutive cycles and has

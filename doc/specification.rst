@@ -488,9 +488,9 @@ rearrangement undone. The values form a matrix of ``n_row`` rows and
 With N_r = floor(nt_sys / n_col) and N_c = nt_sys - N_r * n_col, the first
 N_r + 1 cells of columns 0 to N_c - 1 and the first N_r cells of the other
 columns are systematic values. The remaining cells are parity values. Counted
-over the whole subframe in delivery order, they alternate parity 1 and
-parity 2, starting with parity 1. Consequently nt_p1 is (nt_p1 + nt_p2 + 1)
-div 2.
+over the whole subframe in delivery order, they alternate parity 2 and
+parity 1, starting with parity 2 in the first parity cell, as section 4.5.4.4
+of the standard fills them. Consequently nt_p2 is (nt_p1 + nt_p2 + 1) div 2.
 
 4.3 De-rate-matching and saturation order
 -----------------------------------------

@@ -166,7 +166,7 @@ class ParamEntry:
         assert self.log2_rmax <= 2 and self.r < max(1, 1 << self.log2_rmax)
         assert self.n_col < (1 << 15)
         parity = self.nt_p1 + self.nt_p2
-        assert self.nt_p1 == (parity + 1) // 2, "parity counts must follow the alternation"
+        assert self.nt_p2 == (parity + 1) // 2, "parity counts must follow the alternation"
 
 
 def param_address(process, rv, word):
@@ -180,7 +180,7 @@ def param_address(process, rv, word):
 def decollect(values, entry):
     # Reading of TS 25.212 section 4.5.4.4 as the demapper delivers it:
     # column by column, systematic rows first, parity cells alternating
-    # parity 1 and parity 2 over the whole subframe.
+    # parity 2 and parity 1 over the whole subframe, parity 2 first.
     n_col = entry.n_col
     n_row = entry.n_row
     full_rows = entry.nt_sys // n_col
@@ -195,9 +195,9 @@ def decollect(values, entry):
             systematic.append(value)
         else:
             if parity_count % 2 == 0:
-                parity1.append(value)
-            else:
                 parity2.append(value)
+            else:
+                parity1.append(value)
             parity_count += 1
     return systematic, parity1, parity2
 

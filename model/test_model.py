@@ -100,13 +100,15 @@ check(tm.ParamEntry.from_words(entry.words()) == entry, "parameter entry round t
 check(entry.n_col == 21600 and tm.word_total(entry) == 8100, "full TTI: 21,600 columns, 8,100 words")
 check(len(tm.derm_words(list(range(-32, 32)) * 2025, entry)) == 8100, "full TTI issues 8,100 words")
 
-for nt_sys, nt_p1, nt_p2, n_row in ((700, 610, 610, 4), (16, 16, 16, 6), (1001, 400, 399, 2)):
+for nt_sys, nt_p1, nt_p2, n_row in ((700, 610, 610, 4), (16, 16, 16, 6), (1001, 399, 400, 2)):
     test = tm.ParamEntry(100, 2000, 2000, nt_sys, nt_p1, nt_p2, 0, 0, 0, n_row, 0)
     marks = list(range(test.received))
     systematic, parity1, parity2 = tm.decollect(marks, test)
     check((len(systematic), len(parity1), len(parity2)) == (nt_sys, nt_p1, nt_p2),
           f"de-collection splits {nt_sys}/{nt_p1}/{nt_p2} over {n_row} rows")
     check(systematic[:1] == [0], "value 0 of column 0 is systematic")
+    first_parity = min(set(marks) - set(systematic))
+    check(parity2[:1] == [first_parity], "the first parity cell goes to parity 2")
 
 for size, received, a, s, r, rmax in ((1600, 80, 2, 1, 0, 2), (43200, 472, 1, 1, 0, 1),
                                       (1028, 1600, 2, 0, 1, 2), (200, 1600, 1, 1, 0, 1),
@@ -117,11 +119,11 @@ for size, received, a, s, r, rmax in ((1600, 80, 2, 1, 0, 2), (43200, 472, 1, 1,
     check(max(copies) <= 8, "at most eight copies per position")
 
 # Heavy puncturing of a maximum block (design review R4)
-maximum = tm.ParamEntry(42192, 42255, 42255, 42255, 473, 472, 1, 0, 0, 2, 3)
+maximum = tm.ParamEntry(42192, 42255, 42255, 42255, 472, 473, 1, 0, 0, 2, 3)
 words = tm.derm_words(tm.soft_values(99, maximum.received), maximum)
 parity_words = tm.ceil_div(42255, 16)
 touched = [sum(1 for w in words[parity_words * k:parity_words * (k + 1)] if w[2]) for k in (1, 2)]
-check(parity_words == 2641 and touched == [473, 472],
+check(parity_words == 2641 and touched == [472, 473],
       f"s = 1 puncturing touches {touched} of {parity_words} parity words")
 
 sums, received = tm.combine_stream([31] * 8 + [-32] * 8 + [20, 20, -50], [8, 8, 3])

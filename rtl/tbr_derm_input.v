@@ -194,7 +194,7 @@ module tbr_derm_input #(
       assign parity_prefix[j + 1] = parity_prefix[j] ^ lane_parity[j];
       assign lane_code[2*j+1:2*j] = ~lane_valid[j]  ? 2'd3 :
                                     lane_sys[j]     ? 2'd0 :
-                                    parity_prefix[j] ? 2'd2 : 2'd1;
+                                    parity_prefix[j] ? 2'd1 : 2'd2;
     end
   endgenerate
 

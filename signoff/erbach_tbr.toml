@@ -11,3 +11,14 @@ patience = 4
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/11_final.odb"
 gds   = "build/flow/11_final.gds"
+
+# ----------------------------------------------------------------------------
+# Parity order of the bit collection
+# ----------------------------------------------------------------------------
+
+# Expected bank words come from TS 25.212 through tests/parity_order.py,
+# not from the reference model.
+[[extra_bench]]
+top      = "parity_order_tb"
+files    = ["tests/parity_order_tb.sv"]
+plusargs = [""]

@@ -44,3 +44,14 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# ----------------------------------------------------------------------------
+# Parity order of the bit collection
+# ----------------------------------------------------------------------------
+
+# Expected bank words come from TS 25.212 through tests/parity_order.py,
+# not from the reference model.
+[[extra_bench]]
+top      = "parity_order_tb"
+files    = ["tests/parity_order_tb.sv"]
+plusargs = [""]
