@@ -251,9 +251,8 @@ in the release run's ECO. The block's clock power on the workload is
 ========
 
 Each domain has its own active-low reset pin, ``rst_n`` for ``clk`` and
-``s_axi_aresetn`` for ``s_axi_aclk``. Both are asserted asynchronously and
-released through a synchronizer of the domain (section 2.2 of the
-specification). The chip must keep both clocks running while a reset is
+``s_axi_aresetn`` for ``s_axi_aclk``. Both are synchronized to the domain's
+clock in assertion and release (section 2.2 of the specification). The chip must keep both clocks running while a reset is
 applied and hold each reset pin low for at least three edges of its clock.
 The constraints bound each reset pin to one core period (8.695 ns) from the
 pin to the first synchronizer stage and check no hold on it.
@@ -279,8 +278,8 @@ register.
        written as new data
      - Unaffected
    * - Decoder
-     - ``fetch_flush`` is raised after the reset and held until the decoder
-       answers with ``fetch_idle``
+     - Flushed from the reset on, until the decoder answers with
+       ``fetch_idle``
      - Unaffected
    * - Registers
      - Counters and ``STATUS`` read the core's reset state, while ``CONTROL``

@@ -77,11 +77,14 @@ Values come in bit-collection order, one physical channel after another,
 after de-interleaving and with the constellation rearrangement undone (see
 section 4.2 of the specification). ``dmpN_ready`` stays low until the
 carrier's subframe job has been loaded from the parameter SRAM, while
-``rst_n`` is in effect, and from the beat with ``dmpN_last`` until the next
-job is loaded. Lanes at or above ``dmpN_count`` are ignored. Values beyond
-the de-rate-matching pattern of a stream are dropped, and values missing at
-``dmpN_last`` count as not received. Every scheduled subframe ends with a
-beat that has ``dmpN_last`` set.
+``rst_n`` is in effect, and from the second cycle after the beat with
+``dmpN_last`` until the next job is loaded. A beat accepted in the cycle
+right after that beat is kept for the next subframe. With the carrier's
+``tbr_derm`` idle, a job is loaded within 182 cycles of its record (146 at
+P = 5). Lanes at or above ``dmpN_count`` are ignored. Values beyond the
+n_row x n_col matrix are dropped, and values missing at ``dmpN_last`` count
+as not received. Every scheduled subframe ends with a beat that has
+``dmpN_last`` set.
 
 2.3 HS-SCCH records (west)
 --------------------------
@@ -102,8 +105,8 @@ scchN_order         in   3     x_ord, x_ord,1 in bit 2
 =================== ==== ===== =================================================
 
 The fields of both carriers are sampled at the edge where ``scch0_valid`` is
-high. Records arrive at least 64 cycles apart, and a scheduled carrier's
-demapper values follow its record. At most four records may await their
+high. Records arrive at least 64 cycles apart, and the spacing starts again
+after a core reset. A scheduled carrier's demapper values follow its record. At most four records may await their
 HARQ-ACK word at a time.
 
 2.4 Decoder results (east)
@@ -150,11 +153,15 @@ fetch_idle      in   1     The decoder holds no work
 
 A block's fetch is every word of the process at offsets 0 to total - 1 in
 address order, total being ceil(n_sys/16) + 2 * ceil(n_par/16). Blocks follow
-in the order in which their subframes finished combining. Valid may be low
-between words.
+in the order in which their fetch jobs were queued. A job is queued once its
+subframe has finished combining and the fetch job queue, which holds four
+jobs besides the one whose reads are being issued, has room. Until then that
+carrier starts no new subframe. When jobs of both carriers wait, carrier 0's
+is queued first. Valid may be low between words.
 
-``fetch_flush`` rises in the first cycle after a core reset ends. It falls at
-the edge after the block samples ``fetch_idle`` high at its port register.
+``fetch_flush`` is high from the edge at which a core reset takes effect,
+through the reset, until the edge after the block samples ``fetch_idle`` high
+after the reset, at its port register.
 While it is high, no fetch word is sent and every decoder beat is discarded.
 The decoder must raise ``fetch_idle`` only when it holds no block and sends no
 further beat.
@@ -229,7 +236,7 @@ fb_pci1         out  2     Latest PCI of carrier 1, 0 in the single format
 =============== ==== ===== =====================================================
 
 Words leave in record order. The fields change only with ``fb_valid`` and
-hold until the next word. A report sampled at an edge is used by words
+hold until the next word or a core reset, which clears them. A report sampled at an edge is used by words
 composed after that edge. The codebooks are given in section 7 of the
 specification.
 
@@ -272,7 +279,11 @@ until the read data have been accepted.
 
 A register access responds in the cycle after the handshake that completes
 it. A parameter SRAM access responds within 8 ``s_axi_aclk`` cycles,
-including the wait for an HS-SCCH lookup. A parameter SRAM write needs all
+including the wait for an HS-SCCH lookup, when no other parameter SRAM
+access is pending. The slave runs one parameter SRAM access at a time, the
+write first when both wait, and an access that waits for the other responds
+within 16 cycles. Cycles count from the one after the completing handshake,
+the cycle in which a register access responds. A parameter SRAM write needs all
 four strobes, and any other strobe pattern gives SLVERR without a write.
 Registers honour the strobes per byte.
 
@@ -280,7 +291,8 @@ Registers honour the strobes per byte.
 ===========
 
 The register map is listed below. Addresses are byte addresses. Other
-addresses read 0 and ignore writes, with OKAY.
+addresses read 0 and ignore writes, with OKAY. Writes to the read-only
+registers are ignored with OKAY.
 
 =========== =========== ====== ================================================
 Address     Name        Access Description
@@ -308,8 +320,8 @@ ID          [7:4]    positions          P          ``POSITIONS_PER_CYCLE``
 CONTROL     [0]      secondary_enable   0          Secondary cell configured (Secondary_Cell_Enabled)
 SEED        [15:0]   scramble_seed      0x8016     First 16 bits of the descrambling sequence, y'_1 in bit 15
 STATUS      [0]      core_reset         1          The ``clk`` domain is in reset
-STATUS      [1]      secondary_active   1          Current activation state
-STATUS      [2]      decoder_flush      0          Decoder flush pending
+STATUS      [1]      secondary_active   1          Current activation state. An order changes it at the second ``clk`` edge after the edge that samples its record
+STATUS      [2]      decoder_flush      1          Decoder flush pending
 DISCARDn    [15:0]   count              0          Saturating at 0xFFFF
 CRCFAILn    [15:0]   count              0          Saturating at 0xFFFF
 =========== ======== ================== ========== ==================================================
@@ -358,8 +370,8 @@ Firmware must keep these rules, and the block does not check them:
 * An entry is rewritten only while its process is not scheduled.
 
 A lookup reads the four words of one entry in four consecutive cycles and has
-priority over an AXI access. An AXI access waits at most four cycles for a
-lookup.
+priority over an AXI access. An AXI access waits at most four ``clk`` cycles
+for a lookup.
 
 5 Ordering and conflicts
 ========================
@@ -376,10 +388,11 @@ address or resource, or states that the order is free.
    * - AXI write and HS-SCCH lookup on one parameter SRAM
      - The lookup goes first and reads its four words without a gap, so it
        never mixes an AXI write into one entry. The write follows within four
-       cycles. On the same word the lookup returns the old word, and the next
+       ``clk`` cycles. On the same word the lookup returns the old word, and the next
        lookup sees the new one.
    * - AXI read and HS-SCCH lookup on one parameter SRAM
-     - The lookup goes first, and the read follows within four cycles.
+     - The lookup goes first, and the read follows within four ``clk``
+       cycles.
    * - AXI read and write accepted in the same cycle
      - The order is free, as in AXI. On one register or SRAM word the read
        returns either the old or the new value. Firmware that needs an order
@@ -403,13 +416,20 @@ address or resource, or states that the order is free.
    * - A process received again while its previous fetch runs
      - Excluded by the HARQ round trip and not checked. The fetch could
        otherwise return words of the newer reception.
+   * - Fetch jobs of both carriers while the fetch job queue is full
+     - A carrier whose job finds the queue full waits, and starts no new
+       subframe. Carrier 0's job is queued first when a place opens, so the
+       fetch order can differ from the order in which subframes finished
+       combining. Each carrier's own order is kept.
    * - Both carriers' complete blocks at the MAC port
      - Blocks leave in completion order, carrier 0 first when both complete
        in one cycle. One block is sent whole before the next starts.
    * - A block arriving with no free ping-pong half
      - The whole block is discarded, ``DISCARDn`` counts it, and its verdict
        is NACK at its last beat. A half freed during the block is not used
-       for it.
+       for it. A half is free for a first beat accepted from the edge after
+       MAC-ehs accepts its block's last beat, or from the fifth edge after
+       the last beat of a block that fails its CRC.
    * - A decoder block with no block record
      - Discarded without a verdict and not counted.
    * - Decoder beats during a decoder flush
@@ -466,7 +486,7 @@ firmware then follows this sequence:
    decoder results and delays only fetches.
 
 After a reset of ``s_axi_aresetn`` alone, ``CONTROL`` is 0, ``SEED`` is 0x8016 and
-must be written again before the next block arrives.
+must be written again before the next HS-SCCH record.
 
 The clock pins, power, keep-out and hand-off views are described in the
 document Erbach-TBR integration notes.
@@ -494,8 +514,9 @@ A0 in the two behaviours below (section 9 of the specification).
        A0.
    * - HS-DPCCH format of a record whose snapshot has the secondary carrier
        deactivated, with ``CONTROL.secondary_enable`` at 1
-     - Dual format, ``fb_dual`` = 1. Carrier 1 counts as DTX, and
-       ``fb_cqi1`` and ``fb_pci1`` carry the latest report.
+     - Dual format, ``fb_dual`` = 1. Carrier 1 counts as DTX unless the
+       record schedules it, and ``fb_cqi1`` and ``fb_pci1`` carry the latest
+       report.
      - Single format, ``fb_dual`` = 0. Carrier 0's verdict is coded by the
        single-carrier codebook, and ``fb_cqi1`` and ``fb_pci1`` are 0.
 

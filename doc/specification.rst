@@ -263,7 +263,8 @@ given below.
      - ``CONTROL`` and ``SEED`` return to 0 and 0x8016, and the core uses these values
        from the next ``clk`` edge
    * - Decoder
-     - Flushed after the reset ends (section 2.4)
+     - Flushed from the reset on, until the decoder answers with
+       ``fetch_idle`` (section 2.4)
      - Unaffected
 
 2.4 Decoder flush after a core reset
@@ -271,9 +272,10 @@ given below.
 
 A block that was fetched before a core reset may still be in the external
 decoder. Its result must never be paired with a block record written after
-the reset, so the arbiter raises ``fetch_flush`` in the first cycle after
-``rst_n`` ends. It holds the request until it samples ``fetch_idle`` high at
-its port register, and drops it at the next edge. While the flush is pending,
+the reset, so ``fetch_flush`` is high from the edge at which a core reset
+takes effect, through the reset, until the edge after the block samples
+``fetch_idle`` high after the reset. A decoder told before the reset ends
+loses nothing by it. While the flush is pending,
 no fetch starts and every decoder beat of both carriers is discarded. A block
 whose first beat arrived during the flush is discarded whole, even when the
 flush ends inside it. ``STATUS.decoder_flush`` shows the pending flush.
@@ -532,10 +534,17 @@ compares.
 ---------------------------
 
 Word w of a stream holds positions 16w to 16w + 15, with value j in bits
-[6j+5:6j]. Positions beyond the stream's end are 0. The walker resolves P
-consecutive positions of one stream per cycle. It picks a stream whose value
-FIFO holds every value that those positions need. After ``dmpN_last`` any
-missing value is treated as absent. Each stream is walked in address order.
+[6j+5:6j]. Positions beyond the stream's end are 0. Without repetition the
+walker resolves P consecutive positions of one stream per cycle. For a
+stream with N_t > X, where c = ceil(N_t / X) is the most copies of one
+position, it takes steps of 4 positions in 2 cycles when c is 2, steps of 2
+positions in c cycles when c is 3 or 4, and steps of 1 position in c cycles
+above that. A step takes this long whether or not its values arrived, so a
+missing value does not shorten it. A subframe holds at most 43,200 values,
+so a repeated stream takes at most about 1.25 cycles per received value.
+The walker picks a stream whose value FIFO holds every value that the step
+needs. After ``dmpN_last`` any missing value is treated as absent. Each
+stream is walked in address order.
 
 New data issues every word of all three streams as a write-only word, with 0
 at positions that received no value. A retransmission issues only the words
@@ -600,8 +609,12 @@ qualified before the combining word entered stage 0 could be granted one
 cycle later and read the old word. A fetch job {carrier, process, word count}
 is therefore queued only when the carrier's ``tbr_derm`` has issued the last
 word of the subframe and every write of that subframe has left stage 4.
-``tbr_derm`` starts its next subframe only after that. Fetch jobs run in the
-order in which they were queued.
+``tbr_derm`` starts its next subframe only after that. Blocks follow in the
+order in which their fetch jobs were queued. A job is queued once its
+subframe has finished combining and the fetch job queue, which holds four
+jobs besides the one whose reads are being issued, has room. Until then that
+carrier starts no new subframe. When jobs of both carriers wait, carrier 0's
+is queued first.
 
 A process must not be received again on its carrier before its previous fetch
 has read its last word. The HARQ round trip of several subframes ensures this
@@ -613,8 +626,9 @@ in operation, and the block does not check it.
 The fetch sequencer reads every word of the process, offsets 0 to total - 1
 in address order, where total is ceil(n_sys/16) + 2 * ceil(n_par/16). It
 issues at most one read per bank per cycle, and only while the buffer's
-occupancy plus the reads in flight is below 8. The buffer holds 8 entries and
-streams them to the ``fetch_`` port in address order.
+occupancy plus the reads in flight is below 8. The buffer holds 8 entries,
+and the ``fetch_`` port register holds a ninth word. It streams them to the
+port in address order.
 
 6 Desegmentation and block delivery
 ===================================
@@ -649,7 +663,8 @@ The recursion is the feedback g = {0,0,0,0,0,0,0,0,0,0,1,0,1,1,0,1} of that
 section, and the fillers are not scrambled. The section starts the sequence
 from y'_1 = 1 with zeros before it, so its first 16 bits are 0x8016, the
 reset value of ``SEED``. The register lets firmware set another start without
-a new mask set. The independent vector script of the testbench computes the
+a new mask set. A block uses the ``SEED`` value held when its record's
+parameter words are read. The independent vector script of the testbench computes the
 sequence from that start, not from the register.
 
 6.3 CRC
@@ -714,7 +729,8 @@ flags and a snapshot of the activation state that applies to its subframe
 from that snapshot, never from the current state. Verdicts arrive per carrier
 in record order. The head record is composed when every scheduled carrier of
 it has a verdict, and a record without a scheduled carrier is composed as
-soon as it reaches the head.
+soon as it reaches the head. With no earlier word waiting, its word leaves
+with ``fb_valid`` in the 5th cycle after the cycle of ``scch0_valid``.
 
 7.2 Codebooks
 -------------

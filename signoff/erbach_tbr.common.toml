@@ -40,7 +40,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 scheme = "synchroniser"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func"]
-reason = "reset pins, each sampled by the two-stage synchronizer of its domain"
+reason = "reset pins, each sampled by the synchronizer of its domain, two stages for rst_n and three for s_axi_aresetn"
 
 # ----------------------------------------------------------------------------
 # Structure

@@ -47,7 +47,7 @@ so a layout figure that is the same for both is given once.
 | B0 edit paths | setup about 0.2 ns at least, trial within about 0.05 ns of sign-off |  | +0.936 ns (trial), +0.9365 ns (sign-off) | +0.894 ns (trial), +0.8936 ns (B0 sign-off) | B0 trial, sign-off |
 | Desegmentation of a 42,192-bit block | 1,319 cycles at most | 1,319 (CRC in beat 1,320) | 1,319 | 1,319 (CRC in beat 1,320), both revisions | bench |
 | Combining of 129,600 positions per carrier | 129,600 / P within 2 %, 32,400 at most | 25,939 at P = 5 (ratio 1.0007) | 25,939 (ratio 1.0007) | 25,939 (ratio 1.0007), both revisions | bench |
-| Positions per cycle | 4 to 12 | 5 | 5 | 5 | bench |
+| Positions per cycle | 4 to 8; the requirement's 9 to 12 is not supported, because above P = 8 the two banks cannot carry combining and a full-rate fetch together (specification section 5.2) | 5 | 5 | 5 | bench |
 | Last decoded bit to feedback word | 8 cycles | 6 | 6 | 6 | bench |
 | Logic cells | about 50,000 at P = 5 | 49,634 | 49,798 (A0 synthesis with the B0 cones) | 49,634; B0 49,798 | synthesis |
 | Outline | 1.3 : 1 at 52 %, die 5,370,000 to 5,590,000 um2 | 2,659.20 x 2,044.98 um (5,438,011 um2), 72,345 cells, 1,405,516 um2, utilization 50.69 % of the core (50.90 % less the keep-out) | as A0 | 2,659.20 x 2,044.98 um (5,438,011 um2), 71,615 cells, 1,390,164 um2, utilization 50.40 % of the core (50.61 % less the keep-out) | sign-off, check |
