@@ -28,6 +28,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clear-to-output arcs are timed, so that a register cleared by a reset
+# changes at its ports, SRAM pins and other-domain readers like data.
+set sta_preset_clear_arcs_enabled 1
+
 # ============================================================================
 # Variation, drivers and loads
 # ============================================================================
@@ -138,3 +142,35 @@ set resets [get_ports {rst_n s_axi_aresetn}]
 set_max_delay 8.695 -ignore_clock_latency -from $resets
 # No hold check on the reset pins, because the synchronizer takes any arrival.
 set_false_path -hold -from $resets
+
+# A reset asserts just after an edge of its domain and stays asserted at the
+# next edge, where every register it clears is held, since its clear has
+# arrived within the period (the recovery check bounds that tree). Registers
+# without a reset are written before they are read after any reset, as the
+# four-state reset check shows, and a clock gate passes a clock only to such
+# registers or to held ones. Clear paths that end in their own domain are
+# therefore false. Those to ports, SRAM pins and the other domain are timed.
+# The flow's reset_domains check shows on the placed and final databases
+# that each domain's registers are cleared by its own synchronizer or by
+# none.
+proc domain_endpoints {clock} {
+    set pins {}
+    foreach pin [all_registers -clock $clock -data_pins] {
+        if {[get_property $pin lib_pin_name] in {D SCD SCE}} { lappend pins $pin }
+    }
+    foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_1"] {
+        set clocks [get_property [get_pins [get_full_name $gate]/CLK] clocks]
+        if {[lsearch -exact [lmap c $clocks {get_name $c}] $clock] >= 0} {
+            lappend pins [get_pins [get_full_name $gate]/GATE]
+        }
+    }
+    return $pins
+}
+
+set clears [get_pins -hierarchical -filter "lib_pin_name == RESET_B"]
+
+# Core reset clears to clk registers and clock gates
+set_false_path -from [get_pins {core_reset_sync.stage2*/CLK}] -through $clears -to [domain_endpoints clk]
+
+# Bus reset clears to s_axi_aclk registers and clock gates
+set_false_path -from [get_pins {axi_reset_sync.*stage3*/CLK}] -through $clears -to [domain_endpoints s_axi_aclk]

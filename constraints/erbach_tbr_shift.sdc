@@ -25,6 +25,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
+# Clear-to-output arcs are timed, as in functional mode. Both resets are
+# held inactive in shift, so no clear path starts here.
+set sta_preset_clear_arcs_enabled 1
+
 # ============================================================================
 # Variation, drivers and loads
 # ============================================================================

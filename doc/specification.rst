@@ -217,13 +217,24 @@ both at the third edge. The clock must run while a reset is applied, and a
 reset pulse must span at least three edges of its clock.
 
 Because every register of a domain clears just after an edge, the cleared
-values reach the other domain and the SRAM inputs as ordinary transitions
-within the cycle. Static timing must follow the clear-to-output arcs of the
-cleared flip-flops so that these paths are timed like data. The reset pins
-themselves are bounded to one core period into the first synchronizer
-stage. No port output
-changes between edges, and an external bank never sees a write enable
-fall mid-cycle.
+values reach the ports, the other domain and the SRAM inputs as ordinary
+transitions within the cycle. Static timing follows the clear-to-output arcs
+of the cleared flip-flops (both SDCs and the hand-off SDC set
+``sta_preset_clear_arcs_enabled``), so these paths are timed like data. No
+port output changes between edges, and an external bank never sees a write
+enable fall mid-cycle. The reset pins themselves are bounded to one core
+period into the first synchronizer stage.
+
+A clear path that ends in its own domain is a false path. The capturing
+register is either cleared by the same reset, which is still asserted at
+the next edge and has reached it within the period, or has no reset and is
+written before it is read after any reset, which the four-state reset
+simulation (``make reset-x``) shows. The clears of the about 400 core registers
+whose outputs reach a port, an SRAM pin or an ``s_axi_aclk`` register are
+placed on a branch of their own (``core_reset_port_n``), which the flow
+buffers for delay apart from the other 7,700 clears. The scan outputs are
+held low in functional mode by an AND with ``test_mode``, as the RTL leaves
+them, so no clear reaches them.
 
 2.3 Reset of one domain alone
 -----------------------------
@@ -288,8 +299,9 @@ The design uses full scan with eight chains from ``scan_in[7:0]`` to
 holds the ``s_axi_aclk`` registers and no others, and no chain mixes
 domains.
 Spare flip-flops sit on the chains, and no chain ends on a synchronizer's
-first stage. In the RTL ``scan_out`` is tied to 0 and the flow stitches the
-chains.
+first stage. In the RTL ``scan_out`` is tied to 0. The flow stitches the
+chains and drives each ``scan_out`` from its last flip-flop through an AND
+with ``test_mode``.
 
 With ``test_mode`` high ``tbr_reset_sync`` passes its pin straight to the
 domain. A value shifted through a synchronizer flip-flop then never clears

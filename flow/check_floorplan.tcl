@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 proc is_repeater {inst} {
     set name [[$inst getMaster] getName]
     return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] ||
-                  [string match sg13g2_dlygate* $name]}]
+                  [string match sg13g2_dlygate* $name] || [string match scan_out_gate_* [$inst getName]]}]
 }
 
 proc um {dbu} { return [expr {$dbu / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
@@ -352,6 +352,79 @@ set missing [llength [dict filter $scan_flops value 0]]
 set doubled [llength [dict filter $scan_flops script {flop count} {expr {$count > 1}}]]
 verdict [expr {![llength $chain_errors] && !$missing && !$doubled}] scan_chains \
     "lengths $lengths, [llength $firsts] synchronizer first stages, $missing flops off every chain, $doubled on two, [lrange $chain_errors 0 3]"
+
+# ============================================================================
+# Reset domains
+# ============================================================================
+
+# The SDC takes clear paths that end in their own domain as false. That
+# holds while every register of a domain is cleared by its own synchronizer
+# or by none, so each register's clear is traced back through repeaters to
+# the cell that decides it.
+proc clear_root {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return "" }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[[$candidate getMTerm] getIoType] eq "OUTPUT"} { set driver $candidate }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {[string match sg13g2_tie* [[$inst getMaster] getName]]} { return tie }
+        if {![is_repeater $inst]} { return $inst }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The synchronizer stage whose output a root cell reads
+proc root_stage {root} {
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach other [[$iterm getNet] getITerms] {
+            if {[[$other getMTerm] getName] eq "Q" && [string match *_reset_sync.* [[$other getInst] getName]]} {
+                return [[$other getInst] getName]
+            }
+        }
+    }
+    return ""
+}
+
+set domain_roots [dict create clk {} s_axi_aclk {}]
+set reset_errors {}
+set cleared 0
+foreach inst [$block getInsts] {
+    set clear [$inst findITerm RESET_B]
+    if {$clear eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set clock [clock_source [$inst findITerm CLK]]
+    if {![dict exists $domain_roots $clock]} {
+        lappend reset_errors "[$inst getName] is clocked from '$clock'"
+        continue
+    }
+    set root [clear_root $clear]
+    if {$root eq ""} { lappend reset_errors "[$inst getName] has an open clear"; continue }
+    if {$root eq "tie"} continue
+    incr cleared
+    if {$root ni [dict get $domain_roots $clock]} { dict lappend domain_roots $clock $root }
+}
+set stages {}
+dict for {clock roots} $domain_roots {
+    if {[llength $roots] != 1} {
+        lappend reset_errors "$clock registers are cleared from [llength $roots] roots [lmap root [lrange $roots 0 3] {$root getName}]"
+        continue
+    }
+    set stage [root_stage [lindex $roots 0]]
+    lappend stages $clock $stage
+}
+set want_stages {clk core_reset_sync.stage2* s_axi_aclk axi_reset_sync.*stage3*}
+foreach {clock pattern} $want_stages {
+    if {![dict exists $stages $clock] || ![string match $pattern [dict get $stages $clock]]} {
+        lappend reset_errors "$clock clears do not come from $pattern"
+    }
+}
+verdict [expr {![llength $reset_errors]}] reset_domains \
+    "$cleared cleared registers, clear roots $stages, [lrange $reset_errors 0 3]"
 
 # ============================================================================
 # Routing layers

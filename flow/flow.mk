@@ -27,7 +27,7 @@ FLOW_SYNTH = $(FLOW_ORFS) clean_synth && \
 FLOW_COMMON  = flow/settings.tcl flow/common.tcl flow/wire_rc.tcl constraints/erbach_tbr_func.sdc /opt/signoff/sdc.tcl
 
 FLOW_KEY_1 := $(call flow_hash,$(FLOW_RTL) flow/config.mk constraints/erbach_tbr_func.sdc)
-FLOW_KEY_2 := $(call flow_hash,$(FLOW_COMMON) flow/pins.tcl flow/floorplan.tcl) $(FLOW_KEY_1)
+FLOW_KEY_2 := $(call flow_hash,$(FLOW_COMMON) flow/pins.tcl flow/floorplan.tcl flow/reset_branch.tcl) $(FLOW_KEY_1)
 FLOW_KEY_3 := $(call flow_hash,$(FLOW_COMMON) flow/pdn.tcl) $(FLOW_KEY_2)
 FLOW_KEY_4 := $(call flow_hash,$(FLOW_COMMON) flow/scan.tcl) $(FLOW_KEY_3)
 FLOW_KEY_5 := $(call flow_hash,$(FLOW_COMMON) flow/pins.tcl flow/scan_chains.tcl flow/global_place.tcl) $(FLOW_KEY_4)

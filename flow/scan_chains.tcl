@@ -9,9 +9,12 @@ proc output_iterm {inst} {
     return ""
 }
 
+# The gate that holds a scan output low in functional mode passes the
+# chain in shift mode, so tracing goes through it.
 proc is_repeater {inst} {
     set name [[$inst getMaster] getName]
-    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]}]
+    return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name] ||
+                  [string match scan_out_gate_* [$inst getName]]}]
 }
 
 proc is_scan_flop {inst} {
@@ -129,8 +132,10 @@ proc port_net {name} {
     return $net
 }
 
-# Drive a scan output port from a flop's Q, dropping the tie cell that the
-# RTL left on it.
+# Drive a scan output port from a flop's Q through an AND with test_mode,
+# dropping the tie cell that the RTL left on it. The port then stays low in
+# functional mode, as the RTL has it, and a reset that clears the last flop
+# never reaches it.
 proc drive_scan_out {port flop} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -150,11 +155,22 @@ proc drive_scan_out {port flop} {
     set q [$flop findITerm Q]
     set net [$q getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "${port}_net"]
+        set net [odb::dbNet_create $block "scan_link_[$flop getName]"]
         $q connect $net
     }
     if {[llength [$net getBTerms]]} { error "the Q net of [$flop getName] already drives a port" }
-    $bterm connect $net
+
+    set index [string trim [string range $port [string first \[ $port] end] {[]}]
+    set master [[ord::get_db] findMaster sg13g2_and2_1]
+    set gate [odb::dbInst_create $block $master "scan_out_gate_$index"]
+    lassign [$flop getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect [port_net test_mode]
+    set out [odb::dbNet_create $block "${port}_net"]
+    [$gate findITerm X] connect $out
+    $bterm connect $out
 }
 
 proc stitch_scan_chains {} {

@@ -17,5 +17,15 @@ read_spef $::env(VIEWS_SPEF)
 set ::clock_tree_built 1
 source $::env(VIEWS_SDC)
 
+# write_sdc leaves out the clear-arc setting, which the reader needs to
+# time the clear paths that the exceptions name.
 file mkdir $::env(VIEWS_OUT)/sdc
-write_sdc -no_timestamp $::env(VIEWS_OUT)/sdc/[file tail $::env(VIEWS_SDC)]
+set written $::env(VIEWS_OUT)/sdc/[file tail $::env(VIEWS_SDC)]
+write_sdc -no_timestamp $written
+set channel [open $written]
+set text [read $channel]
+close $channel
+set channel [open $written w]
+puts $channel "set sta_preset_clear_arcs_enabled 1"
+puts -nonewline $channel $text
+close $channel

@@ -264,6 +264,9 @@ def follow_back(net, drivers, instances):
             continue
         cell, pins = instances[name]
         repeater = repeater_input(cell)
+        if name.startswith("scan_out_gate_"):
+            # AND with test_mode, high in shift
+            repeater = ("A", False)
         if repeater is None:
             return net, driver, inverted
         net = pins[repeater[0]][0]
