@@ -54,7 +54,9 @@ The views are listed below.
    * - Constraints
      - ``sdc/erbach_tbr_func.sdc``, ``erbach_tbr_shift.sdc``
      - Both modes, read on the final database and written out. Port
-       budgets count from a named register near the mean clock arrival
+       budgets count from a named register near the mean clock arrival.
+       Each file begins with ``set sta_preset_clear_arcs_enabled 1``, which
+       a reader must keep so that clear paths are timed
    * - Model constraints
      - ``sdc/erbach_tbr_model.sdc``
      - The functional constraints from which the models were written
@@ -252,10 +254,14 @@ in the release run's ECO. The block's clock power on the workload is
 
 Each domain has its own active-low reset pin, ``rst_n`` for ``clk`` and
 ``s_axi_aresetn`` for ``s_axi_aclk``. Both are synchronized to the domain's
-clock in assertion and release (section 2.2 of the specification). The chip must keep both clocks running while a reset is
-applied and hold each reset pin low for at least three edges of its clock.
-The constraints bound each reset pin to one core period (8.695 ns) from the
-pin to the first synchronizer stage and check no hold on it.
+clock in assertion and release (section 2.2 of the specification). The
+chip must keep both clocks running while a reset is applied and hold each
+reset pin low for at least three edges of its clock. The constraints bound
+each reset pin to one core period (8.695 ns) from the pin to the first
+synchronizer stage and check no hold on it. The clear of every register is
+timed to the ports like data, so an output changes only within its output
+budget after an edge, in a reset as in operation. In ``func`` the scan
+outputs are held low.
 
 Either domain can be reset while the other runs. The effects that the chip
 sees are summarized below. Section 2.3 of the specification gives every
