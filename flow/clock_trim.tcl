@@ -354,6 +354,33 @@ proc clock_trim::balance {clock step pad_cell max_fanout {parasitics {estimate_p
 # reach that drives fewer than max_fanout pins, all of them flip-flops.
 # Clock gates and SRAMs keep their place, since their branches are built
 # to arrive earlier.
+# Tree buffers of the clock that drive nothing, and then the buffers above
+# them that are left with no load. A leaf whose sinks all lay beyond reach
+# is emptied by attach_lone_sinks.
+proc clock_trim::remove_empty_buffers {clock} {
+    variable changes
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach entry [buffer_nets $clock] {
+            lassign $entry net driver inst
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} { incr loads }
+            }
+            if {$loads || [llength [$net getBTerms]]} continue
+            lappend changes "remove [$inst getName], which drives nothing"
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    puts "$clock tree buffers removed for driving nothing: $removed"
+    return $removed
+}
+
 proc clock_trim::attach_lone_sinks {clock reach max_fanout} {
     variable changes
     set block [ord::get_db_block]

@@ -94,6 +94,7 @@ if {$flow(clock_distribution) eq "regions"} {
 }
 
 clock_trim::attach_lone_sinks clk $flow(lone_reach) $flow(cts_cluster_size)
+clock_trim::remove_empty_buffers clk
 clock_trim::relocate_leaves clk $flow(leaf_reach)
 detailed_placement
 clock_trim::buffer_far_sinks clk $flow(sink_reach) $flow(cts_sink_buffer)
