@@ -92,7 +92,7 @@ apply_b0_margin $flow(b0_margin)
 repair_timing -setup -setup_margin $flow(grt_setup_margin) -repair_tns 100 \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 remove_b0_margin
-remove_rebuffer_chains $flow(rebuffer_chain) grt_chain_repair.txt $flow(grt_electrical_margin)
+remove_rebuffer_chains $flow(rebuffer_chain) grt_chain_repair.txt $flow(grt_electrical_margin) 1
 repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 
