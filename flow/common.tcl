@@ -191,7 +191,7 @@ proc repair_electrical {{margin ""}} {
 # route-a6's global-route repair one nand3_1 was left at 1.96 ns of slew,
 # so electrical repair follows at once, and the drivers' slews before and
 # after it are reported.
-proc remove_rebuffer_chains {min_length {report ""} {margin ""} {routed 0}} {
+proc remove_rebuffer_chains {min_length {report ""} {margin ""}} {
     global flow
     set block [ord::get_db_block]
     set next {}
@@ -229,16 +229,8 @@ proc remove_rebuffer_chains {min_length {report ""} {margin ""} {routed 0}} {
     set lines [list "Rebuffer chains of $min_length or more: [llength $lengths] ([join [lsort -integer -decreasing $lengths] {, }] cells)"]
 
     # remove_buffers with no argument strips every buffer, the clock tree too.
-    # On global-route parasitics the merged nets are routed again first, or
-    # the electrical repair below stops on a route that misses their pins
-    # (RSZ-0074).
     if {[llength $names]} {
-        if {$routed} { global_route -start_incremental }
         remove_buffers {*}$names
-        if {$routed} {
-            global_route -end_incremental -allow_congestion
-            estimate_parasitics -global_routing
-        }
     }
 
     # Chain drivers

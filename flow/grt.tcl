@@ -83,16 +83,16 @@ detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file [report_file congestion_repair_design.rpt]
 
-# Setup repair, then the removal of rebuffer chains with the electrical
-# repair of their drivers, then hold. Repair routes its own changes
-# incrementally on these parasitics, so the chains are removed outside an
-# incremental block of the script's own.
+# Setup repair, then electrical repair, then hold. Repair routes its own
+# changes incrementally on these parasitics. Rebuffer chains stay here:
+# the global routes of a net merged by remove_buffers are not redone, even
+# inside an incremental block, and the repair then stops on them (RSZ-0074).
 estimate_parasitics -global_routing
 apply_b0_margin $flow(b0_margin)
 repair_timing -setup -setup_margin $flow(grt_setup_margin) -repair_tns 100 \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 remove_b0_margin
-remove_rebuffer_chains $flow(rebuffer_chain) grt_chain_repair.txt $flow(grt_electrical_margin) 1
+write_report grt_electrical_after_setup.txt [repair_electrical $flow(grt_electrical_margin)]
 repair_timing -hold -hold_margin $flow(hold_margin) \
     -max_utilization [expr {100 * $flow(max_utilization)}]
 
