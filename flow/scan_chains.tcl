@@ -168,8 +168,17 @@ proc drive_scan_out {port flop} {
     $gate setPlacementStatus PLACED
     [$gate findITerm A] connect $net
     [$gate findITerm B] connect [port_net test_mode]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+
+    # The port keeps a buffer of its own, since buffer_ports passes over an
+    # output that case analysis holds constant.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "scan_out_buffer_$index"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gated
     set out [odb::dbNet_create $block "${port}_net"]
-    [$gate findITerm X] connect $out
+    [$buffer findITerm X] connect $out
     $bterm connect $out
 }
 
