@@ -15,6 +15,7 @@ come from the review of the release 1.1 plan (clock-tree power), and Q1 to
 Q3 from the review of the release 1.2 plan (the ``clk`` distribution
 designed round the macros). Each of them was taken into the plan of its
 release. The Q rows name the trials of the release 1.2 distribution and its release run rel12g.
+F1 and F2 are faults found in release 1.2, mended in release 1.3.
 
 Testbench runs are named by their ``+test=`` argument of
 ``tb/erbach_tbr_tb.sv``. The table lists each finding with the test or run
@@ -325,3 +326,32 @@ that covers it.
        after it at fast. Trial t18 showed that a long stage added above a
        tap on the routed extraction costs more than its kind's measured
        delay, so the ECO's matching uses short stages only
+   * - F1
+     - A subframe with parity bits reaches the decoder with parity 1 and
+       parity 2 exchanged, because the de-collection gave the first parity
+       cell to parity 1. TS 25.212 section 4.5.4.4 gives it to parity 2,
+       and an entry with an odd parity count broke the interface's own
+       firmware rule.
+     - Serious
+     - The first parity cell goes to parity 2. nt_p2 is
+       (nt_p1 + nt_p2 + 1) div 2, and the reference model follows.
+     - ``tests/parity_order_tb.sv`` (``make parity-bench``, CI), with
+       words computed from the standard by ``tests/parity_order.py``, even
+       and odd parity counts. It fails on the release 1.2 RTL
+   * - F2
+     - Static timing left out the clear-to-output arcs of the cleared
+       flip-flops, so a port, an SRAM pin or the other domain could see a
+       clear late in the cycle. Release 1.2's clears arrived up to 7.5 ns
+       after the edge at placement.
+     - Serious
+     - Both SDCs and the hand-off SDCs set
+       ``sta_preset_clear_arcs_enabled``. Clear paths that end in their
+       own domain are false, on the structure that the ``reset_domains``
+       check shows, and the registers whose clears are timed to a port, an
+       SRAM pin or the other domain have a reset branch of their own.
+     - Sign-off's exceptions, constrained and sdc checks with the arcs
+       timed (early run on the placed database), the ``reset_domains``
+       check of the floorplan check, the four-state reset runs, and the
+       sign-off of the new layout in run rel13d (release 1.3 record
+       section 5)
+

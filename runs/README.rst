@@ -355,6 +355,33 @@ is the placed standard-cell area without fill, spares included.
      - not recorded
      - ECO clean, 0 router violations
      - ``clk`` skew 0.392 ns final (flow), region means 0.196 / 0.086 ns apart
+   * - rel13a
+     - P = 5, commit 72c5796 (parity order, clear arcs timed), one start from an empty build folder
+     - tree stage, stopped on leaf buffers that drive nothing
+     - -0.06 (placement)
+     - -0.26 (placement)
+     - not built
+     - not run
+     - not run
+     - 407 clears on their own branch
+   * - rel13b, rel13c
+     - P = 5, commits f85e89b and 2336594
+     - stopped by hand in the tree stage
+     - as rel13a
+     - as rel13a
+     - not built
+     - not run
+     - not run
+     - copies of rel13a's tree stage showed the global-route stop ahead (release 1.3 record section 4)
+   * - rel13d
+     - P = 5, commit ddd4899, one start from an empty build folder
+     - GDS, A0 sign-off: SIGNOFF FAIL (28 passed, electrical failed on ``scan_out[7]``'s port buffer)
+     - +0.0498 (sign-off)
+     - 0
+     - +0.088 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 50.46 % utilization, 1,393,133 um2 of cells; 68.71 mW, clock tree 23.43 mW; ``clk`` skew 0.432 ns (flow's final extraction)
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -440,6 +467,10 @@ route-a6 the sign-off figure on extracted parasitics.
   route violation count, the recovery stage taken out, the data slew
   target in the ECO, one routing set-up and the port-register step's
   check.
+- ``release_1_3.rst``: release 1.3's parity order and clear paths, its
+  starts rel13a to rel13d, the stops of the tree and global-route stages
+  and their fixes, and the release run with its figures against release
+  1.2.
 - ``history.rst``: the releases and their runs in brief, release 1.1's
   figures against release 1.0's, the spread between two detailed routes
   of one commit, the results settled before release 1.0, the sizing and

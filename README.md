@@ -34,6 +34,8 @@ so a layout figure that is the same for both is given once.
 | Target | Specification | A0, rel11d | B0, rel11d | Release 1.2, rel12g | Source |
 |---|---|---|---|---|---|
 | Core clock | 8.695 ns at slow, 1.08 V, 125 C, OCV | setup WNS +0.217 ns, every path met (reset recovery +1.040 ns) | +0.217 ns | A0 and B0 +0.102 ns, every path met (reset recovery +0.787 ns) | sign-off |
+| Clear paths (specification section 2.2) | clear-to-output arcs timed to ports, SRAM pins and the other domain | not timed | not timed | not timed: **fault**, mended in the constraints and flow from commit 72c5796, no signed-off layout yet | SDC |
+| Parity order (specification section 4.2, TS 25.212 section 4.5.4.4) | first parity cell to parity 2 | parity 1 first | parity 1 first | parity 1 first: **fault**, mended in the RTL from commit 0384f98 (`make parity-bench`), no signed-off layout yet | testbench |
 | Hold | no violation | registers +0.083 ns at fast, output ports +0.107 ns at fast (`fetch_data[72]`) | +0.083 ns | registers +0.099 ns at fast, output ports +0.113 ns at fast (`mac_data[6]`); B0 the same | sign-off |
 | Slew, capacitance, fan-out | Liberty limits | met (worst SRAM input slew 0.523 ns against 0.595 ns, output 11.3 fF against 64 fF, fan-out 8 against 8) | met | met (worst SRAM input slew 0.532 ns against 0.595 ns, output 7.3 fF against 64 fF, fan-out 7 against 8), both revisions | sign-off |
 | Data slew | 1.0 ns at slow (specification section 3.7) | 1.004 ns (`blkbuf0.read_data[26]`), one net over | not read | 0.948 ns (`blkbuf0.read_data[22]`), no net over | flow's extraction |
@@ -113,38 +115,47 @@ between two routes of one commit are in [runs/history.rst](runs/history.rst).
 
 ## Open items
 
-These items are open after release 1.2. The first is the one row of
+These items are open after release 1.2. The first two are faults of
+release 1.2 whose mends have landed but whose new layout has not been
+signed off. The third is the one row of
 [signoff/pending](signoff/pending), the project's own list.
 
+- Release 1.2 gives the first parity cell of a subframe to parity 1, so
+  the decoder receives parity 1 and parity 2 exchanged in every subframe
+  with parity bits. Commit 0384f98 mends the RTL, the reference model, the
+  cases and the documents, and `tests/parity_order_tb.sv` fails on release
+  1.2's RTL and passes on it ([runs/release_1_3.rst](runs/release_1_3.rst)
+  section 2).
+- Release 1.2's constraints leave out the clear-to-output arcs, so no
+  clear path to a port, an SRAM pin or the other domain is timed. From
+  commit 72c5796 both SDCs and the hand-off SDCs time them, the clears of
+  407 registers have a branch of their own, the scan outputs are low in
+  functional mode, and clear paths that end in their own domain are false
+  paths (section 3 of that record). The false paths rest on an argument
+  written in the SDC and on checks of its premises (the floorplan check's
+  `reset_domains` item and the four-state reset runs), not on a formal
+  proof. The model SDC of the views keeps those two exceptions, whose inner
+  pins a timing model does not have.
+  Run rel13d of commit ddd4899, one start from an empty build folder,
+  laid out both mends. A0's sign-off passed every check but one
+  (SIGNOFF FAIL, 28 passed): `scan_out[7]` has no buffer between its AND
+  gate and the port. With the clear arcs timed it read +0.050 ns of setup
+  (a clear path into `axil.s_axi_rdata`), +0.389 ns of output setup and
+  +2.123 ns of recovery. Commit 51d6c1a gives every scan output its own
+  buffer; no sign-off has run on it, so release 1.2 stays the current
+  release (release 1.3 record section 5).
+
 - The `clk` skew reads 0.439 ns at slow in rel12g's sign-off against the
-  0.40 ns target (release 1.1: 1.032 ns). It stood at 0.543 ns on the
-  routed extraction before the ECO, against the 0.35 ns acceptance. The
-  ECO's subtree pads lift the early end. In rel12g the latest sinks are
-  `channel_a`'s registers behind two of those pads, and the earliest the
-  registers of small gate copies in `channel_a_gates`
-  ([runs/release_1_2.rst](runs/release_1_2.rst) section 7).
-- The `clk` region means are not within 0.10 ns of each other: 0.265 ns
-  at slow and 0.113 ns at fast in rel12g. Its ECO planned the subtree pads
-  on arrivals read after the region matching had taken pad stages out.
-  `channel_a` then read about 0.25 ns earlier than the matching expected
-  (the likely cause is the merged net of a removed stage, which the timer
-  no longer reads with its extracted wire), took three stages and ended
-  0.15 ns after the next region. Commit
-  c99be75 plans the pads on the arrivals read before the matching. Trial
-  t19v, its ECO and final stage on a copy of rel12g's routed database,
-  read 0.398 ns of `clk` skew and region means 0.212 / 0.088 ns apart on
-  the flow's final extraction, without a sign-off run
-  ([runs/release_1_2.rst](runs/release_1_2.rst) section 8); the pads
-  still lifted the whole of `channel_a`'s tree. Commit 413cae6 leaves
-  each region's root to the region matching: trial t20v read 0.392 ns of
-  skew and region means 0.196 / 0.086 ns apart, with two tree levels over
-  the slew rule (section 9). No release run of either commit has been
-  made.
-  The ECO's leaf sizes for skew and for slew still read the tree after
-  the matching in the same way.
+  0.40 ns target, and the `clk` region means stand 0.265 ns apart at slow
+  and 0.113 ns at fast against 0.10 ns. The ECO's subtree pads, planned on
+  arrivals read after the region matching, left `channel_a` late. Commits
+  c99be75 and 413cae6 plan them before the matching and leave each
+  region's root to it. Trials t19v and t20v of those commits on a copy of
+  rel12g's routed database read 0.398 and 0.392 ns on the flow's
+  extraction, without sign-off, and t20v has two tree levels over the slew
+  rule ([runs/release_1_2.rst](runs/release_1_2.rst) sections 7 to 9).
 - The clock slew rule of 0.16 ns at slow is missed by one level of pad
-  stages (0.171 ns) on rel12g's final extraction; every other tree level
-  stands at 0.152 ns or less.
+  stages (0.171 ns) on rel12g's final extraction.
 - Detailed route does not repeat exactly between runs of one commit: the
   third and fourth starts of release 1.2, whose flows differ only in the
   final stage, ended at +0.136 and +0.273 ns of setup on the flow's
@@ -172,10 +183,10 @@ lock,design,bench,coverage,mutants`, takes the flow through placement with
 its constraint and floorplan checks, checks the committed IR feed points
 against the power grid, runs the scan shift and four-state reset
 simulations, runs `signoff run --early` on the placed database, and runs
-the arbiter's unit testbench with its planted faults. It passed on a clean
-clone of commit 413cae6, with an empty home folder, in 18 minutes
-("CI: 10 passed, 0 failed"); the later commits change records and
-documents only. Earlier
+the arbiter's unit testbench with its planted faults and the parity-order
+testbench. It passed on a clean clone of commit ddd4899, with an empty home
+folder, in 18 minutes ("CI: 11 passed, 0 failed"); the later commits change
+records and documents only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
 
 `build/` is meant to be a link to a cache folder, and a stage is redone only
@@ -184,11 +195,11 @@ when the content of its inputs changes. The main targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | The A0 flow from RTL to GDS, the project's checks, A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, then B0's sign-off (2 h 51 min in rel12c, 3 h 08 min in rel12g beside other runs); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
-| `make cases`, `make model` | Regenerate `tests/cases/` from the reference model; run both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
+| `make cases`, `make model` | Regenerate `tests/cases/` from the reference model and the parity-order vectors; run both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` matches the `clk` region means on the routed extraction, trims the bus clock tree, sizes `clk` leaf buffers for skew and tree buffers for the 0.16 ns clock slew rule, pads early `clk` subtrees with up to 40 short stages, and repairs slew, capacitance, the data slew target, setup and hold on the extracted routed database in up to four passes until it is clean, and fails if the router leaves a violation (`reports/eco_summary.txt`); `flow-final` sizes up the clock path of any `clk` port register more than 0.45 ns from the mean arrival to within 0.40 ns, routes the changed nets again and fails on a port skew over 0.45 ns (`reports/port_clock_final.txt`), and writes the region means and the clock slew by tree level on the final extraction (`reports/clock_regions_final.txt`) |
 | `make flow-check-placed`, `make flow-check-final`, `make power-sources` | The floorplan, spare-cell and scan check on the placed or final database; the IR feed points of `signoff/erbach_tbr.power.toml` rewritten from the power grid |
 | `make flow-b0-trial`, `make flow-b0`, `make flow-b0-synth`, `make compare-base-layers`, `make signoff-b0` | The B0 edit on a copy of the final database (`B0_SOURCE`), the B0 stage into `build/flow_b0/`, the synthesis of the patched RTL, the comparison below Metal1, and B0's sign-off |
-| `make b0-rtl`, `make arbiter-bench` | The B0 patches of `eco/` applied to copies of `rtl/` and `tb/`; the arbiter's unit testbench with each Murphi counterexample's fault planted |
+| `make b0-rtl`, `make arbiter-bench`, `make parity-bench` | The B0 patches of `eco/` applied to copies of `rtl/` and `tb/`; the arbiter's unit testbench with each Murphi counterexample's fault planted; the parity-order testbench on words from `tests/parity_order.py` |
 | `make flow-clock-report`, `make flow-clock-power`, `make flow-clock-arrival-dump`, `make flow-subtree-pads` | Clock-tree cells and their share of the sign-off run's power; the tree's power by kind of cell and by level with each level's worst output slew (`CLOCK_SOURCE`, `CLOCK_SIGNOFF`); every `clk` sink with its arrivals and tree path (`DUMP_SOURCE`, `DUMP_PARASITICS`); the ECO's subtree pads tried on a tree stage's estimate (`PADS_SOURCE`) |
 | `make flow-calibrate-rc`, `make flow-rc-correlation` | Fits the wire and via RC to a routed extraction, and compares estimated with routed slack (`CALIBRATE_SOURCE`) |
 | `make flow-floorplan-picture` | Draws `doc/floorplan.png` from the final DEF without fill (`PICTURE_SOURCE`) |
