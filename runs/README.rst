@@ -375,7 +375,7 @@ is the placed standard-cell area without fill, spares included.
      - copies of rel13a's tree stage showed the global-route stop ahead (release 1.3 record section 4)
    * - rel13d
      - P = 5, commit ddd4899, one start from an empty build folder
-     - GDS, A0 sign-off: SIGNOFF FAIL (28 passed, electrical failed on ``scan_out[7]``'s port buffer)
+     - GDS, A0 and B0 sign-off: SIGNOFF FAIL both (28 and 29 passed, electrical failed on ``scan_out[7]``'s port buffer)
      - +0.0498 (sign-off)
      - 0
      - +0.088 fast (sign-off)

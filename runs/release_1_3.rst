@@ -203,7 +203,18 @@ with the same bars as before; the survivors (``tbr_derm_assembly`` line
 79, ``tbr_derm_walker`` line 145, ``tbr_axil`` line 74 and
 ``tbr_mac_if`` line 81) have no new test in this work.
 
-@@REL13D_B0@@
+B0's sign-off failed on the same item, with its other 29 checks passed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL erbach_tbr_b0 (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
+
+B0's frozen check found no change to the ports, pins, outline, clock
+tree, placement or base layers, the base-layer comparison read
+"IDENTICAL: 56 layers (51 base, 5 other)", and the B0 trial placed the
+edit with 5 spare cells from 3 groups at +0.377 ns of setup at slow on the
+edit paths. The views of both revisions passed their check (A0's took
+5 min 0 s). The run ended with exit status 2 after 2 h 43 min, at 06:54.
 
 6 Not done
 ==========

@@ -137,9 +137,9 @@ signed off. The third is the one row of
   proof. The model SDC of the views keeps those two exceptions, whose inner
   pins a timing model does not have.
   Run rel13d of commit ddd4899, one start from an empty build folder,
-  laid out both mends. A0's sign-off passed every check but one
-  (SIGNOFF FAIL, 28 passed): `scan_out[7]` has no buffer between its AND
-  gate and the port. With the clear arcs timed it read +0.050 ns of setup
+  laid out both mends. The sign-offs of A0 and B0 passed every check but
+  one (SIGNOFF FAIL, 28 and 29 passed): `scan_out[7]` has no buffer
+  between its AND gate and the port. With the clear arcs timed it read +0.050 ns of setup
   (a clear path into `axil.s_axi_rdata`), +0.389 ns of output setup and
   +2.123 ns of recovery. Commit 51d6c1a gives every scan output its own
   buffer; no sign-off has run on it, so release 1.2 stays the current
