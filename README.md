@@ -184,8 +184,8 @@ its constraint and floorplan checks, checks the committed IR feed points
 against the power grid, runs the scan shift and four-state reset
 simulations, runs `signoff run --early` on the placed database, and runs
 the arbiter's unit testbench with its planted faults and the parity-order
-testbench. It passed on a clean clone of commit ddd4899, with an empty home
-folder, in 18 minutes ("CI: 11 passed, 0 failed"); the later commits change
+testbench. It passed on a clean clone of commit 51d6c1a, with an empty home
+folder, in 17 minutes ("CI: 11 passed, 0 failed"); the later commits change
 records and documents only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
 
