@@ -22,6 +22,17 @@ set_thread_count $::eco_threads
 rename_nets_of_instances
 set fixed_cells [unfix_cells]
 
+# The output nets of the reset synchronizers' last stages are kept as they
+# are routed. With the clear arcs timed, the clear paths start there, and in
+# the third repair pass of run rel13e repair tried to buffer
+# core_reset_sync.stage2 and stopped the stage (RSZ-0074): the global route
+# that the router rebuilds from that net's wires reached one of its two pins.
+# Each net reaches two cells within about 20 um of the stage, so a buffer
+# there has nothing to shorten; repair still sizes the stage and sizes and
+# buffers the reset tree below it. The mark is taken off before the
+# database is saved.
+set sync_nets [keep_synchronizer_outputs {core_reset_sync.stage2* axi_reset_sync.*stage3*}]
+
 # Setup margin of each repair pass, in ns, and the number of passes
 set eco_setup_margins {0.05 0.10 0.15 0.20}
 set eco_passes [llength $eco_setup_margins]
@@ -224,5 +235,6 @@ if {![design_is_routed]} {
     error "unrouted nets remain after the ECO"
 }
 fix_cells $fixed_cells
+foreach net $sync_nets { $net setDoNotTouch 0 }
 global_connect
 save_stage 10_eco

@@ -49,6 +49,34 @@ proc fix_cells {cells} {
 }
 
 # ============================================================================
+# Reset synchronizer outputs
+# ============================================================================
+
+# Marks the Q net of each reset synchronizer's last stage dont_touch and
+# returns the nets. Each pattern must match exactly one flip-flop (the tie
+# cell of a stage's reset pin is named after the stage, and has no Q).
+proc keep_synchronizer_outputs {patterns} {
+    set nets {}
+    foreach pattern $patterns {
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            set q [$inst findITerm Q]
+            if {$q ne "NULL" && [$q getNet] ne "NULL"} { lappend found $inst }
+        }
+        if {[llength $found] != 1} {
+            error "reset synchronizer stage $pattern matches [llength $found] flip-flops: [lmap inst [lrange $found 0 3] {$inst getName}]"
+        }
+        set inst [lindex $found 0]
+        set net [[$inst findITerm Q] getNet]
+        $net setDoNotTouch 1
+        puts "ECO: net [$net getName] of [$inst getName] is kept as routed"
+        lappend nets $net
+    }
+    return $nets
+}
+
+# ============================================================================
 # Extraction and state
 # ============================================================================
 
