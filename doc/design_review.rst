@@ -308,7 +308,9 @@ that covers it.
        Release run rel12g: 0.543 ns of ``clk`` skew on the routed
        extraction before the ECO, not accepted at 0.35 ns; 0.439 ns of
        ``clk`` skew and port skews of 0.142 and 0.287 ns in sign-off,
-       with the port-register step idle
+       with the port-register step idle. Release run rel13f: 0.537 ns
+       before the ECO, not accepted; 0.390 ns on the final extraction and
+       port skews of 0.137 and 0.263 ns in sign-off
    * - Q3
      - A lightly loaded delay stage speeds up about 2.3 times from slow to
        fast against 1.6 to 2.0 times for the trunk. The bus tree or a
@@ -352,6 +354,6 @@ that covers it.
      - Sign-off's exceptions, constrained and sdc checks with the arcs
        timed (early run on the placed database), the ``reset_domains``
        check of the floorplan check, the four-state reset runs, and the
-       sign-off of the new layout in run rel13d (release 1.3 record
-       section 5)
+       sign-offs of both revisions in release run rel13f (release 1.3
+       record section 7)
 

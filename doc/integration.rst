@@ -6,8 +6,8 @@ Erbach-TBR is delivered to the chip as one hard block, ``erbach_tbr``, of
 2,659.20 x 2,044.98 um on IHP SG13G2. Its core runs at 115 MHz on ``clk``
 and its AXI4-Lite slave on ``s_axi_aclk``. One supply pair enters on its
 TopMetal1 stripes, and a 160 x 160 um corner is left to the chip's process
-and temperature monitor. The figures below come from run rel12g, the
-release run of release 1.2 (commit 05dbe23), from its sign-off and from
+and temperature monitor. The figures below come from run rel13f, the
+release run of release 1.3 (commit 5e16090), from its sign-off and from
 ``make views`` on its final database, unless a figure names another run. Ports, registers and their behaviour are specified in the
 Erbach-TBR interface document.
 
@@ -79,9 +79,9 @@ block's own. Derates and clock uncertainty are removed. Each model holds the
 clock tree path of both clock pins, setup and hold arcs of the inputs and
 clock-to-output tables of the outputs. Scan shift has no model.
 
-Writing the views of A0 in rel12g took 6 min 16 s on 2 threads, beside
-other runs, most of it in the three model sessions (73 to 87 s each) and
-the two SDC sessions (47 and 49 s).
+Writing the views of A0 in rel13f took 5 min 51 s on 2 threads, as the
+sum of its steps, most of it in the three model sessions (71 to 78 s
+each) and the two SDC sessions (53 and 35 s).
 
 2 Pins
 ======
@@ -90,7 +90,9 @@ the two SDC sessions (47 and 49 s).
 ----------------
 
 The 997 signal pins are listed below by side, as read from the abstract of
-rel12g (the same as in releases 1.0 and 1.1). Positions along the north and south sides count from the west
+rel13f. Each group keeps its side and layer, but positions inside the
+groups differ from release 1.2's, so the chip must take the abstract of
+the release whose A0 it builds. Positions along the north and south sides count from the west
 edge, and along the east and west sides from the south edge. The range gives
 the centres of the first and last pin of each group. Pins are 0.20 x 0.72 um,
 on Metal2 on the north and south sides and on Metal3 on the east and west
@@ -100,21 +102,21 @@ sides.
 Side   Group               Layer  Pins  Range (um)
 ====== =================== ====== ===== =================
 North  ``sb0_``            Metal2 226   1,086.72-1,302.72
-North  ``sb1_``            Metal2 226   1,845.12-2,630.40
-West   ``scan_in``,        Metal3 16    57.96-231.00
+North  ``sb1_``            Metal2 226   1,637.76-2,624.64
+West   ``scan_in``,        Metal3 16    129.36-231.00
        ``scan_out``
 West   ``test_mode``       Metal3 1     224.28
 West   ``scan_en``         Metal3 1     231.84
-West   ``scch0_``          Metal3 16    1,464.96-2,034.48
-West   ``dmp0_``           Metal3 37    1,591.80-1,665.72
-West   ``scch1_``          Metal3 15    1,652.28-2,032.80
-West   ``dmp1_``           Metal3 37    1,823.64-1,907.64
-East   ``dec1_``           Metal3 35    458.64-573.72
+West   ``scch0_``          Metal3 16    1,474.20-2,034.48
+West   ``scch1_``          Metal3 15    1,618.68-2,032.80
+West   ``dmp0_``           Metal3 37    1,706.88-1,842.96
+West   ``dmp1_``           Metal3 37    1,745.52-1,876.56
+East   ``dec1_``           Metal3 35    450.24-546.84
 East   ``dec0_``           Metal3 35    1,081.92-1,110.48
-East   ``fetch_``          Metal3 106   1,444.80-1,612.80
+East   ``fetch_``          Metal3 106   1,444.80-1,533.00
 South  ``s_axi_``          Metal2 112   10.56-696.96
-South  ``s_axi_aresetn``   Metal2 1     150.72
-South  ``s_axi_aclk``      Metal2 1     204.48
+South  ``s_axi_aresetn``   Metal2 1     91.20
+South  ``s_axi_aclk``      Metal2 1     99.84
 South  ``rst_n``           Metal2 1     746.88
 South  ``clk``             Metal2 1     747.84
 South  ``mac_``            Metal2 88    846.72-1,742.40
@@ -131,17 +133,17 @@ occupies.
 The port budgets of section 3.3 of the specification assume an
 ``sg13g2_buf_2`` driving every input and a load of 20 fF on every output.
 
-The capacitances of the clock and reset pins, as the models of rel12g give
+The capacitances of the clock and reset pins, as the models of rel13f give
 them, are listed below. Each clock pin drives one buffer beside it, so
 the two clock pins load their drivers alike.
 
 ================= ========= ========= =========
 Pin               Slow (fF) Typ (fF)  Fast (fF)
 ================= ========= ========= =========
-``clk``           18.4      19.3      20.3
-``s_axi_aclk``    19.0      19.8      20.8
-``rst_n``         3.6       3.6       3.6
-``s_axi_aresetn`` 4.0       4.0       4.1
+``clk``           18.3      19.2      20.3
+``s_axi_aclk``    18.3      19.2      20.3
+``rst_n``         3.9       3.9       3.9
+``s_axi_aresetn`` 4.7       4.6       4.6
 ================= ========= ========= =========
 
 3 Clocks
@@ -160,18 +162,18 @@ these 150 ps to the uncertainty of every path between the two clocks, which
 gives 0.41 ns for setup and 0.20 ns for hold. Inside the block the
 ``s_axi_aclk`` tree is built to the insertion delay of the ``clk`` tree, and
 the mean arrivals of the two trees differ by at most 200 ps at every corner
-(finding R12 of the Erbach-TBR design review). Sign-off of rel12g read
-the mean bus register 0.015 ns after the mean core register at slow
-(2.538 against 2.523 ns), 0.025 ns after it at typical and 0.033 ns
-after it at fast, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
+(finding R12 of the Erbach-TBR design review). Sign-off of rel13f read
+the mean bus register 0.084 ns before the mean core register at slow
+(2.527 against 2.611 ns), 0.074 ns before it at typical and 0.058 ns
+before it at fast, with an ``sg13g2_buf_2`` and 20 fF at each clock pin.
 Each clock pin drives one ``sg13g2_buf_16`` beside it, which
 drives the wire to its tree's root.
 
 3.2 Insertion delay
 -------------------
 
-The insertion delays below were measured by ``make views`` on run rel12g
-(release 1.2, commit 05dbe23), from the rising edge at the pin to
+The insertion delays below were measured by ``make views`` on run rel13f
+(release 1.3, commit 5e16090), from the rising edge at the pin to
 the clock pins of the flip-flops and the SRAMs, without derate. This is the
 measure of insertion delay throughout these notes. Each figure is the mean
 over the sinks, with the earliest and latest sink in parentheses. The first
@@ -182,36 +184,36 @@ sign-off.
 ============== ======== ======== ===================== ==================
 Clock          Sinks    Corner   Sharp edge (ns)       Behind buf_2 (ns)
 ============== ======== ======== ===================== ==================
-``clk``        12,405   slow     2.360 (2.214-2.653)   2.443
-               flops    typical  1.511 (1.400-1.687)   1.563
-                        fast     1.043 (0.950-1.160)   1.074
-``clk``        10       slow     2.426 (2.299-2.566)   2.509
-               SRAMs    typical  1.541 (1.455-1.640)   1.593
-                        fast     1.057 (0.998-1.128)   1.088
-``s_axi_aclk`` 124      slow     2.373 (2.254-2.660)   2.460
-               flops    typical  1.535 (1.431-1.771)   1.589
-                        fast     1.075 (0.966-1.265)   1.108
+``clk``        12,405   slow     2.448 (2.237-2.626)   2.532
+               flops    typical  1.567 (1.430-1.676)   1.618
+                        fast     1.082 (0.988-1.165)   1.113
+``clk``        10       slow     2.426 (2.243-2.567)   2.509
+               SRAMs    typical  1.543 (1.433-1.622)   1.595
+                        fast     1.062 (0.989-1.108)   1.093
+``s_axi_aclk`` 124      slow     2.364 (2.161-2.627)   2.447
+               flops    typical  1.494 (1.346-1.651)   1.545
+                        fast     1.024 (0.907-1.116)   1.055
 ============== ======== ======== ===================== ==================
 
 Because both pins drive a buffer of the same size, the two trees stay
 matched with either edge at the pins. With sharp edges the bus registers
-are clocked 0.013 ns after the core flip-flops at slow and 0.032 ns after
-them at fast, and behind ``sg13g2_buf_2`` 0.017 ns and 0.034 ns after.
-The ``clk`` flops spread over 0.44 ns at slow (0.21 ns at fast): release
-1.2 misses the block's skew target of 0.40 ns, and the chip should read
-the earliest and latest figures above, not only the mean. The paths
+are clocked 0.084 ns before the core flip-flops at slow and 0.058 ns
+before them at fast, and behind ``sg13g2_buf_2`` 0.085 ns and 0.058 ns
+before. The ``clk`` flops spread over 0.389 ns at slow (0.177 ns at
+fast), within the block's skew target of 0.40 ns by 11 ps; the chip
+should read the earliest and latest figures above, not only the mean. The paths
 between the two clocks keep the slack listed below, with sharp edges and
 the sign-off derates, uncertainty and pin skew applied.
 
 ============== ============== ========= ============ ===========
 Launch         Capture        Corner    Setup (ns)   Hold (ns)
 ============== ============== ========= ============ ===========
-``clk``        ``s_axi_aclk`` slow      0.857        1.008
-``clk``        ``s_axi_aclk`` typical   3.699        0.571
-``clk``        ``s_axi_aclk`` fast      5.264        0.316
-``s_axi_aclk`` ``clk``        slow      0.733        0.634
-``s_axi_aclk`` ``clk``        typical   3.590        0.364
-``s_axi_aclk`` ``clk``        fast      5.188        0.180
+``clk``        ``s_axi_aclk`` slow      0.239        1.121
+``clk``        ``s_axi_aclk`` typical   2.976        0.603
+``clk``        ``s_axi_aclk`` fast      4.580        0.323
+``s_axi_aclk`` ``clk``        slow      0.569        0.657
+``s_axi_aclk`` ``clk``        typical   3.504        0.335
+``s_axi_aclk`` ``clk``        fast      5.149        0.163
 ============== ============== ========= ============ ===========
 
 The models take a sharp edge at the clock pins, and the insertion delay
@@ -233,21 +235,21 @@ are matched at slow and at fast by delay stages above the taps, and on the
 routed extraction the early subtrees take short stages as well. The trunk
 runs on Metal4 and Metal5 with the rest of the tree.
 
-The region means and the ``clk`` skew of rel12g on its final extraction
+The region means and the ``clk`` skew of rel13f on its final extraction
 are listed below, in ns. The skew counts every register and SRAM clock pin
 from earliest to latest.
 
 ============================== ============ ============
 Figure                         Slow         Fast
 ============================== ============ ============
-Region means, earliest-latest  2.452-2.717  1.059-1.172
-Region means apart             0.265        0.113
-``clk`` skew                   0.439        0.210
+Region means, earliest-latest  2.516-2.707  1.100-1.173
+Region means apart             0.192        0.074
+``clk`` skew                   0.390        0.177
 ============================== ============ ============
 
-The latest region is ``channel_a``, which took three pad stages too many
-in the release run's ECO. The block's clock power on the workload is
-22.49 mW of 68.12 mW in the tree cells and clock gates.
+At slow the earliest region is ``channel_a`` and the latest its gate
+region ``channel_a_gates``. The block's clock power on the workload is
+23.45 mW of 68.77 mW in the tree cells and clock gates.
 
 4 Resets
 ========
@@ -304,7 +306,7 @@ domain's flip-flops directly, so a reset pin must stay high for the whole
 shift. No capture mode is constrained.
 
 Full scan is stitched into eight chains, listed below with their lengths in
-rel12g (the project's floorplan check of its final database). Spare flip-flops are on the chains, and chain 7 holds the
+rel13f (the project's floorplan check of its final database). Spare flip-flops are on the chains, and chain 7 holds the
 ``s_axi_aclk`` registers and no others.
 
 ====== ================ ================= =============== =========
@@ -321,7 +323,7 @@ Chain  Input            Output            Clock           Flops
 ====== ================ ================= =============== =========
 
 A shift simulation through every chain passed on the final netlist of
-rel12g (``make scan-shift``). No test patterns are delivered with the
+rel13f (``make scan-shift``). No test patterns are delivered with the
 block.
 
 6 Power
@@ -359,15 +361,15 @@ The block's drop below the feed points is listed below.
 ====== ========= ========== ==============================
 Rail   Drop      Limit      Run
 ====== ========= ========== ==============================
-VDD    0.124 %   2 %        rel12g sign-off, 1.49 mV
-VSS    0.128 %   2 %        rel12g sign-off, 1.53 mV
+VDD    0.139 %   2 %        rel13f sign-off, 1.67 mV
+VSS    0.136 %   2 %        rel13f sign-off, 1.63 mV
 ====== ========= ========== ==============================
 
 The drop was computed with the power of the testbench workload at the
-typical corner (68.1 mW, rel12g sign-off). The drop of the chip's grid
+typical corner (68.8 mW, rel13f sign-off). The drop of the chip's grid
 from its supply to the feed points adds to the block's. The chip's own
-limit must therefore cover its share and the block's, which is 0.128 % at
-most in rel12g against the 2 % that the block is allowed. The worst VSS
+limit must therefore cover its share and the block's, which is 0.139 % at
+most in rel13f against the 2 % that the block is allowed. The worst VSS
 point lies at the clock hub in the column gap (x = 900.7 um,
 y = 774.5 um), where the root line's last cell, the hub buffers and the
 line heads of the clock trunk stand together.
@@ -379,11 +381,11 @@ The monitor keep-out is the square from x = 2,499.20 to 2,659.20 um and
 y = 0 to 160 um. The block places no cell there and draws no Metal1 to
 Metal5 shape in it. Four of its TopMetal1 stripes cross it (VSS at
 x = 2,518.48 and 2,594.08 um, VDD at 2,556.28 and 2,631.88 um), covering
-5.1 % of its area. These figures come from the GDS of rel12g.
+5.1 % of its area. These figures come from the GDS of rel13f.
 
 The abstract obstructs TopMetal1 over the keep-out and no layer from Metal1
 to Metal5. The chip may place its monitor there and route it on Metal1 to
-Metal4, and it may run TopMetal2 over it. Metal5 is free in rel12g, but
+Metal4, and it may run TopMetal2 over it. Metal5 is free in rel13f, but
 the block's router is barred only from Metal1 to Metal4 there, so a later
 routing may use Metal5. The abstract's outline is the full rectangle, so the
 chip's placement must accept the monitor inside the block's outline.
@@ -392,15 +394,15 @@ chip's placement must accept the monitor inside the block's outline.
 =============
 
 Spare groups stand on a grid over every standard-cell region for later
-metal-only changes. Their figures in rel12g are listed below.
+metal-only changes. Their figures in rel13f are listed below.
 
 ============================== ===========================================
 Item                           Figure
 ============================== ===========================================
 Groups                         427, inputs tied (424 on the grid, 3 at the B0 taps)
 Grid pitch                     110 um
-Largest distance to a group    105.8 um (limit 120 um)
-Share of standard-cell area    4.01 % (55,809 um2)
+Largest distance to a group    102.1 um (limit 120 um)
+Share of standard-cell area    4.00 % (55,809 um2)
 ============================== ===========================================
 
 Each group holds the cells below.
@@ -441,7 +443,8 @@ cells, so in their base layers. A chip that has taped out A0 of release
 scripts (``git checkout a30445f`` and ``make signoff``). Releases 1.1
 (commit 7cf05c3) and 1.2 (commit 05dbe23) differ in A0's clock tree and
 repair cells as well, so B0 of release 1.1 fits only A0 of release 1.1,
-and B0 of release 1.2 only A0 of release 1.2.
+and B0 of release 1.2 only A0 of release 1.2. Release 1.3 (commit
+5e16090) changes A0's logic and layout, so its B0 fits only its own A0.
 
 10 Fill and density
 ===================

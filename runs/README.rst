@@ -382,6 +382,24 @@ is the placed standard-cell area without fill, spares included.
      - 0
      - 0 router violations; 0 DRC markers (main rules), LVS clean
      - 50.46 % utilization, 1,393,133 um2 of cells; 68.71 mW, clock tree 23.43 mW; ``clk`` skew 0.432 ns (flow's final extraction)
+   * - rel13e
+     - P = 5, commit b2e24bb (code of 51d6c1a), one start from an empty build folder
+     - ECO, stopped in its third repair pass on RSZ-0074 at ``core_reset_sync.stage2``
+     - +0.178 (routed extraction before the ECO)
+     - 0
+     - +0.007 fast (routed extraction)
+     - not run
+     - not run
+     - 407 clears on their own branch; the ECO of commit 5e16090 on its routed database ended clean at +0.158 / +0.096 ns (release 1.3 record section 6)
+   * - rel13f (release 1.3)
+     - P = 5, commit 5e16090, one start from an empty build folder
+     - GDS, A0 and B0 sign-off: SIGNOFF PASS both (29 and 30 passed)
+     - +0.184 (sign-off)
+     - 0
+     - +0.060 fast (sign-off)
+     - 0
+     - 0 router violations; 0 DRC markers (main rules), LVS clean
+     - 50.50 % utilization, 1,395,290 um2 of cells; 68.77 mW, clock tree 23.45 mW; ``clk`` skew 0.390 ns (flow's final extraction)
 
 The records of section 2 give the causes and the figures behind each row.
 Slack in the rows from route-w2 on is at global route after repair, and for
@@ -468,13 +486,13 @@ route-a6 the sign-off figure on extracted parasitics.
   target in the ECO, one routing set-up and the port-register step's
   check.
 - ``release_1_3.rst``: release 1.3's parity order and clear paths, its
-  starts rel13a to rel13d, the stops of the tree and global-route stages
-  and their fixes, and the release run with its figures against release
-  1.2.
+  starts rel13a to rel13e, the stops of the tree, global-route and ECO
+  stages and their fixes, and the release run with its figures against
+  release 1.2.
 - ``history.rst``: the releases and their runs in brief, release 1.1's
   figures against release 1.0's, the spread between two detailed routes
   of one commit, the results settled before release 1.0, the sizing and
   the CI passes.
 - ``signoff.csv``: the figures that ``make signoff SIGNOFF_FLAGS=--record``
-  wrote in run rel12g for both configurations, as written by
+  wrote in run rel13f for both configurations, as written by
   ``signoff run --record``.
