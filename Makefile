@@ -18,6 +18,7 @@ cases:
 	python3 model/crc_vectors.py
 	python3 model/gen_cases.py --positions-per-cycle $(POSITIONS)
 	python3 tests/parity_order.py
+	python3 tests/queue_full.py
 
 model-test:
 	python3 model/test_model.py
@@ -49,6 +50,7 @@ include flow/calibrate.mk
 include tests/dft.mk
 include tests/arbiter.mk
 include tests/parity_order.mk
+include tests/queue_full.mk
 
 # ============================================================================
 # Sign-off

@@ -46,12 +46,14 @@ figure = "cells_moved"
 max = 0
 
 # ----------------------------------------------------------------------------
-# Parity order of the bit collection
+# Bank words from TS 25.212 vectors
 # ----------------------------------------------------------------------------
 
 # Expected bank words come from TS 25.212 through tests/parity_order.py,
-# not from the reference model.
+# not from the reference model. The second run is the case of
+# tests/queue_full.py: word requests that meet full bank queues while the
+# next word closes.
 [[extra_bench]]
 top      = "parity_order_tb"
 files    = ["tests/parity_order_tb.sv"]
-plusargs = [""]
+plusargs = ["", "+case=tests/cases/queue_full +even_beats +pace=writes"]

@@ -1,6 +1,16 @@
 // ----------------------------------------------------------------------------
-// parity_order_tb.sv  HARQ bit collection parity order at the banks
+// parity_order_tb.sv  Bank words of new-data subframes from TS 25.212 vectors
 // ----------------------------------------------------------------------------
+//
+// Runs one case folder written by tests/parity_order.py (the parity order of
+// the HARQ bit collection, by default) or by tests/queue_full.py (word
+// requests that meet full bank queues). Plusargs:
+//   +case=DIR      the case folder, tests/cases/parity_order by default
+//   +even_beats    carrier 1 sends beats of P values, as carrier 0 does;
+//                  by default its beats carry 1 to P values in turn
+//   +pace=writes   a record follows the previous one once every bank write of
+//                  that record has been seen, while its fetch words may still
+//                  be streaming; by default it waits for the fetch words too
 
 `timescale 1ns/1ps
 
@@ -11,11 +21,14 @@ module parity_order_tb;
   // ==========================================================================
 
   localparam int    POSITIONS       = 5;
-  localparam string CASE_DIRECTORY  = "tests/cases/parity_order";
   localparam int    RECORD_GAP      = 64;
   localparam int    RECORD_TIMEOUT  = 4000;
   localparam int    WATCHDOG_CYCLES = 40000;
   localparam int    ERROR_LIMIT     = 100;
+
+  string case_directory = "tests/cases/parity_order";
+  bit    even_beats     = 1'b0;
+  bit    pace_writes    = 1'b0;
 
   // ==========================================================================
   // Types
@@ -324,7 +337,7 @@ module parity_order_tb;
     bit    first;
 
     file_lines.delete();
-    path = {CASE_DIRECTORY, "/", name};
+    path = {case_directory, "/", name};
     fd = $fopen(path, "r");
     if (fd == 0) begin
       bench_error($sformatf("case file %s cannot be opened", path));
@@ -611,7 +624,7 @@ module parity_order_tb;
           int                     count;
           bit                     last;
 
-          lanes = (c == 1) ? 1 + beat_index[c] % POSITIONS : POSITIONS;
+          lanes = (c == 1 && !even_beats) ? 1 + beat_index[c] % POSITIONS : POSITIONS;
           beat_index[c]++;
           count = 0;
           last  = 1'b0;
@@ -736,11 +749,31 @@ module parity_order_tb;
     return writes_done[k] == writes_due[k] && fetch_done[k] == fetch_due[k];
   endfunction
 
+  function automatic bit record_paced(input int k);
+    return pace_writes ? writes_done[k] == writes_due[k] : record_complete(k);
+  endfunction
+
   initial begin
     logic [31:0] identity;
     logic [31:0] readback;
+    string       pace;
+    string       options;
 
-    $display("NOTE clock period %0.3f ns", period_ns);
+    void'($value$plusargs("case=%s", case_directory));
+    even_beats = $test$plusargs("even_beats");
+    if ($value$plusargs("pace=%s", pace)) begin
+      if (pace != "writes") begin
+        bench_error($sformatf("unknown pace %s", pace));
+        finish_run();
+      end
+      pace_writes = 1'b1;
+    end
+    options = "";
+    if (even_beats)
+      options = {options, ", even beats"};
+    if (pace_writes)
+      options = {options, ", paced by bank writes"};
+    $display("NOTE clock period %0.3f ns, case %s%s", period_ns, case_directory, options);
     load_case();
     for (int k = 0; k < records.size(); k++) begin
       writes_done[k] = 0;
@@ -780,14 +813,15 @@ module parity_order_tb;
                               config_writes[i].data));
     end
 
-    // records one after another, each complete before the next
+    // records one after another, each complete (or with all its bank
+    // writes seen, under +pace=writes) before the next
     for (int k = 0; k < records.size(); k++) begin
       longint start;
       while (cycle - record_cycle < RECORD_GAP)
         @(posedge clk);
       present_record(k);
       start = cycle;
-      while (!record_complete(k) || delivery_record[0] >= 0 || delivery_record[1] >= 0) begin
+      while (!record_paced(k) || delivery_record[0] >= 0 || delivery_record[1] >= 0) begin
         @(posedge clk);
         if (cycle - start > RECORD_TIMEOUT) begin
           bench_error($sformatf("record %0d: %0d of %0d bank writes and %0d of %0d fetch words after %0d cycles",
@@ -797,6 +831,20 @@ module parity_order_tb;
       end
       $display("NOTE record %0d: %0d bank writes, %0d fetch words by cycle %0d", k, writes_done[k],
                fetch_done[k], cycle);
+    end
+
+    // fetch words still streaming under +pace=writes
+    for (int k = 0; k < records.size(); k++) begin
+      longint start;
+      start = cycle;
+      while (!record_complete(k)) begin
+        @(posedge clk);
+        if (cycle - start > RECORD_TIMEOUT) begin
+          bench_error($sformatf("record %0d: %0d of %0d fetch words after %0d more cycles", k, fetch_done[k],
+                                fetch_due[k], RECORD_TIMEOUT));
+          break;
+        end
+      end
     end
 
     // late or extra words show up in the quiet cycles

@@ -134,7 +134,13 @@ These items are open after release 1.3. The first is the one row of
   a timing model does not have.
 - The parity-order testbench covers new data at P = 5 only: no
   retransmission, no other P, and no back-pressure on the demapper and
-  fetch ports.
+  fetch ports. Its second case, `queue_full`, reaches the skid register of
+  `tbr_derm_assembly` only through exact cycle timing (both carriers in
+  step and the fetch taking a read grant between them). A change of timing
+  can take that away; the planted-fault run of CI then fails and shows it.
+  No run reaches the assembly's stall: the coverage check still lists the
+  two `!stall` branches of `tbr_derm_walker` (lines 223 and 332) as not
+  reached.
 - The global-route stage leaves rebuffer chains in place, since their
   removal there broke the routes of the merged nets.
 - Detailed route does not repeat exactly between runs of one commit
@@ -169,7 +175,9 @@ its constraint and floorplan checks, checks the committed IR feed points
 against the power grid, runs the scan shift and four-state reset
 simulations, runs `signoff run --early` on the placed database, and runs
 the arbiter's unit testbench with its planted faults and the parity-order
-testbench. It passed on a clean clone of commit 5e16090, with an empty home
+testbench on its two cases, the second of them also on a copy of the RTL
+with the skid-register fault of `tbr_derm_assembly` planted, where it must
+fail. It passed on a clean clone of commit 5e16090, with an empty home
 folder, in 25 minutes beside the release run ("CI: 11 passed, 0 failed");
 the later commits change records and documents only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
@@ -180,11 +188,11 @@ when the content of its inputs changes. The main targets:
 | Target | What it does |
 |---|---|
 | `make signoff` | The A0 flow from RTL to GDS, the project's checks, A0's sign-off beside the B0 trial, the B0 layout with its base-layer comparison and the views of both levels, then B0's sign-off (3 h 08 min in rel12g and 3 h 27 min in rel13f, both beside other runs); `SIGNOFF_FLAGS=--record` also writes `runs/signoff.csv` |
-| `make cases`, `make model` | Regenerate `tests/cases/` from the reference model and the parity-order vectors; run both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
+| `make cases`, `make model` | Regenerate `tests/cases/` from the reference model, the parity-order vectors and the queue-full vectors; run both Murphi models under the A0 and B0 grant rules (about 13 minutes) |
 | `make flow-place`, `flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | The flow up to each stage, into `build/flow/`; `flow-eco` matches the `clk` region means on the routed extraction, trims the bus clock tree, sizes `clk` leaf buffers for skew and tree buffers for the 0.16 ns clock slew rule, pads early `clk` subtrees with up to 40 short stages, and repairs slew, capacitance, the data slew target, setup and hold on the extracted routed database in up to four passes until it is clean, and fails if the router leaves a violation (`reports/eco_summary.txt`); `flow-final` sizes up the clock path of any `clk` port register more than 0.45 ns from the mean arrival to within 0.40 ns, routes the changed nets again and fails on a port skew over 0.45 ns (`reports/port_clock_final.txt`), and writes the region means and the clock slew by tree level on the final extraction (`reports/clock_regions_final.txt`) |
 | `make flow-check-placed`, `make flow-check-final`, `make power-sources` | The floorplan, spare-cell and scan check on the placed or final database; the IR feed points of `signoff/erbach_tbr.power.toml` rewritten from the power grid |
 | `make flow-b0-trial`, `make flow-b0`, `make flow-b0-synth`, `make compare-base-layers`, `make signoff-b0` | The B0 edit on a copy of the final database (`B0_SOURCE`), the B0 stage into `build/flow_b0/`, the synthesis of the patched RTL, the comparison below Metal1, and B0's sign-off |
-| `make b0-rtl`, `make arbiter-bench`, `make parity-bench` | The B0 patches of `eco/` applied to copies of `rtl/` and `tb/`; the arbiter's unit testbench with each Murphi counterexample's fault planted; the parity-order testbench on words from `tests/parity_order.py` |
+| `make b0-rtl`, `make arbiter-bench`, `make parity-bench`, `make queue-full-bench`, `make queue-full-fault` | The B0 patches of `eco/` applied to copies of `rtl/` and `tb/`; the arbiter's unit testbench with each Murphi counterexample's fault planted; the parity-order testbench on words from `tests/parity_order.py`; the same testbench on the case of `tests/queue_full.py` (word requests that meet full bank queues), on `rtl/` and on a copy with the skid-register fault planted, which must fail |
 | `make flow-clock-report`, `make flow-clock-power`, `make flow-clock-arrival-dump`, `make flow-subtree-pads` | Clock-tree cells and their share of the sign-off run's power; the tree's power by kind of cell and by level with each level's worst output slew (`CLOCK_SOURCE`, `CLOCK_SIGNOFF`); every `clk` sink with its arrivals and tree path (`DUMP_SOURCE`, `DUMP_PARASITICS`); the ECO's subtree pads tried on a tree stage's estimate (`PADS_SOURCE`) |
 | `make flow-calibrate-rc`, `make flow-rc-correlation` | Fits the wire and via RC to a routed extraction, and compares estimated with routed slack (`CALIBRATE_SOURCE`) |
 | `make flow-floorplan-picture` | Draws `doc/floorplan.png` from the final DEF without fill (`PICTURE_SOURCE`) |
