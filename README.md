@@ -135,8 +135,9 @@ These items are open after release 1.3. The first is the one row of
 - The parity-order testbench covers new data at P = 5 only: no
   retransmission, no other P, and no back-pressure on the demapper and
   fetch ports. Its second case, `queue_full`, reaches the skid register of
-  `tbr_derm_assembly` only through exact cycle timing (both carriers in
-  step and the fetch taking a read grant between them). A change of timing
+  `tbr_derm_assembly` (10 loads, in both carriers' instances) only through
+  exact cycle timing (both carriers in step and the fetch taking a read
+  grant between them). A change of timing
   can take that away; the planted-fault run of CI then fails and shows it.
   No run reaches the assembly's stall: the coverage check still lists the
   two `!stall` branches of `tbr_derm_walker` (lines 223 and 332) as not
