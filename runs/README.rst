@@ -414,7 +414,8 @@ route-a6 the sign-off figure on extracted parasitics.
 - ``trial_placement.rst``: the first placements on the designed floorplan,
   their worst paths, and the global-route estimate that sets the next work.
 - ``function_checks.rst``: testbench, coverage and mutant runs of the
-  sign-off command.
+  sign-off command, and the queue-full case that loads the skid registers
+  of the word assembly.
 - ``clock_tree_trial.rst``: the first clock trees and the global-route trial
   that stopped before detailed routing.
 - ``first_route.rst``: the floorplan repair, the first routed database, its

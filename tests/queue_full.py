@@ -29,11 +29,11 @@
 # word that closes meanwhile goes to the skid register of tbr_derm_assembly.
 # The loser is the carrier that was granted last at that bank before, and in
 # step both carriers keep that order. A record in which one carrier's
-# subframe has 64 more columns ends with grants of that carrier alone, so the
-# next records load the skid register of the other carrier: record 0 longer
-# on carrier 0 gives carrier 0's loads, record 2 longer on carrier 1 gives
-# carrier 1's. The bench checks every bank word, that none is written twice,
-# and every fetch word.
+# subframe has 64 more columns ends with grants of that carrier alone, so in
+# the next records that carrier loses the turn and its skid register is
+# loaded: record 0 longer on carrier 0 gives carrier 0's loads, record 2
+# longer on carrier 1 gives carrier 1's. The bench checks every bank word,
+# that none is written twice, and every fetch word.
 
 import argparse
 import os

@@ -178,9 +178,10 @@ simulations, runs `signoff run --early` on the placed database, and runs
 the arbiter's unit testbench with its planted faults and the parity-order
 testbench on its two cases, the second of them also on a copy of the RTL
 with the skid-register fault of `tbr_derm_assembly` planted, where it must
-fail. It passed on a clean clone of commit 5e16090, with an empty home
-folder, in 25 minutes beside the release run ("CI: 11 passed, 0 failed");
-the later commits change records and documents only. Earlier
+fail. It passed on a clean clone of commit 0ad5dbd, with an empty home
+folder, in 22 minutes with no other run ("CI: 12 passed, 0 failed"); the
+later commits change records, documents and a comment of
+`tests/queue_full.py` only. Earlier
 passes are in [runs/history.rst](runs/history.rst) section 6.
 
 `build/` is meant to be a link to a cache folder, and a stage is redone only
