@@ -322,6 +322,7 @@ Commit    Time        Note
 51d6c1a   989 s       ``CI: 11 passed, 0 failed``
 5e16090   1,472 s     beside release run rel13f, ``CI: 11 passed, 0 failed``
 0ad5dbd   1,340 s     ``CI: 12 passed, 0 failed``
+6cd76e9   1,308 s     ``CI: 12 passed, 0 failed``
 ========  ==========  ===========================================
 
 Commit c8a7114, which follows 0fb9696, changes only the README.
